@@ -1,0 +1,392 @@
+Coriander-VP interface
+======================
+
+Coriander-VP is seen by five neighbours: rename on the north edge, the load/store unit on the south edge, the reorder buffer on the west edge, and the register port, the TAP and the scan channels on the east edge. This document gives everything that can be observed at those ports and through the registers. The algorithm behind the predicted values is in the specification (doc/spec.rst), and the bench takes both documents together.
+
+Conventions
+-----------
+
+Cycle n ends at rising edge n of ``clk``. A transfer happens at the edge that samples it. Lane 0 is always the older of two loads in the same cycle. ``TRACK_ENTRIES`` is the number of tracking buffer entries (``N`` below), and IDs run from 0 to N-1. Every port is active high unless its name ends in ``_n``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 10 52
+
+   * - port
+     - width
+     - dir
+     - clock
+     - meaning
+   * - ``clk``
+     - 1
+     - in
+     - 
+     - core clock, 0.909 ns (10 ns in scan shift)
+   * - ``rst_n``
+     - 1
+     - in
+     - async
+     - core reset, also the power-up reset of the TAP
+   * - ``ren_valid``
+     - 2
+     - in
+     - ``clk``
+     - lookup request per lane; ``2'b10`` is not allowed
+   * - ``ren_ready``
+     - 1
+     - out
+     - ``clk``
+     - both lanes are accepted at an edge where ``ren_ready`` is high
+   * - ``ren_pc_0``, ``ren_pc_1``
+     - 64
+     - in
+     - ``clk``
+     - load PC of lane k
+   * - ``ren_hist_0``, ``ren_hist_1``
+     - 64
+     - in
+     - ``clk``
+     - path history of lane k, youngest bit in bit 0
+   * - ``prd_valid``
+     - 2
+     - out
+     - ``clk``
+     - response per lane, a one-cycle pulse; ``2'b10`` never occurs
+   * - ``prd_tracked``
+     - 2
+     - out
+     - ``clk``
+     - an ID was allocated; when low, ``prd_id`` and ``prd_use`` are 0
+   * - ``prd_use``
+     - 2
+     - out
+     - ``clk``
+     - the predicted value may be used
+   * - ``prd_id_0``, ``prd_id_1``
+     - 7
+     - out
+     - ``clk``
+     - tracking buffer ID of the load
+   * - ``prd_value_0``, ``prd_value_1``
+     - 64
+     - out
+     - ``clk``
+     - predicted value; 0 when no component hit
+   * - ``lsu_valid``
+     - 2
+     - in
+     - ``clk``
+     - load result per lane
+   * - ``lsu_id_0``, ``lsu_id_1``
+     - 7
+     - in
+     - ``clk``
+     - ID of the result
+   * - ``lsu_value_0``, ``lsu_value_1``
+     - 64
+     - in
+     - ``clk``
+     - actual value
+   * - ``lsu_squash``
+     - 2
+     - out
+     - ``clk``
+     - squash from the load of ``lsu_squash_id_k``, a one-cycle pulse
+   * - ``lsu_squash_id_0``, ``lsu_squash_id_1``
+     - 7
+     - out
+     - ``clk``
+     - ID of the mispredicted load
+   * - ``rob_valid``
+     - 2
+     - in
+     - ``clk``
+     - retire per lane
+   * - ``rob_id_0``, ``rob_id_1``
+     - 7
+     - in
+     - ``clk``
+     - ID of the retiring load
+   * - ``rob_level_0``, ``rob_level_1``
+     - 2
+     - in
+     - ``clk``
+     - where the load hit: 0 L1, 1 L2, 2 L3, 3 memory
+   * - ``rob_flush``
+     - 1
+     - in
+     - ``clk``
+     - frees every entry from ``rob_flush_id`` to the youngest
+   * - ``rob_flush_id``
+     - 7
+     - in
+     - ``clk``
+     - oldest tracked load being removed
+   * - ``reg_clk``
+     - 1
+     - in
+     - 
+     - register port clock, 10 ns, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - 1
+     - in
+     - async
+     - register port reset
+   * - ``reg_req``
+     - 1
+     - in
+     - ``reg_clk``
+     - four-phase request
+   * - ``reg_write``
+     - 1
+     - in
+     - ``reg_clk``
+     - 1 write, 0 read
+   * - ``reg_addr``
+     - 4
+     - in
+     - ``reg_clk``
+     - register number
+   * - ``reg_wdata``
+     - 32
+     - in
+     - ``reg_clk``
+     - write data
+   * - ``reg_ack``
+     - 1
+     - out
+     - ``reg_clk``
+     - four-phase acknowledge
+   * - ``reg_rdata``
+     - 32
+     - out
+     - ``reg_clk``
+     - read data, valid while ``reg_ack`` is high
+   * - ``tck``
+     - 1
+     - in
+     - 
+     - TAP clock, 20 ns, asynchronous to ``clk``
+   * - ``tms``, ``tdi``
+     - 1
+     - in
+     - ``tck``
+     - TAP mode select and data in, sampled on the rising edge
+   * - ``tdo``
+     - 1
+     - out
+     - ``tck``
+     - TAP data out, changes on the falling edge, 0 when not shifting
+   * - ``test_mode``
+     - 1
+     - in
+     - static
+     - scan test; bypasses the reset synchronizers
+   * - ``scan_en``
+     - 1
+     - in
+     - ``clk``
+     - scan shift; enables every clock gate
+   * - ``scan_in``
+     - 24
+     - in
+     - ``clk``
+     - chain inputs
+   * - ``scan_out``
+     - 24
+     - out
+     - ``clk``
+     - chain outputs; 0 in the RTL, driven once the chains are stitched
+
+Outputs that are not valid are held at 0: ``prd_tracked``, ``prd_use``, ``prd_id_k`` and ``prd_value_k`` are 0 whenever ``prd_valid[k]`` is 0, and ``lsu_squash_id_k`` is 0 whenever ``lsu_squash[k]`` is 0. ``tdo`` is 0 outside Shift-DR and Shift-IR.
+
+Lookup requests and predictions
+-------------------------------
+
+``ren_ready`` is a register. Both lanes that ``ren_valid`` offers are accepted at an edge where ``ren_ready`` is high. ``ren_ready`` is low:
+
+* while the core reset is asserted, from the edge of ``rst_n`` falling (asynchronously),
+* while the tables are cleared after a reset (128 cycles) or after memory BIST,
+* while memory BIST runs,
+* for exactly one cycle after an edge that accepted two loads of one bank.
+
+The bank of a load is bit 2 of its PC. A pair of loads in different banks, or a single load, is answered 5 cycles after acceptance: accepted at edge n, ``prd_valid`` is high in the cycle that ends at edge n+5. A pair of one bank is answered in two responses. The older load is answered at edge n+5 on lane 0 alone, and the younger at edge n+6 on lane 0 alone. Responses leave in request order, and lane 0 of a response is never younger than lane 1.
+
+Each accepted load is allocated an ID at acceptance, in request order, from a circular buffer: the IDs follow each other modulo N. When the entry that is next in order is still live, the buffer is full. The load is then answered with ``prd_tracked`` low, is never verified or trained, and consumes no ID. A younger load accepted at the same edge is then untracked too. An entry that is freed at edge n can be allocated at edge n+1 and later.
+
+``prd_use`` is high when the longest-history hit has confidence 7, the accuracy counter of the load's PC is at or above the threshold, the PC is not blacklisted, the enable bit is set, and the load is tracked. ``prd_value_k`` is the provider's last value plus its sign-extended stride, computed modulo 2^64, and 0 when no component hits. The specification defines the tables that give these.
+
+Results and squashes
+--------------------
+
+The load/store unit returns up to two results a cycle and cannot be stalled. A result for a live, tracked ID is compared with the value that was predicted for it. When the values differ:
+
+* the prediction's provider confidence is cleared,
+* ``lsu_squash[k]`` pulses with ``lsu_squash_id_k`` equal to the result's ID, if ``prd_use`` was high for that load,
+* the actual value replaces the prediction in the entry, for training.
+
+A result accepted at edge n gives its squash in the cycle that ends at edge n+3, on the same lane. The squash latency is 3 cycles, within the specification's limit of 4. A result that matches gives no squash. A mismatch of a load that was not used gives no squash but still clears the confidence. A second result for the same ID is compared with the value stored by the first.
+
+A result for an ID that is free at the edge that accepts it is ignored: it gives no squash, no confidence clear and no write.
+
+Retires and flushes
+-------------------
+
+The reorder buffer retires loads in order, up to two a cycle, lane 0 being the older. A retire names a live ID whose result has been accepted at the same edge or earlier, and its class on ``rob_level_k``. A retire frees the entry and trains the tables as the specification describes. A retire of a free ID is ignored.
+
+``rob_flush`` frees every live entry from ``rob_flush_id`` up to the youngest allocated entry, in allocation order. The next allocation then takes ``rob_flush_id``. The reorder buffer names the oldest tracked load being removed, and sends no flush when there is none. A flush whose ``rob_flush_id`` is not live is ignored.
+
+Two rules bind the neighbours around a flush, because the block cannot tell them apart otherwise:
+
+* Rename sends no request from the cycle that the flush is decided until every earlier lookup has been answered, and the reorder buffer sends ``rob_flush`` only then. A load whose response is still in flight has no ID known to the reorder buffer, and naming the next ID in order would free older live entries when the buffer is full.
+* The load/store unit returns no result for a flushed load at or after the flush edge. A late result would otherwise be compared against the new owner of the reused ID.
+
+A flush that nevertheless arrives with lookups in flight cancels all of them: they are answered with ``prd_tracked`` low, and their IDs are freed with the others. This is the plan's rule for lookups in flight, and it is correct whenever ``rob_flush_id`` names an answered load.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``reg_clk``. The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them stable until ``reg_ack`` rises. The block performs the access in the core domain, then raises ``reg_ack`` with ``reg_rdata``. The requester lowers ``reg_req``, and the block lowers ``reg_ack``. A new request may start once ``reg_ack`` is low. ``reg_rdata`` is 0 for a write and whenever ``reg_ack`` is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 10 12 50
+
+   * - addr
+     - name
+     - access
+     - reset
+     - fields
+   * - 0
+     - ``PROB_ZERO``
+     - read/write
+     - ``32'hAAAA_9874``
+     - forward probability for a stride of zero, byte c for class c (L1, L2, L3, memory)
+   * - 1
+     - ``PROB_STRIDE``
+     - read/write
+     - ``32'hFFFF_FFFF``
+     - forward probability for a nonzero stride, byte c for class c
+   * - 2
+     - ``CONTROL``
+     - read/write
+     - ``32'h0000_0081``
+     - bit 0 enable, bits 7:4 accuracy threshold; other bits read 0
+   * - 3
+     - ``STATUS``
+     - read
+     - ``32'h0000_0000``
+     - bit 0 tables ready, bit 1 memory BIST running, bits 31:16 dropped table writes (saturating)
+   * - 4
+     - ``SQUASHES``
+     - read
+     - ``32'h0000_0000``
+     - squashes raised since the core reset (wrapping)
+   * - 5 to 15
+     - 
+     - 
+     - 
+     - read 0, writes ignored
+
+Writes to ``STATUS`` and ``SQUASHES`` are ignored. A probability byte p means that a correct prediction raises the confidence with probability (p + 1) / 256. The reset values are 117/256, 153/256, 171/256 and 171/256 for a stride of zero and 256/256 for a nonzero stride, the static probabilities of the reference slides for loads (Context-Base Computational Value Prediction with Value Compression, slide "Optimization 1: Static Forward Probability Optimization"), with memory taking the L3-miss figure.
+
+A write takes effect in the core domain before ``reg_ack`` rises, so the next access sees it. A read returns the register as it was when the core domain performed the access.
+
+Resets
+------
+
+Each domain has its own reset, and a reset of one domain alone does the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - reset
+     - effect
+   * - ``rst_n``
+     - ``ren_ready`` falls at once and stays low until 2 edges after release plus the 128-cycle table clear. Every ID is freed, lookups, results and retires in flight are dropped, no output pulses, and the core-side registers return to their reset values. After release every macro word is written to 0. The TAP goes to Test-Logic-Reset with IDCODE selected, and any memory BIST is aborted. A register access that is waiting for the core is held, and completes once the core has left reset (its write then lands in the reset values).
+   * - ``reg_rst_n``
+     - ``reg_ack`` falls at once and the register port's own state is cleared. The core-side registers keep their values. An access in progress is abandoned; the requester must lower ``reg_req`` while ``reg_rst_n`` is asserted, and the core side completes its half of the handshake by itself. The first request after release is served normally.
+   * - TAP reset (``tms`` high for five ``tck`` edges)
+     - The TAP goes to Test-Logic-Reset with IDCODE selected. The memory BIST start bit is cleared; a BIST already running finishes.
+
+No port accepts a transfer while the logic behind it is in reset. An access in the first cycle after a reset ends (after ``ren_ready`` has risen, or the first ``reg_req`` edge after ``reg_rst_n`` is released) is served normally.
+
+TAP and memory BIST
+-------------------
+
+The TAP follows IEEE 1149.1 without TRST, with a 4-bit instruction register. It is reset by five ``tck`` edges with ``tms`` high, and by ``rst_n`` through its own synchronizer on ``tck``. While that synchronizer holds the TAP in reset (from ``rst_n`` falling until two ``tck`` edges after its release), every TAP output into the core is held at 0. A part whose ``tck`` is stopped after power-up therefore never starts memory BIST, whatever its TAP flops held at power-up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 10 60
+
+   * - code
+     - instruction
+     - length
+     - data register
+   * - ``4'b0001``
+     - ``IDCODE``
+     - 32
+     - ``32'h1C0D_E001``, captured in Capture-DR; selected after reset
+   * - ``4'b1000``
+     - ``MBIST_CTRL``
+     - 1
+     - bit 0 start; captured as the current start bit, applied in Update-DR
+   * - ``4'b1001``
+     - ``MBIST_STATUS``
+     - 30
+     - bit 0 done, bit 1 fail, bits 29:2 fail flag of macro 0 to 27; captured in Capture-DR
+   * - ``4'b1111``
+     - ``BYPASS``
+     - 1
+     - captured as 0
+   * - others
+     - ``BYPASS``
+     - 1
+     - captured as 0
+
+The instruction register captures ``4'b0101`` in Capture-IR. Memory BIST starts on a rising edge of the start bit, seen in the core domain through a synchronizer after ``rst_n`` has been released. Writing start to 0 and then 1 starts a new run. A run zeroes nothing by itself: after March C- the tables are cleared again (128 cycles) before ``ren_ready`` rises. ``rst_n`` aborts a run. Done and fail pass to ``tck`` through synchronizers, and are cleared when a run starts. Macros are numbered in the order given in the specification. March C- on all 28 macros at once takes 1,280 cycles for the 128-word macros, and the run finishes within 1,300 core cycles of its start.
+
+Starting memory BIST during traffic ends prediction until the run and the table clear after it are over: ``ren_ready`` falls, responses already in flight are answered with ``prd_use`` low, and table writes of updates and clears in flight are dropped. Results and retires keep being accepted and free their entries. Starting it while ``rst_n`` is asserted does nothing.
+
+Ordering rules
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - case
+     - outcome
+   * - two lookups of one bank in one cycle
+     - the younger is looked up one cycle later and answered one cycle later; ``ren_ready`` is low for the next cycle
+   * - a lookup reading a word that an update is about to write
+     - the lookup reads a macro word as it was before the edge that registers its read address; a write at that same edge or later is not seen
+   * - two updates to one word in one cycle
+     - the younger retire's write (lane 1) is kept and the older is dropped and counted
+   * - an update and a confidence clear to one macro in one cycle
+     - the clear is written and the update is dropped and counted; entries that read the old confidence are marked and later write confidence 0
+   * - two writes to different words of one macro in one cycle
+     - the first in the priority order of the specification is written, the others are dropped and counted
+   * - a result and a retire of one ID in the same cycle or the next
+     - the trainer sees the result: its read is forwarded from verification
+   * - a flush and an allocation in one cycle
+     - the flush is applied first, and the new load takes ``rob_flush_id``
+   * - a flush and a result or retire of a flushed ID in one cycle
+     - not allowed (see the rules above); the result or retire is ignored
+   * - a flush and a result or retire of an older ID in one cycle
+     - both take effect
+   * - a result for a free ID
+     - ignored
+   * - a full tracking buffer
+     - the load is answered untracked with ``prd_use`` low and consumes no ID
+   * - a register access during core reset
+     - ``reg_ack`` is held low until the core has left reset, then the access completes
+   * - memory BIST started during traffic
+     - prediction stops as described above; the tables are cleared after the run
+   * - memory BIST started during core reset
+     - ignored

@@ -1,0 +1,275 @@
+Coriander-VP specification
+==========================
+
+Coriander-VP is the load value and stride predictor of one core of a wide out-of-order server. Rename sends it up to two loads a cycle, each with its PC and a 64-bit path-history snapshot. The predictor looks each load up in six tagged components and answers with a tracking buffer ID and, when it is confident, a value. The load/store unit later returns the actual values, and a mismatch on a used prediction raises a squash. The reorder buffer retires loads in order, which trains the tables and frees the IDs.
+
+The algorithm is the context-based computational VTAGE of "Context-Base Computational Value Prediction with Value Compression" (Ishii, 2018), sections "Context-base Computational VTAGE" and "Coverage / Accuracy Control", without its value compression cache. Each entry holds a last value and a stride, both selected by the longest matching history, and a prediction is the last value plus the stride.
+
+The block is one flat level, ``coriander``, on ASAP7 at 1.1 GHz, with 28 SRAM macros. The ports, registers, handshakes and ordering rules are in doc/interface.rst.
+
+Tables
+------
+
+There are six tagged components, c = 1 to 6, using the youngest 2, 4, 8, 16, 32 and 64 history bits. Each component is split into two banks by bit 2 of the PC, and each bank has 128 entries. An entry is held in two macros at the same index: a value macro with the 64-bit last value, and a tag macro with the word below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63
+     - valid
+   * - 62:29
+     - tag (34 bits)
+   * - 28:26
+     - confidence (3 bits)
+   * - 25:24
+     - usefulness (2 bits)
+   * - 23:0
+     - stride (24 bits, two's complement)
+
+The blacklist has two skewed ways of 128 entries. Each way is held in two copies, one read by each bank's lookup, so it takes four 64x64 macros. A 64-bit word holds two entries, the even index in bits 31:0. An entry is valid (bit 31), a 27-bit tag (bits 30:4) and a 4-bit counter (bits 3:0).
+
+The accuracy table has 32 entries of 4-bit counters in flip-flops.
+
+Macros
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - number
+     - macro
+     - contents
+   * - 0 to 11
+     - ``fakeregfile_128x64``
+     - value macro of bank b, component c, number 6b + c - 1
+   * - 12 to 23
+     - ``fakeregfile_128x64``
+     - tag macro of bank b, component c, number 12 + 6b + c - 1
+   * - 24 to 27
+     - ``fakeregfile_64x64``
+     - blacklist way w, copy k, number 24 + 2w + k
+
+Each macro has one read port and one write port on ``clk``, and registers its read address and its write inputs at the clock edge. A read of the word being written at the same edge returns the old word. The write mask selects the bits written. Lookups use the read ports. Updates, confidence clears, allocations, the table clear and memory BIST share the write port through the write scheduler.
+
+Hashes
+------
+
+``fold(x, n)`` is the XOR of the consecutive n-bit slices of x, starting at bit 0, the last slice padded with zeros. ``rotl(x, n, r)`` rotates an n-bit value left by r. For a load with PC p and history h, and component c with history length L = 2^c:
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - definition
+   * - bank
+     - p[2]
+   * - index of component c
+     - fold(p[63:3], 7) XOR fold(h[L-1:0], 7)
+   * - tag of component c
+     - p[36:3] XOR rotl(fold(h[L-1:0], 34), 34, c)
+   * - blacklist index, way 0
+     - p[8:2] XOR p[15:9] XOR p[22:16]
+   * - blacklist index, way 1
+     - p[8:2] XOR reverse(p[15:9]) XOR p[29:23]
+   * - blacklist tag
+     - p[28:2]
+   * - accuracy index
+     - fold(p[63:2], 5)
+
+``reverse`` reverses the bit order of its 7-bit argument. Bank b's lookup reads the blacklist copy k = b of both ways.
+
+Prediction
+----------
+
+Component c hits when its tag word is valid and its tag equals the load's tag. The provider is the hitting component with the longest history. With no hit the load has no provider, its value is 0 and it is not used. Otherwise the predicted value is the provider's last value plus its stride, sign-extended to 64 bits, modulo 2^64.
+
+The blacklist hits in way w when that way's entry at the load's index is valid with the load's tag; way 0 is taken when both hit. The load is blacklisted when a way hits with a counter of 8 or more. The prediction is used when all of these hold: the load is tracked, the provider's confidence is 7, the accuracy counter at the load's accuracy index is at or above ``CONTROL`` bits 7:4, the load is not blacklisted, the enable bit ``CONTROL`` bit 0 is set, and neither memory BIST nor the table clear after it is running.
+
+The lookup also chooses the allocation target for training: the lowest-numbered component above the provider (above 0 when there is none) whose entry at the load's index has usefulness 0. When every component above the provider has nonzero usefulness, the target is the component just above the provider, marked for decay. When the provider is component 6 there is no target. The blacklist victim is the hitting way, or else the first way whose entry is invalid, or else the way with the smaller counter (way 0 on a tie).
+
+The tracking buffer keeps, for each tracked load, the predicted value and a snapshot of what the lookup read: provider component, bank and index, stride, confidence and usefulness, the allocation target's component, index, tag and usefulness and its decay mark, the blacklist way, index, tag, counter and hit, the accuracy index, and whether the prediction was used.
+
+Verification
+------------
+
+A result for a live ID is compared with the value in the entry. The entry then records that a result arrived, whether the values differed, and the difference actual minus predicted, saturated to the 25-bit two's complement range. The actual value replaces the value in the entry. When the values differ and the load has a provider, the provider's confidence is cleared by a masked write of the tag macro, and a squash is raised if the prediction was used.
+
+At the edge where a confidence clear is written to a tag macro, every live entry, every lookup in flight that has read its tag words at that edge or earlier, and every update in flight whose provider is the cleared word (same bank, component and index) is marked. A marked update writes confidence 0. This keeps an update that read the old confidence from undoing the clear.
+
+Training
+--------
+
+A retire trains the tables from its entry, in update cycles 2 to 4. Let s be the snapshot's stride, d the stored difference (0 when the values matched), v the value in the entry (the actual value), and q the class from ``rob_level``.
+
+With a provider:
+
+* The new stride is s + d, computed on 26 bits. If it does not fit in 24 bits, the stride is written as 0 and the confidence as 0.
+* The value macro of the provider is written with v.
+* On a mismatch, or when the entry is marked, the confidence is written as 0 and the usefulness is decremented (saturating at 0). Otherwise the usefulness is incremented (saturating at 3), and the confidence is incremented (saturating at 7) when the random byte r of the update's lane satisfies r <= P, where P is byte q of ``PROB_STRIDE`` if the new stride is nonzero and of ``PROB_ZERO`` otherwise. When the accuracy counter at the load's accuracy index is below the threshold, P is shifted right by 2 first.
+* The tag macro of the provider is written in its confidence, usefulness and stride fields (mask ``64'h0000_0000_1FFF_FFFF``); its valid bit and tag are left alone.
+
+On a mismatch, or with no provider, the allocation target is trained:
+
+* When it is not marked for decay, both its macros are written in full: the value macro with v, the tag macro with valid 1, the load's tag for the target component, confidence 0, usefulness 0 and a stride equal to the new stride (0 with no provider).
+* When it is marked for decay, its usefulness field alone is written with the snapshot's usefulness minus 1.
+
+With a provider, the accuracy counter at the load's accuracy index is incremented (saturating at 15) on a match and halved on a mismatch. Lane 0 is applied before lane 1 when both name one counter.
+
+With a provider, the blacklist is trained. When it hit, its counter is raised by 4 (saturating at 15) on a mismatch and lowered by 1 (saturating at 0) on a match. When it missed and the values differed, the victim way's entry is written with valid 1, the load's blacklist tag and a counter of 4. Both copies of the way are written, with the half of the word that the index selects.
+
+The random bytes come from a 32-bit Fibonacci LFSR with the taps of x^32 + x^22 + x^2 + x + 1, whose new bit 0 is the XOR of bits 31, 21, 1 and 0 before the shift. It is loaded with 1 while the core reset is asserted and shifts left once every cycle after it. Update lane k takes bits 8k+7:8k of the LFSR in update cycle 2.
+
+Write scheduling
+----------------
+
+Every table write is registered in update cycle 3 and written at the edge that ends update cycle 4. Each macro writes at most one word a cycle. Where several requests meet on one macro in one cycle, the first in this order is written and the others are dropped, and each dropped request adds 1 to ``STATUS`` bits 31:16:
+
+1. confidence clear of result lane 0, then of result lane 1 (two clears of one word count once),
+2. provider update of retire lane 1, then of retire lane 0,
+3. allocation or decay of retire lane 1, then of retire lane 0,
+4. blacklist write of retire lane 1, then of retire lane 0.
+
+The table clear after a reset or memory BIST, and memory BIST itself, own every write port while they run, and other requests are dropped without being counted.
+
+Pipelines
+---------
+
+Cycle n ends at edge n, and edge 0 is the edge that accepts the transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - prediction
+     - verification
+     - update
+   * - 0
+     - request registered, ID allocated
+     - result and one-hot ID registered
+     - retire and one-hot ID registered at the buffer
+   * - 1
+     - bank steering and hashes, captured by the macros' address registers
+     - buffer read by ID, 64-bit compare, difference, squash decision
+     - buffer read by ID, forwarded from verification
+   * - 2
+     - macro read, tag compare, provider select, blacklist and accuracy read
+     - squash registered, actual value and difference written, clear requested
+     - new stride, confidence, usefulness and counters
+   * - 3
+     - value plus stride, confidence, accuracy and blacklist gating
+     - ``lsu_squash`` at the south edge
+     - write requests scheduled per macro
+   * - 4
+     - buffer write, response registered
+     - 
+     - macro writes
+   * - 5
+     - ``prd_*`` at the north edge
+     - 
+     - 
+
+A prediction takes 5 cycles, or 6 for the younger of a pair of loads of one bank, whose lookup starts a cycle later. A squash takes 3 cycles. The buffer read by ID, the 64-bit compare and the squash decision sit in verification cycle 1, and ``lsu_id`` and ``rob_id`` are decoded to one-hot entry selects before their input registers so that the read mux starts at the edge.
+
+The trainer's buffer read is forwarded from the verification cycle 2 registers when a result and the retire of the same ID are accepted at the same edge or the retire one edge later, so that the trainer sees the result in both cases.
+
+The tables hold the last retired value, and a lookup does not see instances of the same load still in flight. The stride is therefore learned against the base that the lookup saw (stride used plus stored difference), which predicts correctly while the number of instances in flight stays steady. A change in that number costs one misprediction and a relearned stride. A speculative window that searched the buffer at lookup would need two more search and read ports on every entry, and is not built.
+
+Reset and table clear
+---------------------
+
+``rst_n`` and ``reg_rst_n`` each pass a two-stage synchronizer whose flops are cleared asynchronously, so the synchronized reset asserts at once and is released on the second edge. Every other flop resets synchronously from the synchronized reset, because no ASAP7 scan flop has an asynchronous reset. ``ren_ready`` and ``reg_ack`` are gated by the synchronized reset itself. In test mode the synchronizers are bypassed and the raw reset pins drive their outputs.
+
+After the core reset, and after every memory BIST run, the block writes 0 to every word of every macro, one address a cycle for 128 cycles (the 64-word macros take addresses 0 to 63), before ``ren_ready`` rises. No lookup reads an unwritten word. The BIST controller runs the clear through the same wrapper muxes as March C-.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - relation
+   * - core
+     - ``clk``
+     - 0.909 ns; 10 ns in scan shift
+     - 
+   * - register port
+     - ``reg_clk``
+     - 10 ns
+     - asynchronous to ``clk``
+   * - TAP
+     - ``tck``
+     - 20 ns
+     - asynchronous to ``clk``
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - as above
+   * - ``shift``
+     - 1
+     - 1
+     - ``clk``, ``reg_clk`` and ``tck`` at 10 ns from the tester
+   * - ``capture``
+     - 1
+     - 0
+     - ``clk`` at 0.909 ns, the others as in ``func``
+   * - ``mbist``
+     - 0
+     - 0
+     - as in ``func``, with the BIST muxes selected by case analysis
+
+Uncertainty is 27 ps for setup and 8 ps for hold in every mode. Every clock gate is an integrated clock gate whose test enable is ``scan_en``.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - signal
+     - scheme
+   * - ``reg_clk``
+     - ``clk``
+     - ``reg_req``
+     - two-stage synchronizer; address, write and data are held by the handshake
+   * - ``clk``
+     - ``reg_clk``
+     - core acknowledge
+     - two-stage synchronizer; read data held until the request falls
+   * - ``tck``
+     - ``clk``
+     - BIST start
+     - two-stage synchronizer, rising edge detected in ``clk``
+   * - ``clk``
+     - ``tck``
+     - BIST done and fail flags
+     - two-stage synchronizers; the fail flags stand still once done is set
+   * - ``clk`` reset
+     - ``tck``
+     - TAP power-up reset
+     - reset synchronizer on ``tck``
+   * - pins
+     - each domain
+     - ``rst_n``, ``reg_rst_n``
+     - reset synchronizers
+
+Test
+----
+
+Every flop except the asynchronously cleared reset synchronizer stages is a scan flop (``SDFH``). The flops are stitched by placement into 24 chains whose lengths differ by at most 2%. A chain that passes from one clock domain to another does so through a lockup latch (``DLLx1``). Clock gates are ``ICGx1`` with their test enable on ``scan_en``.
+
+Memory BIST runs March C- on all 28 macros at once: up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up (r0), one operation a cycle, with an all-zero and an all-one background. Each macro wrapper holds the BIST muxes and a comparator with a sticky fail flag. A 64-word macro skips the addresses 64 to 127. The run takes 1,280 cycles plus its pipeline, and is started and read through the TAP.
