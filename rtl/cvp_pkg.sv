@@ -1,5 +1,8 @@
 package cvp_pkg;
 
+  // tracking buffer size, set from the first synthesis
+  localparam int TRACK_ENTRIES = 64;
+
   // table geometry
   localparam int COMPONENTS = 6;
   localparam int BANKS = 2;
@@ -67,6 +70,7 @@ package cvp_pkg;
     logic [BL_COUNT_W-1:0]  bl_count;
     logic [ACC_INDEX_W-1:0] acc_index;
     logic                   used;
+    logic                   marked;
   } snapshot_t;
 
   // one finished lookup, handed to the tracking buffer and the response registers in lookup cycle 4
