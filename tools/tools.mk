@@ -1,0 +1,54 @@
+# synthesis
+SYNTHESIS = gatesyn
+SYNTH_SCRIPT = $(ROOT)/tools/synth.tcl
+synthesize = $(SYNTHESIS) $(SYNTH_SCRIPT)
+
+# layout
+ROUTER = laypnr
+route = $(ROUTER) -no_init -no_splash -exit -threads $(NUM_CORES)
+
+# simulation
+SIMULATOR = poppy
+simulate = $(SIMULATOR) sim
+
+# equivalence
+# The checker refuses paths through links and inputs in its own folder, so
+# it runs in the real build folder with the netlists one folder below.
+EQUIVALENCE = eqcheck
+EQUIVALENCE_WALL = 3600
+EQUIVALENCE_DIR = $(shell realpath -m $(BUILD_DIR))/equivalence
+comma = ,
+space = $(empty) $(empty)
+
+define check_equivalence
+	rm -rf $(EQUIVALENCE_DIR)
+	mkdir -p $(EQUIVALENCE_DIR)/in
+	cp $(SYNTH_NETLIST) $(EQUIVALENCE_DIR)/in/netlist.v
+	cp -r $(SYNTH_STAGES) $(EQUIVALENCE_DIR)/in/stages
+	$(SYNTHESIS) ref --top $(DESIGN_NAME) $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib)) \
+	  -o $(EQUIVALENCE_DIR)/in/reference.v --findings $(EQUIVALENCE_DIR)/in/reference.findings $(RTL_FILES)
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
+	  "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+	  "verilog_design1_top: '$(DESIGN_NAME)'" \
+	  "verilog_design2_top: '$(DESIGN_NAME)'" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIB_FILES),'$(lib)'))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: [clk, reg_clk, tck]" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/stages']" \
+	  "threads: $(NUM_CORES)" \
+	  "budget_wall_s: $(EQUIVALENCE_WALL)" \
+	  "report_json: 'report.json'" \
+	  "log_file: 'equivalence.log'" \
+	  > $(EQUIVALENCE_DIR)/job.yaml
+	cd $(EQUIVALENCE_DIR) && $(EQUIVALENCE) --config job.yaml
+endef
+
+# tool names for make's command line
+.PHONY: eqcheck
+eqcheck: equivalence
