@@ -1,0 +1,84 @@
+export DESIGN_NAME = coriander
+export PLATFORM = asap7
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export NUM_CORES = 4
+
+# folders
+export ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export BUILD_DIR ?= $(ROOT)/build/$(DESIGN_NAME)
+export LOG_DIR = $(BUILD_DIR)/logs
+export REPORT_DIR = $(BUILD_DIR)/reports
+export KIT_DIR = $(ROOT)/build/kit
+
+# sources
+# A trial size of the tracking buffer builds in a folder of its own, from a
+# copy of the package with TRACK_ENTRIES changed.
+PACKAGE = $(ROOT)/rtl/cvp_pkg.sv
+ifneq ($(TRACK_ENTRIES),)
+BUILD_DIR = $(ROOT)/build/$(DESIGN_NAME)_track$(TRACK_ENTRIES)
+PACKAGE = $(BUILD_DIR)/rtl/cvp_pkg.sv
+endif
+export RTL_FILES = $(PACKAGE) $(filter-out $(ROOT)/rtl/cvp_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/*.sv)))
+MACROS = fakeregfile_128x64 fakeregfile_64x64
+
+# constraints
+export SDC_FILE = $(ROOT)/constraints/coriander_flow.sdc
+export SDC_DIR = /opt/signoff
+SDC_SOURCES = $(wildcard $(ROOT)/constraints/*.sdc)
+
+# libraries
+# LVT gives the flops and the clock buffers, SLVT serves late paths. RVT is
+# read for the instantiated clock gate and the port driver alone.
+KIT_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+CELL_GROUPS = SEQ INVBUF SIMPLE AO OA
+kit_libs = $(foreach vt,LVT SLVT,$(foreach group,$(CELL_GROUPS),$(KIT_DIR)/lib/asap7sc7p5t_$(group)_$(vt)_$(1).lib)) \
+  $(KIT_DIR)/lib/asap7sc7p5t_SEQ_RVT_$(1).lib $(KIT_DIR)/lib/asap7sc7p5t_INVBUF_RVT_$(1).lib
+export SLOW_LIB_FILES = $(call kit_libs,SS) $(foreach macro,$(MACROS),$(KIT_LIB_DIR)/$(macro).lib)
+export FAST_LIB_FILES = $(call kit_libs,FF) $(foreach macro,$(MACROS),$(KIT_LIB_DIR)/$(macro).lib)
+export TYPICAL_LIB_FILES = $(call kit_libs,TT) $(foreach macro,$(MACROS),$(KIT_LIB_DIR)/$(macro).lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+export MACRO_POWER_LIB_FILES = $(foreach macro,$(MACROS),$(KIT_DIR)/power/$(macro).lib)
+
+# physical views
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF = $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_LEF = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export SETRC = $(PLATFORM_DIR)/setRC.tcl
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# cells
+# Every flop must have a scan twin (DFFHQN to SDFH), so DFFHQx4, DFFLQx4 and
+# the latches are barred. Scan flops and lockup latches come in by script
+# after the floorplan, clock gates only where the RTL instantiates them, and
+# the small xp sizes are barred as in the platform. DFFASRHQNx1 stays for the
+# reset synchronizers.
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHL* DLL* SDF* ICG* *_ASAP7_75t_R
+
+# synthesis
+export SYNTH_NETLIST = $(BUILD_DIR)/1_synth.v
+export SYNTH_STAGES = $(BUILD_DIR)/1_synth_stages
+export SYNTH_LIB_FILES = $(SLOW_LIB_FILES)
+export SYNTH_DONT_USE = $(DONT_USE_CELLS)
+export SYNTH_EFFORT = medium
+
+# layout
+export CORE_UTILIZATION = 63
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# floorplan
+export CORE_ASPECT_RATIO = 0.2
+export CORE_MARGIN = 2.16
+export MACRO_PLACE_HALO = 1.0 1.0
+export MACRO_GROUP_DENSITY = 40
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE = 25
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PLACE_DENSITY = 0.62
+
+# power grid
+export BUMP_PITCH = 50
+export BUMP_LANDING = 16
+export SUPPLY_VOLTAGE = 0.70
+export IR_ACTIVITY = 0.2
