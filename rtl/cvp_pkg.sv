@@ -1,7 +1,7 @@
 package cvp_pkg;
 
   // tracking buffer size, set from the first synthesis
-  localparam int TRACK_ENTRIES = 64;
+  localparam int TRACK_ENTRIES = 48;
 
   // table geometry
   localparam int COMPONENTS = 6;
