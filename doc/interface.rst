@@ -228,7 +228,11 @@ The load/store unit returns up to two results a cycle and cannot be stalled. A r
 * ``lsu_squash[k]`` pulses with ``lsu_squash_id_k`` equal to the result's ID, if ``prd_use`` was high for that load,
 * the actual value replaces the prediction in the entry, for training.
 
-A result accepted at edge n gives its squash in the cycle that ends at edge n+3, on the same lane. The squash latency is 3 cycles, within the specification's limit of 4. A result that matches gives no squash. A mismatch of a load that was not used gives no squash but still clears the confidence. A second result for the same ID is compared with the value stored by the first.
+A result accepted at edge n gives its squash in the cycle that ends at edge n+3, on the same lane. The squash latency is 3 cycles, within the specification's limit of 4. A result that matches gives no squash. A mismatch of a load that was not used gives no squash but still clears the confidence.
+
+A squash can name a load that was retired or flushed after its result was accepted, and the reorder buffer ignores it. Because the squash latency is shorter than the prediction latency, such an ID cannot have been answered to a new load before the squash.
+
+A second result for the same ID is compared with the value stored by the first, also when it arrives one edge later (the stored value is then forwarded). Two results of one ID at one edge are taken in lane order: lane 1 is compared with lane 0's actual value. The entry keeps the outcome of the last result: its mismatch flag and difference replace the earlier ones, and the difference is taken against the value the entry held.
 
 A result for an ID that is free at the edge that accepts it is ignored: it gives no squash, no confidence clear and no write.
 
@@ -241,7 +245,7 @@ The reorder buffer retires loads in order, up to two a cycle, lane 0 being the o
 
 Two rules bind the neighbours around a flush, because the block cannot tell them apart otherwise:
 
-* Rename sends no request from the cycle that the flush is decided until every earlier lookup has been answered, and the reorder buffer sends ``rob_flush`` only then. A load whose response is still in flight has no ID known to the reorder buffer, and naming the next ID in order would free older live entries when the buffer is full.
+* Rename sends no request from the cycle that the flush is decided until every earlier lookup has been answered, and the reorder buffer sends ``rob_flush`` only then. The hold ends at the flush edge: a request accepted at that edge is on the correct path and takes ``rob_flush_id``. A load whose response is still in flight has no ID known to the reorder buffer, and naming the next ID in order would free older live entries when the buffer is full.
 * The load/store unit returns no result for a flushed load at or after the flush edge. A late result would otherwise be compared against the new owner of the reused ID.
 
 A flush that nevertheless arrives with lookups in flight cancels all of them: they are answered with ``prd_tracked`` low, and their IDs are freed with the others. This is the plan's rule for lookups in flight, and it is correct whenever ``rob_flush_id`` names an answered load.

@@ -96,7 +96,14 @@ Verification
 
 A result for a live ID is compared with the value in the entry. The entry then records that a result arrived, whether the values differed, and the difference actual minus predicted, saturated to the 25-bit two's complement range. The actual value replaces the value in the entry. When the values differ and the load has a provider, the provider's confidence is cleared by a masked write of the tag macro, and a squash is raised if the prediction was used.
 
-At the edge where a confidence clear is written to a tag macro, every live entry, every lookup in flight that has read its tag words at that edge or earlier, and every update in flight whose provider is the cleared word (same bank, component and index) is marked. A marked update writes confidence 0. This keeps an update that read the old confidence from undoing the clear.
+A confidence clear is requested in verification cycle 2, scheduled with the updates in the next cycle, and written at result edge + 4, where it competes with the updates of retires accepted at the result edge. At the edge where it is written, everything whose provider is the cleared word (same bank, component and index) is marked:
+
+* every live entry, including one whose retire is accepted at that edge,
+* a lookup snapshot written into the buffer at that edge,
+* every lookup that registered its read address at that edge or earlier and has not yet written the buffer (lookup cycles 2 to 4),
+* every update that read the buffer at that edge or earlier and has not yet written its macro, including one whose write is already registered.
+
+A marked update writes confidence 0. This keeps an update that read the old confidence from undoing the clear. Entries and lookups with another provider are not marked.
 
 Training
 --------
@@ -172,7 +179,7 @@ Cycle n ends at edge n, and edge 0 is the edge that accepts the transfer.
 
 A prediction takes 5 cycles, or 6 for the younger of a pair of loads of one bank, whose lookup starts a cycle later. A squash takes 3 cycles. The buffer read by ID, the 64-bit compare and the squash decision sit in verification cycle 1, and ``lsu_id`` and ``rob_id`` are decoded to one-hot entry selects before their input registers so that the read mux starts at the edge.
 
-The trainer's buffer read is forwarded from the verification cycle 2 registers when a result and the retire of the same ID are accepted at the same edge or the retire one edge later, so that the trainer sees the result in both cases.
+The trainer's buffer read is forwarded from the verification cycle 2 registers when a result and the retire of the same ID are accepted at the same edge or the retire one edge later, so that the trainer sees the result in both cases. A retire at the result edge takes the forward in update cycle 2, and a retire one edge later takes it in update cycle 1. Verification forwards to itself in the same way: a second result of one ID one edge later is compared with the value that the first is writing.
 
 The tables hold the last retired value, and a lookup does not see instances of the same load still in flight. The stride is therefore learned against the base that the lookup saw (stride used plus stored difference), which predicts correctly while the number of instances in flight stays steady. A change in that number costs one misprediction and a relearned stride. A speculative window that searched the buffer at lookup would need two more search and read ports on every entry, and is not built.
 
