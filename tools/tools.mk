@@ -11,6 +11,13 @@ route = $(ROUTER) -no_init -no_splash -exit -threads $(NUM_CORES)
 SIMULATOR = poppy
 simulate = $(SIMULATOR) sim
 
+# The own checks keep their simulations to the flow's share of the machine.
+# A random start state draws every register and memory of one module from
+# the seed. That module's assertions are dropped there, because they would
+# judge the state before the first reset.
+check_simulate = $(simulate) --threads $(NUM_CORES) --build-threads $(NUM_CORES)
+check_random_start = --two-state=random:{seed} --two-state-module {module} --two-state-no-assert
+
 # equivalence
 # The checker refuses paths through links and inputs in its own folder, so
 # it runs in the real build folder with the netlists one folder below.
