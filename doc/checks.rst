@@ -1,0 +1,98 @@
+Coriander-VP own checks
+=======================
+
+Sign-off covers timing, layout, the testbench, equivalence and crossings. The checks below cover the targets that it does not measure: the scan chains in shift, known control outputs after reset, memory BIST through the TAP, the threshold voltage mix, the hold buffers and the scan structure. Each is a script in ``checks/`` with a make target of its own. A check prints one ``PASS`` or ``FAIL`` line for every rule, with its figure, and a closing line with the check's name and verdict, and it exits with 1 on any failure. A missing input, a missing tool, a missing report section or a line that cannot be read is a failure too, never a skip.
+
+Inputs
+------
+
+The checks read the routed design. Before routing they are pointed at an earlier stitched netlist and DEF on the make command line, for example ``make checks FINAL_NETLIST=build/coriander/4_scan.v FINAL_DEF=build/coriander/4_scan.def``. The chain order file must be the one written with that netlist, since the clock tree stage writes it again. No check target has a flow file as a prerequisite, so a check never starts a layout stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - make variable
+     - default
+     - contents
+   * - ``FINAL_NETLIST``
+     - ``build/coriander/6_final.v``
+     - flat netlist with the scan chains stitched
+   * - ``FINAL_DEF``
+     - ``build/coriander/6_final.def``
+     - DEF of the same layout
+   * - ``SCAN_CHAINS``
+     - ``build/coriander/scan_chains.txt``
+     - chain order file, one line per flop: chain, position, instance, clock
+   * - ``CHECK_DIR``
+     - ``build/coriander/checks``
+     - simulation folders, logs and the cell models
+
+Netlists are simulated with models of the standard cells that ``checks/cell_models.py`` writes from the kit's Liberty at run time, and with empty models for the cells without signal pins (taps, fillers, decaps). The macros are simulated with ``macros/*.sv``. The RTL is simulated with the clock gate model in ``tb/cells/``. The simulator's command line and options come from ``tools/tools.mk``.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 22 34
+
+   * - make target
+     - what it runs
+     - figure
+     - pass rule
+   * - ``check-scan-shift``
+     - ``scan_shift.py``: simulation of the netlist in shift mode (``test_mode`` and ``scan_en`` at 1, ``clk``, ``reg_clk`` and ``tck`` as one 10 ns clock), a random pattern through all 24 chains at once for the longest chain plus 32 cycles, then every listed flop read back
+     - per chain, the delay from ``scan_in`` to ``scan_out`` in cycles, its polarity, and the flops that read back right
+     - every chain repeats its pattern with exactly the delay and polarity that the chain order file gives, and every flop holds the value that its position and the inversion of each ``QN`` before it give
+   * - ``check-reset-x``
+     - ``reset_x.py``, once on the RTL (``check-reset-x-rtl``) and once on the netlist (``check-reset-x-netlist``): 400 core cycles from the release of ``rst_n``, with one lookup and one register read, in four states from unknown registers and macros, and again from three random start states
+     - control bits known, over 11 bits and 400 cycles a run
+     - ``ren_ready``, ``prd_valid``, ``prd_tracked``, ``prd_use``, ``lsu_squash``, ``reg_ack`` and ``tdo`` are never unknown, every random start gives the same trace as every other run, and the lookup and the register read are answered
+   * - ``check-mbist``
+     - ``mbist_tap.py``: simulation of the netlist, IDCODE read, memory BIST started by ``MBIST_CTRL`` and polled through ``MBIST_STATUS``, then the whole status read
+     - core cycles from the start's Update-DR to the first poll that sees done, and the macros that pass
+     - IDCODE ``32'h1C0D_E001``, done within 2,000 core cycles, fail bit and all 28 macro flags 0
+   * - ``check-cell-mix``
+     - ``cell_mix.py``: the components of the DEF against the cell LEF
+     - SLVT share of the cells, hold buffer share of the cell area
+     - SLVT at most 28% of cells, hold buffers under 7% of cell area
+   * - ``check-scan-structure``
+     - ``scan_structure.py``: the chains traced through the netlist from ``scan_in`` to ``scan_out``, and compared with the chain order file
+     - chains, flops a chain and their spread, clock-domain crossings
+     - 24 chains from ``scan_in[k]`` to ``scan_out[k]``, every scan flop on one chain, lengths within 2%, a lockup latch at every crossing, no synchronizer first stage out of place, and the chain order file as traced
+
+``make checks`` runs all five. With ``make -k checks`` every check runs even when one fails.
+
+Counting rules
+--------------
+
+The cells of the cell mix are the standard cell instances of the DEF. Macros and the cells without signal pins (taps, fillers and decaps) are not counted, in number or in area. Hold buffers are the instances whose names start with ``hold``, the prefix that the router's hold repair gives every buffer it inserts (``hold1``, ``hold2`` and so on). A hold buffer that is renamed later is therefore not counted.
+
+The scan structure check follows scan data through buffers and inverters, and a register's clock back through buffers, inverters and clock gates to ``clk``, ``reg_clk`` or ``tck``. A crossing is a pair of neighbouring flops on a chain with different clocks. It needs a latch between them that is transparent while its clock is low, on the clock of the launching flop (``DLLx1``). Synchronizer stages are found by name: the first stage of a synchronizer is ``<name>_sync.stage`` and its second stage ``<name>_sync.q``, with the same bit index. A first stage may stand on a chain only directly in front of its own second stage, so that its output feeds no other flop and no chain ends on it. The flops without scan must all be the stages of the reset synchronizers.
+
+In the shift simulation ``scan_in`` changes 1 ns after a falling edge and ``scan_out`` is read 1 ns before the rising edge. The expected delay and polarity of a chain come from a model of its flops in that order of events. A lockup latch adds no cycle, and a falling-edge flop adds one only at the head of a chain. Every scan flop inverts, because ``SDFH`` and ``SDFL`` have only ``QN``.
+
+The MBIST figure is taken through the TAP, as a tester sees it. It includes the crossing of done into ``tck`` and up to one poll of five ``tck`` cycles (110 core cycles), so it lies above the run's own length.
+
+The random start states draw every register and memory of ``coriander`` from a seed. The RTL's assertions are dropped in those runs, because a random start can leave the synchronized resets released before ``rst_n`` first falls, and the assertions would then judge a state that no reset has set.
+
+Planted faults
+--------------
+
+Each check is seen to fail on planted faults by a script in ``tests/cases/``, which works on copies of the inputs and runs the check's make target on them. ``make check-faults`` runs them all, with the floorplan target check's own script. A script stops with ``missed`` and the check's output when a fault is not named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - planted faults, each expected as a ``FAIL`` line
+   * - ``scan_shift_faults.sh``
+     - a flop left out of one chain in the chain order file, an inverter put in front of the scan input of one flop, no chain order file
+   * - ``reset_x_faults.sh``
+     - ``prd_valid`` taken out of the core reset in a copy of the RTL (unknown from X, different between random starts), ``tdo`` left without a driver in the netlist
+   * - ``mbist_faults.sh``
+     - read data bit 4 stuck at 1 in every macro (all 28 fail), the same in the 64-word macros alone (macros 24 to 27 fail), no netlist
+   * - ``cell_mix_faults.sh``
+     - 12,000 LVT cells turned into SLVT, every buffer and inverter named as a hold buffer, a DEF without its COMPONENTS section
+   * - ``scan_structure_faults.sh``
+     - a lockup latch taken out, a chain that ends on a synchronizer first stage, a first stage followed by another flop, a scan input left open, two flops swapped in the chain order file
