@@ -215,7 +215,7 @@ Lookup requests and predictions
 
 The bank of a load is bit 2 of its PC. A pair of loads in different banks, or a single load, is answered 5 cycles after acceptance: accepted at edge n, ``prd_valid`` is high in the cycle that ends at edge n+5. A pair of one bank is answered in two responses. The older load is answered at edge n+5 on lane 0 alone, and the younger at edge n+6 on lane 0 alone. Responses leave in request order, and lane 0 of a response is never younger than lane 1.
 
-Each accepted load is allocated an ID at acceptance, in request order, from a circular buffer: the IDs follow each other modulo N. When the entry that is next in order is still live, the buffer is full. The load is then answered with ``prd_tracked`` low, is never verified or trained, and consumes no ID. A younger load accepted at the same edge is then untracked too. An entry that is freed at edge n can be allocated at edge n+1 and later.
+Each accepted load is allocated an ID at acceptance, in request order, from a circular buffer: the IDs follow each other modulo N. When the entry that is next in order is still live, the buffer is full. The load is then answered with ``prd_tracked`` low, is never verified or trained, and consumes no ID. A younger load accepted at the same edge is then untracked too. The ID is taken in the cycle after acceptance, so an entry that a retire frees at edge n can be taken by a load accepted at edge n or later.
 
 ``prd_use`` is high when the longest-history hit has confidence 7, the accuracy counter of the load's PC is at or above the threshold, the PC is not blacklisted, the enable bit is set, and the load is tracked. ``prd_value_k`` is the provider's last value plus its sign-extended stride, computed modulo 2^64, and 0 when no component hits. The specification defines the tables that give these.
 
@@ -248,7 +248,7 @@ Two rules bind the neighbours around a flush, because the block cannot tell them
 * Rename sends no request from the cycle that the flush is decided until every earlier lookup has been answered, and the reorder buffer sends ``rob_flush`` only then. The hold ends at the flush edge: a request accepted at that edge is on the correct path and takes ``rob_flush_id``. A load whose response is still in flight has no ID known to the reorder buffer, and naming the next ID in order would free older live entries when the buffer is full.
 * The load/store unit returns no result for a flushed load at or after the flush edge. A late result would otherwise be compared against the new owner of the reused ID.
 
-A flush that nevertheless arrives with lookups in flight cancels all of them: they are answered with ``prd_tracked`` low, and their IDs are freed with the others. This is the plan's rule for lookups in flight, and it is correct whenever ``rob_flush_id`` names an answered load.
+A flush that nevertheless arrives with lookups in flight is applied in the cycle after the edge that accepts it. A flush accepted at edge n cancels every lookup answered at edge n+2 or later: they are answered with ``prd_tracked`` low, and their IDs are freed with the others. A lookup answered at edge n+1 was already in the response register and is answered as it was, although the flush frees its ID. When ``rob_flush_id`` names an answered load, every such lookup is younger than the flush point, and the reorder buffer discards its answer with the flushed loads.
 
 Register port
 -------------
@@ -318,6 +318,8 @@ Each domain has its own reset, and a reset of one domain alone does the followin
      - The TAP goes to Test-Logic-Reset with IDCODE selected. The memory BIST start bit is cleared; a BIST already running finishes.
 
 No port accepts a transfer while the logic behind it is in reset. An access in the first cycle after a reset ends (after ``ren_ready`` has risen, or the first ``reg_req`` edge after ``reg_rst_n`` is released) is served normally.
+
+In test mode (``test_mode`` high) the reset synchronizers are bypassed, and each reset pin drives its domain's synchronous resets directly. A reset then acts only on the edges that each domain's clock gives while the pin is low, and is released at once. The tester holds ``rst_n`` low across at least two edges of ``clk`` and ``tck``, and ``reg_rst_n`` across two edges of ``reg_clk``. A shorter pulse in test mode may leave the TAP's registers, the BIST start bit among them, as they were.
 
 TAP and memory BIST
 -------------------

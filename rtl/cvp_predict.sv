@@ -143,11 +143,19 @@ module cvp_predict
   assign lookup_0 = lane[0];
   assign lookup_1 = lane[1];
 
+  // cleared with the valid bits, so that no field is left standing in reset
   always_ff @(posedge clk) begin
-    prd_id_0 <= lane[0].valid ? lane[0].id : '0;
-    prd_id_1 <= lane[1].valid ? lane[1].id : '0;
-    prd_value_0 <= valid[0] ? lane[0].value : '0;
-    prd_value_1 <= valid[1] ? lane[1].value : '0;
+    if (!rst_sync_n) begin
+      prd_id_0 <= '0;
+      prd_id_1 <= '0;
+      prd_value_0 <= '0;
+      prd_value_1 <= '0;
+    end else begin
+      prd_id_0 <= lane[0].valid ? lane[0].id : '0;
+      prd_id_1 <= lane[1].valid ? lane[1].id : '0;
+      prd_value_0 <= valid[0] ? lane[0].value : '0;
+      prd_value_1 <= valid[1] ? lane[1].value : '0;
+    end
   end
 
 endmodule
