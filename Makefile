@@ -12,11 +12,30 @@ FLOORPLAN_DB = $(BUILD_DIR)/2_floorplan.odb
 PDN_DB = $(BUILD_DIR)/3_pdn.odb
 PLACE_DB = $(BUILD_DIR)/4_place.odb
 PLACE_DEF = $(BUILD_DIR)/4_place.def
+SCAN_DB = $(BUILD_DIR)/4_scan.odb
+SCAN_DEF = $(BUILD_DIR)/4_scan.def
+SCAN_NETLIST = $(BUILD_DIR)/4_scan.v
+SCAN_CHAINS = $(BUILD_DIR)/scan_chains.txt
+CTS_DB = $(BUILD_DIR)/5_cts.odb
+GROUTE_DB = $(BUILD_DIR)/5_1_groute.odb
+ROUTE_DB = $(BUILD_DIR)/5_2_route.odb
+ECO_DB = $(BUILD_DIR)/5_3_eco.odb
+FINAL_DB = $(BUILD_DIR)/6_final.odb
+FINAL_OUTPUTS = $(addprefix $(BUILD_DIR)/6_final.,def v spef) $(BUILD_DIR)/$(DESIGN_NAME).lef
+FINAL_GDS = $(BUILD_DIR)/6_final.gds
+VIEW_DIR = $(BUILD_DIR)/views
+MODES = func shift capture mbist
+VIEW_CORNERS = slow fast typical
+MODE_SDCS = $(foreach mode,$(MODES),$(VIEW_DIR)/$(DESIGN_NAME)_$(mode).sdc)
+MODEL_SDC = $(VIEW_DIR)/$(DESIGN_NAME)_model.sdc
+TIMING_MODELS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_NAME)_$(corner).lib)
+LAYOUT_PICTURE = $(ROOT)/runs/layout.png
+STAGE_SCRIPTS = $(SCRIPT_DIR)/chains.tcl $(SCRIPT_DIR)/timing.tcl
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
 
-.PHONY: all synth floorplan pdn place picture model bench early early-netlist equivalence macro-views clean FORCE
+.PHONY: all synth floorplan pdn place scan cts groute route eco final gds views layout-picture picture model bench early early-netlist equivalence macro-views clean FORCE
 
-all: place
+all: final
 
 # A stage runs again when the content of its inputs changes. Each stamp holds
 # their sums and is rewritten only when these differ, so dates do not count.
@@ -89,6 +108,118 @@ $(PLACE_DB): $(STAMP_DIR)/place.sha
 $(PLACE_DEF): $(PLACE_DB)
 	test -f $@
 
+# scan stitching
+scan: $(SCAN_DB) $(SCAN_DEF) $(SCAN_NETLIST)
+
+$(STAMP_DIR)/scan.sha: $(PLACE_DB) $(SCRIPT_DIR)/scan.tcl $(STAGE_SCRIPTS) $(SDC_SOURCES) $(ROOT)/flow/config.mk $(LIB_FILES) FORCE
+	@$(call update_stamp,)
+
+$(SCAN_DB): $(STAMP_DIR)/scan.sha
+	INPUT_DB=$(PLACE_DB) OUTPUT_DB=$@ OUTPUT_DEF=$(SCAN_DEF) OUTPUT_VERILOG=$(SCAN_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) \
+	  $(route) $(SCRIPT_DIR)/scan.tcl 2>&1 | tee $(LOG_DIR)/4_scan.log
+
+$(SCAN_DEF) $(SCAN_NETLIST): $(SCAN_DB)
+	test -f $@
+
+# clock tree
+# The stage also regroups the chains by clock leaf and writes their order again.
+cts: $(CTS_DB)
+
+$(STAMP_DIR)/cts.sha: $(SCAN_DB) $(SCRIPT_DIR)/cts.tcl $(STAGE_SCRIPTS) $(SDC_SOURCES) $(ROOT)/flow/config.mk $(SLOW_LIB_FILES) $(FAST_LIB_FILES) FORCE
+	@$(call update_stamp,$(CTS_ARGS))
+
+$(CTS_DB): $(STAMP_DIR)/cts.sha
+	INPUT_DB=$(SCAN_DB) OUTPUT_DB=$@ SCAN_CHAINS=$(SCAN_CHAINS) \
+	  $(route) $(SCRIPT_DIR)/cts.tcl 2>&1 | tee $(LOG_DIR)/5_cts.log
+
+# global route
+groute: $(GROUTE_DB)
+
+$(STAMP_DIR)/groute.sha: $(CTS_DB) $(SCRIPT_DIR)/groute.tcl $(STAGE_SCRIPTS) $(SDC_SOURCES) $(ROOT)/flow/config.mk $(SLOW_LIB_FILES) $(FAST_LIB_FILES) FORCE
+	@$(call update_stamp,)
+
+$(GROUTE_DB): $(STAMP_DIR)/groute.sha
+	INPUT_DB=$(CTS_DB) OUTPUT_DB=$@ \
+	  $(route) $(SCRIPT_DIR)/groute.tcl 2>&1 | tee $(LOG_DIR)/5_1_groute.log
+
+# detailed route
+route: $(ROUTE_DB)
+
+$(STAMP_DIR)/route.sha: $(GROUTE_DB) $(SCRIPT_DIR)/route.tcl $(STAGE_SCRIPTS) $(SDC_SOURCES) $(ROOT)/flow/config.mk $(SLOW_LIB_FILES) $(FAST_LIB_FILES) FORCE
+	@$(call update_stamp,)
+
+$(ROUTE_DB): $(STAMP_DIR)/route.sha
+	INPUT_DB=$(GROUTE_DB) OUTPUT_DB=$@ OUTPUT_SPEF=$(BUILD_DIR)/5_2_route.spef \
+	  $(route) $(SCRIPT_DIR)/route.tcl 2>&1 | tee $(LOG_DIR)/5_2_route.log
+
+# repair on the routed block
+eco: $(ECO_DB)
+
+$(STAMP_DIR)/eco.sha: $(ROUTE_DB) $(SCRIPT_DIR)/eco.tcl $(STAGE_SCRIPTS) $(SDC_SOURCES) $(ROOT)/flow/config.mk $(SLOW_LIB_FILES) $(FAST_LIB_FILES) \
+  $(wildcard $(ECO_PARASITICS)/*.spef) FORCE
+	@$(call update_stamp,$(ECO_PARASITICS))
+
+$(ECO_DB): $(STAMP_DIR)/eco.sha
+	INPUT_DB=$(ROUTE_DB) OUTPUT_DB=$@ OUTPUT_SPEF=$(BUILD_DIR)/5_3_eco.spef \
+	  $(route) $(SCRIPT_DIR)/eco.tcl 2>&1 | tee $(LOG_DIR)/5_3_eco.log
+
+# finish
+final: $(FINAL_DB) $(FINAL_OUTPUTS)
+
+$(STAMP_DIR)/final.sha: $(ECO_DB) $(SCRIPT_DIR)/final.tcl $(STAGE_SCRIPTS) $(SDC_SOURCES) $(ROOT)/flow/config.mk $(SLOW_LIB_FILES) $(FAST_LIB_FILES) FORCE
+	@$(call update_stamp,)
+
+$(FINAL_DB): $(STAMP_DIR)/final.sha
+	INPUT_DB=$(ECO_DB) OUTPUT_DB=$@ OUTPUT_DEF=$(BUILD_DIR)/6_final.def OUTPUT_VERILOG=$(BUILD_DIR)/6_final.v \
+	  OUTPUT_SPEF=$(BUILD_DIR)/6_final.spef OUTPUT_LEF=$(BUILD_DIR)/$(DESIGN_NAME).lef SCAN_CHAINS=$(SCAN_CHAINS) \
+	  $(route) $(SCRIPT_DIR)/final.tcl 2>&1 | tee $(LOG_DIR)/6_final.log
+
+$(FINAL_OUTPUTS): $(FINAL_DB)
+	test -f $@
+
+# The chain order is written by the scan stage and again by the clock tree
+# and final stages, so it always follows the newest netlist.
+$(SCAN_CHAINS): $(FINAL_DB)
+	test -f $@
+
+# GDS
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(BUILD_DIR)/6_final.def $(SCRIPT_DIR)/gds.py
+	$(PYTHON_EXE) $(SCRIPT_DIR)/gds.py --def $< --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) \
+	  --gds $(GDS_FILES) --allow-empty '$(GDS_ALLOW_EMPTY)' --top $(DESIGN_NAME) -o $@.tmp 2>&1 | tee $(LOG_DIR)/6_gds.log
+	mv $@.tmp $@
+
+# hand-off views
+# Each mode's constraints are written with the tree's reference pins, and
+# each corner's timing model in a session of its own.
+views: $(MODE_SDCS) $(TIMING_MODELS) $(BUILD_DIR)/$(DESIGN_NAME).lef $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef $(FINAL_GDS)
+
+$(VIEW_DIR)/$(DESIGN_NAME)_%.sdc: $(FINAL_DB) $(BUILD_DIR)/6_final.spef $(ROOT)/constraints/$(DESIGN_NAME)_%.sdc $(SDC_SOURCES) $(SCRIPT_DIR)/mode_sdc.tcl
+	mkdir -p $(@D)
+	INPUT_DB=$(FINAL_DB) INPUT_SPEF=$(BUILD_DIR)/6_final.spef MODE_SDC=constraints/$(DESIGN_NAME)_$*.sdc OUTPUT_SDC=$@ \
+	  $(if $(filter func,$*),OUTPUT_MODEL_SDC=$(MODEL_SDC)) \
+	  $(route) $(SCRIPT_DIR)/mode_sdc.tcl 2>&1 | tee $(LOG_DIR)/views_$*.log
+
+$(MODEL_SDC): $(VIEW_DIR)/$(DESIGN_NAME)_func.sdc
+	test -f $@
+
+model_libs_slow = $(SLOW_LIB_FILES)
+model_libs_fast = $(FAST_LIB_FILES)
+model_libs_typical = $(TYPICAL_LIB_FILES)
+
+$(VIEW_DIR)/$(DESIGN_NAME)_%.lib: $(FINAL_DB) $(BUILD_DIR)/6_final.spef $(MODEL_SDC) $(SCRIPT_DIR)/timing_model.tcl
+	INPUT_DB=$(FINAL_DB) INPUT_SPEF=$(BUILD_DIR)/6_final.spef MODEL_SDC=$(MODEL_SDC) MODEL_CORNER=$* \
+	  MODEL_LIB_FILES="$(model_libs_$*)" OUTPUT_LIB=$@ \
+	  $(route) $(SCRIPT_DIR)/timing_model.tcl 2>&1 | tee $(LOG_DIR)/views_$*.log
+
+# picture of the finished block for the README
+layout-picture: $(LAYOUT_PICTURE)
+
+$(LAYOUT_PICTURE): $(BUILD_DIR)/6_final.def $(SCRIPT_DIR)/picture.tcl
+	INPUT_DEF=$< OUTPUT_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit $(SCRIPT_DIR)/picture.tcl 2>&1 | tee $(LOG_DIR)/layout_picture.log
+
 # picture of the placed block
 picture: $(BUILD_DIR)/layout.png
 
@@ -119,3 +250,84 @@ equivalence: $(SYNTH_NETLIST)
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# own checks
+# They read the routed netlist and DEF unless told otherwise, and never start
+# a layout stage. A missing input fails the check.
+CHECKS = $(ROOT)/checks
+CHECK_DIR ?= $(BUILD_DIR)/checks
+FINAL_NETLIST ?= $(BUILD_DIR)/6_final.v
+FINAL_DEF ?= $(BUILD_DIR)/6_final.def
+SCAN_CHAINS ?= $(BUILD_DIR)/scan_chains.txt
+CELL_LIB_FILES = $(filter $(KIT_DIR)/%,$(SLOW_LIB_FILES))
+CELL_MODELS = $(CHECK_DIR)/cells.v
+MACRO_MODELS = $(wildcard $(ROOT)/macros/*.sv)
+CLOCK_GATE_MODEL = $(ROOT)/tb/cells/ICGx1_ASAP7_75t_R.sv
+
+.PHONY: checks check-scan-shift check-reset-x check-reset-x-rtl check-reset-x-netlist check-mbist check-cell-mix check-scan-structure check-faults
+
+checks: check-scan-shift check-reset-x check-mbist check-cell-mix check-scan-structure
+
+$(CELL_MODELS): $(CELL_LIB_FILES) $(CHECKS)/cell_models.py
+	python3 $(CHECKS)/cell_models.py $(CELL_LIB_FILES) --lef $(SC_LEF) -o $@
+
+check-scan-shift: $(CELL_MODELS)
+	python3 $(CHECKS)/scan_shift.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) \
+	  --libraries $(CELL_LIB_FILES) --models $(CELL_MODELS) --macros $(MACRO_MODELS) \
+	  --testbench $(CHECKS)/scan_shift_tb.sv --simulator "$(check_simulate)" --work $(CHECK_DIR)/scan_shift
+
+check-reset-x: check-reset-x-rtl check-reset-x-netlist
+
+check-reset-x-rtl: $(RTL_FILES)
+	python3 $(CHECKS)/reset_x.py --design rtl --sources $(RTL_FILES) $(MACRO_MODELS) $(CLOCK_GATE_MODEL) \
+	  --testbench $(CHECKS)/reset_x_tb.sv --simulator "$(check_simulate)" --random-start "$(check_random_start)" \
+	  --work $(CHECK_DIR)/reset_x_rtl
+
+check-reset-x-netlist: $(CELL_MODELS)
+	python3 $(CHECKS)/reset_x.py --design netlist --sources $(CELL_MODELS) $(MACRO_MODELS) $(FINAL_NETLIST) \
+	  --testbench $(CHECKS)/reset_x_tb.sv --simulator "$(check_simulate)" --random-start "$(check_random_start)" \
+	  --work $(CHECK_DIR)/reset_x_netlist
+
+check-mbist: $(CELL_MODELS)
+	python3 $(CHECKS)/mbist_tap.py --sources $(CELL_MODELS) $(MACRO_MODELS) $(FINAL_NETLIST) \
+	  --testbench $(CHECKS)/mbist_tap_tb.sv --simulator "$(check_simulate)" --work $(CHECK_DIR)/mbist
+
+check-cell-mix:
+	python3 $(CHECKS)/cell_mix.py --def $(FINAL_DEF) --lef $(SC_LEF)
+
+check-scan-structure: $(CELL_LIB_FILES)
+	python3 $(CHECKS)/scan_structure.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) --libraries $(CELL_LIB_FILES)
+
+# each own check seen to fail on planted faults
+check-faults:
+	sh tests/cases/floorplan_faults.sh $(BUILD_DIR)
+	FINAL_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) sh tests/cases/scan_shift_faults.sh
+	FINAL_NETLIST=$(FINAL_NETLIST) sh tests/cases/reset_x_faults.sh
+	FINAL_NETLIST=$(FINAL_NETLIST) sh tests/cases/mbist_faults.sh
+	FINAL_DEF=$(FINAL_DEF) sh tests/cases/cell_mix_faults.sh
+	FINAL_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) sh tests/cases/scan_structure_faults.sh
+
+# equivalence of the final netlist and the RTL
+equivalence-final: $(FINAL_NETLIST)
+	$(check_final_equivalence)
+
+# continuous integration
+# The function checks (with coverage and mutants), the flow at full size through detailed routing, the
+# early sign-off of the placed design, equivalence of the final netlist, the
+# floorplan and scan targets, and the gate on slack and router violations.
+CI_SIGNOFF_DIR = build/signoff-ci
+
+.PHONY: ci ci-function ci-flow equivalence-final
+ci: ci-function ci-flow
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_DIR)
+
+ci-flow: final
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF)
+	$(MAKE) equivalence-final
+	python3 checks/floorplan_targets.py --floorplan $(BUILD_DIR)/2_floorplan.def --placed $(PLACE_DEF) \
+	  --config flow/config.mk --chains $(SCAN_CHAINS)
+	python3 checks/flow_gate.py --log $(LOG_DIR)/6_final.log --stage final \
+	  --drc $(REPORT_DIR)/route_drc.rpt --drc $(REPORT_DIR)/eco_drc.rpt
+	sh tests/cases/flow_gate_faults.sh $(BUILD_DIR)

@@ -66,6 +66,9 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4",
       "+test=pairs",
       "+test=hazards",
       "+test=flush",
