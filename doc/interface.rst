@@ -311,7 +311,7 @@ Each domain has its own reset, and a reset of one domain alone does the followin
    * - reset
      - effect
    * - ``rst_n``
-     - ``ren_ready`` falls at once and stays low until 2 edges after release plus the 128-cycle table clear. Every ID is freed, lookups, results and retires in flight are dropped, no output pulses, and the core-side registers return to their reset values. After release every macro word is written to 0. The TAP goes to Test-Logic-Reset with IDCODE selected, and any memory BIST is aborted. A register access that is waiting for the core is held, and completes once the core has left reset (its write then lands in the reset values).
+     - ``ren_ready`` falls at once and rises 131 edges after the first edge that follows the release (two for the synchronizer, 128 for the table clear, one for the ready register). Every ID is freed and the first ID after the reset is 0. Lookups, results and retires in flight are dropped, no output pulses, and the core-side registers return to their reset values. After release every macro word is written to 0. The TAP goes to Test-Logic-Reset with IDCODE selected, the BIST start bit is cleared, and any memory BIST is aborted, after which ``MBIST_STATUS`` reads 0. A register access that is waiting for the core is held, and completes once the core has left reset (its write then lands in the reset values).
    * - ``reg_rst_n``
      - ``reg_ack`` falls at once and the register port's own state is cleared. The core-side registers keep their values. An access in progress is abandoned; the requester must lower ``reg_req`` while ``reg_rst_n`` is asserted, and the core side completes its half of the handshake by itself. The first request after release is served normally.
    * - TAP reset (``tms`` high for five ``tck`` edges)
@@ -357,7 +357,7 @@ The TAP follows IEEE 1149.1 without TRST, with a 4-bit instruction register. It 
 
 The instruction register captures ``4'b0101`` in Capture-IR. Memory BIST starts on a rising edge of the start bit, seen in the core domain through a synchronizer after ``rst_n`` has been released. Writing start to 0 and then 1 starts a new run. A run zeroes nothing by itself: after March C- the tables are cleared again (128 cycles) before ``ren_ready`` rises. ``rst_n`` aborts a run. Done and fail pass to ``tck`` through synchronizers, and are cleared when a run starts. Macros are numbered in the order given in the specification. March C- on all 28 macros at once takes 1,280 cycles for the 128-word macros, and the run finishes within 1,300 core cycles of its start.
 
-Starting memory BIST during traffic ends prediction until the run and the table clear after it are over: ``ren_ready`` falls, responses already in flight are answered with ``prd_use`` low, and table writes of updates and clears in flight are dropped. Results and retires keep being accepted and free their entries. Starting it while ``rst_n`` is asserted does nothing.
+Starting memory BIST during traffic ends prediction until the run and the table clear after it are over: ``ren_ready`` falls, responses already in flight are answered with ``prd_use`` low, and table writes of updates and clears in flight are dropped. ``prd_use`` of an answer given between the TAP's Update-DR of the start bit and the fall of ``ren_ready`` is free, because the start crosses into ``clk`` through a synchronizer. Results and retires keep being accepted and free their entries. Starting it while ``rst_n`` is asserted does nothing.
 
 Ordering rules
 --------------

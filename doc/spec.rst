@@ -30,7 +30,7 @@ There are six tagged components, c = 1 to 6, using the youngest 2, 4, 8, 16, 32 
 
 The blacklist has two skewed ways of 128 entries. Each way is held in two copies, one read by each bank's lookup, so it takes four 64x64 macros. A 64-bit word holds two entries, the even index in bits 31:0. An entry is valid (bit 31), a 27-bit tag (bits 30:4) and a 4-bit counter (bits 3:0).
 
-The accuracy table has 32 entries of 4-bit counters in flip-flops.
+The accuracy table has 32 entries of 4-bit counters in flip-flops, which reset to 15 so that a new PC can be predicted.
 
 Macros
 ------
@@ -94,7 +94,7 @@ The tracking buffer keeps, for each tracked load, the predicted value and a snap
 Verification
 ------------
 
-A result for a live ID is compared with the value in the entry. The entry then records that a result arrived, whether the values differed, and the difference actual minus predicted, saturated to the 25-bit two's complement range. The actual value replaces the value in the entry. When the values differ and the load has a provider, the provider's confidence is cleared by a masked write of the tag macro, and a squash is raised if the prediction was used.
+A result for a live ID is compared with the value in the entry. The entry then records that a result arrived, whether the values differed, and the difference actual minus predicted, taken exactly on the two values as signed 64-bit numbers and saturated to the 25-bit two's complement range. The actual value replaces the value in the entry. When the values differ and the load has a provider, the provider's confidence is cleared by a masked write of the tag macro, and a squash is raised if the prediction was used.
 
 A confidence clear is requested in verification cycle 2, scheduled with the updates in the next cycle, and written at result edge + 4, where it competes with the updates of retires accepted at the result edge. At the edge where it is written, everything whose provider is the cleared word (same bank, component and index) is marked:
 
@@ -112,7 +112,7 @@ A retire trains the tables from its entry, in update cycles 2 to 4. Let s be the
 
 With a provider:
 
-* The new stride is s + d, computed on 26 bits. If it does not fit in 24 bits, the stride is written as 0 and the confidence as 0.
+* The new stride is s + d, computed on 26 bits. If it does not fit in 24 bits, the stride is written as 0 and the confidence as 0, and an allocation of the same retire also takes stride 0.
 * The value macro of the provider is written with v.
 * On a mismatch, or when the entry is marked, the confidence is written as 0 and the usefulness is decremented (saturating at 0). Otherwise the usefulness is incremented (saturating at 3), and the confidence is incremented (saturating at 7) when the random byte r of the update's lane satisfies r <= P, where P is byte q of ``PROB_STRIDE`` if the new stride is nonzero and of ``PROB_ZERO`` otherwise. When the accuracy counter at the load's accuracy index is below the threshold, P is shifted right by 2 first.
 * The tag macro of the provider is written in its confidence, usefulness and stride fields (mask ``64'h0000_0000_1FFF_FFFF``); its valid bit and tag are left alone.
@@ -122,16 +122,16 @@ On a mismatch, or with no provider, the allocation target is trained:
 * When it is not marked for decay, both its macros are written in full: the value macro with v, the tag macro with valid 1, the load's tag for the target component, confidence 0, usefulness 0 and a stride equal to the new stride (0 with no provider).
 * When it is marked for decay, its usefulness field alone is written with the snapshot's usefulness minus 1.
 
-With a provider, the accuracy counter at the load's accuracy index is incremented (saturating at 15) on a match and halved on a mismatch. Lane 0 is applied before lane 1 when both name one counter.
+With a provider, the accuracy counter at the load's accuracy index is incremented (saturating at 15) on a match and halved on a mismatch, at the edge that ends update cycle 2. Lane 0 is applied before lane 1 when both name one counter, and both lanes' forward probabilities use the counters as they were before that edge.
 
 With a provider, the blacklist is trained. When it hit, its counter is raised by 4 (saturating at 15) on a mismatch and lowered by 1 (saturating at 0) on a match. When it missed and the values differed, the victim way's entry is written with valid 1, the load's blacklist tag and a counter of 4. Both copies of the way are written, with the half of the word that the index selects.
 
-The random bytes come from a 32-bit Fibonacci LFSR with the taps of x^32 + x^22 + x^2 + x + 1, whose new bit 0 is the XOR of bits 31, 21, 1 and 0 before the shift. It is loaded with 1 while the core reset is asserted and shifts left once every cycle after it. Update lane k takes bits 8k+7:8k of the LFSR in update cycle 2.
+The random bytes come from a 32-bit Fibonacci LFSR with the taps of x^32 + x^22 + x^2 + x + 1, whose new bit 0 is the XOR of bits 31, 21, 1 and 0 before the shift. It is loaded with 1 while the synchronized core reset is asserted, so it still holds 1 at the second edge after ``rst_n`` is released, and shifts left once every cycle after it. Update lane k takes bits 8k+7:8k of the LFSR value held in update cycle 2.
 
 Write scheduling
 ----------------
 
-Every table write is registered in update cycle 3 and written at the edge that ends update cycle 4. Each macro writes at most one word a cycle. Where several requests meet on one macro in one cycle, the first in this order is written and the others are dropped, and each dropped request adds 1 to ``STATUS`` bits 31:16:
+Every table write is registered in update cycle 3 and written at the edge that ends update cycle 4. Each macro writes at most one word a cycle. Where several requests meet on one macro in one cycle, the first in this order is written and the others are dropped. Each dropped request adds 1 to ``STATUS`` bits 31:16, once for a request however many macros it loses (a blacklist write loses both copies of its way together):
 
 1. confidence clear of result lane 0, then of result lane 1 (two clears of one word count once),
 2. provider update of retire lane 1, then of retire lane 0,
