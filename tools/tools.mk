@@ -7,6 +7,9 @@ synthesize = $(SYNTHESIS) $(SYNTH_SCRIPT)
 ROUTER = laypnr
 route = $(ROUTER) -no_init -no_splash -exit -threads $(NUM_CORES)
 
+# The tree builder bounds skew and sink slew by options of its own.
+export CTS_ARGS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
+
 # simulation
 SIMULATOR = poppy
 simulate = $(SIMULATOR) sim
@@ -54,6 +57,38 @@ define check_equivalence
 	  "log_file: 'equivalence.log'" \
 	  > $(EQUIVALENCE_DIR)/job.yaml
 	cd $(EQUIVALENCE_DIR) && $(EQUIVALENCE) --config job.yaml
+endef
+
+# equivalence of the final netlist
+# Scan is compared in functional mode: scan_en and test_mode are held low,
+# and the chain outputs, which the RTL ties low, are taken off both sides.
+FINAL_EQUIVALENCE_DIR = $(shell realpath -m $(BUILD_DIR))/equivalence_final
+
+define check_final_equivalence
+	rm -rf $(FINAL_EQUIVALENCE_DIR)
+	mkdir -p $(FINAL_EQUIVALENCE_DIR)/in
+	python3 $(ROOT)/flow/drop_port.py $(FINAL_NETLIST) $(FINAL_EQUIVALENCE_DIR)/in/netlist.v $(DESIGN_NAME) scan_out
+	$(SYNTHESIS) ref --top $(DESIGN_NAME) $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib)) --remove-port scan_out \
+	  -o $(FINAL_EQUIVALENCE_DIR)/in/reference.v --findings $(FINAL_EQUIVALENCE_DIR)/in/reference.findings $(RTL_FILES)
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
+	  "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+	  "verilog_design1_top: '$(DESIGN_NAME)'" \
+	  "verilog_design2_top: '$(DESIGN_NAME)'" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIB_FILES),'$(lib)'))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: [clk, reg_clk, tck]" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0, test_mode: 0}" \
+	  "threads: $(NUM_CORES)" \
+	  "budget_wall_s: $(EQUIVALENCE_WALL)" \
+	  "report_json: 'report.json'" \
+	  "log_file: 'equivalence.log'" \
+	  > $(FINAL_EQUIVALENCE_DIR)/job.yaml
+	cd $(FINAL_EQUIVALENCE_DIR) && $(EQUIVALENCE) --config job.yaml
 endef
 
 # tool names for make's command line
