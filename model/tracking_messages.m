@@ -84,7 +84,7 @@ var
   stale : array [StaleIndex] of Id;
   stale_count : 0..STALE;
 
--- helpers
+-- functions
 
 function moved(owner : Owner; first : Count; last : Count) : Owner;
 begin

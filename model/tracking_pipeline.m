@@ -89,7 +89,7 @@ var
   -- update cycles 1 to 4
   update : array [1..4] of Update;
 
--- helpers
+-- functions
 
 function oldest_live() : Id;
 var index : Id;
