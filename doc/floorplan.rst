@@ -89,7 +89,7 @@ The signal pins are 0.024 um deep, and the macro's M4 supply bars start 0.048 um
 
 The bank's read data meet the tag compare and provider select in the channel between the rows, and the selected value, stride and snapshot cross to the centre.
 
-A partial placement blockage over each end of the strip (west strip and bank 0 group, and everything east of the centre) caps the cell density there at 35% during global placement. The bank's own logic (compare, select, macro wrappers and the write registers of its macros) would fill about 31% of the group's rows, and a cell of the centre that spilled into a group would talk to the centre across the macro columns, where M6 is the only horizontal signal layer. The caps are removed before legalization.
+A partial placement blockage over each end of the strip (west strip and bank 0 group, and everything east of the centre) caps the cell density there at 30% during global placement. A cell of the centre that spills into a group talks to the centre across the macro columns, and so does a cell of the bank that drifts into the centre, and over the macros M6 is the only horizontal signal layer. Every such net crosses the group's last macro column, which is therefore the first place to overflow. The caps are removed before legalization.
 
 Pins
 ----

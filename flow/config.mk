@@ -70,7 +70,10 @@ export MAX_ROUTING_LAYER = M7
 export CORE_ASPECT_RATIO = 0.2
 export CORE_MARGIN = 2.16
 export MACRO_PLACE_HALO = 1.0 1.0
-export MACRO_GROUP_DENSITY = 40
+# The cap keeps each bank's logic and the centre's apart. At 35% half of bank
+# 0's cells ended in the centre, and the nets across its last macro column,
+# where M6 is the only horizontal layer, overflowed the global route.
+export MACRO_GROUP_DENSITY = 30
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
 export TAP_DISTANCE = 25
 export IO_PLACER_H = M4
@@ -82,3 +85,35 @@ export BUMP_PITCH = 50
 export BUMP_LANDING = 16
 export SUPPLY_VOLTAGE = 0.70
 export IR_ACTIVITY = 0.2
+
+# scan and port buffers
+export PORT_BUFFER = BUFx2_ASAP7_75t_L
+
+# clock tree
+export CTS_WIRE_LAYER = M5
+export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
+export CTS_BUFFERS = BUFx12f_ASAP7_75t_L
+export CTS_MAX_SKEW = 30
+export CTS_MAX_SLEW = 60
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+export ROUTING_LAYER_ADJUSTMENT = 0
+# Each threshold voltage has its own implant layer, so every flavour needs
+# fillers of its own.
+FILL_MASTERS = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
+export FILL_CELLS = $(foreach vt,L SL R,$(addsuffix _ASAP7_75t_$(vt),$(FILL_MASTERS)))
+
+# routed repair
+# ECO_PARASITICS names a folder with sign-off's SS.spef and FF.spef; left
+# empty, the repair extracts its own.
+export ECO_PARASITICS ?=
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN = 3
+
+# finish
+# The macros come with no layout and stay black boxes in the GDS.
+export PHYSICAL_CELLS = $(TAP_CELL_NAME) $(FILL_CELLS)
+export GDS_FILES = $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export GDS_ALLOW_EMPTY = fakeregfile_.*
+export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt

@@ -1,4 +1,4 @@
-include = "signoff/coriander.limits.toml"
+include = ["signoff/coriander.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 
 [files]
@@ -88,3 +88,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement, and scan_en is low in functional operation"
+
+# lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to another; transparent only while the launching clock is low"

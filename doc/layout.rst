@@ -1,0 +1,141 @@
+Coriander-VP scan, clock tree and routing
+=========================================
+
+The placed block is taken to a routed GDS in six stages. Each stage is one script in flow/scripts that reads the database of the stage before it and writes its own, and the Makefile runs it when its inputs change. Their settings are in the blocks "scan and port buffers", "clock tree", "routing", "routed repair" and "finish" of flow/config.mk. The tools that run each stage are listed in tools/README.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - make target
+     - script
+     - input
+     - output
+   * - ``scan``
+     - scan.tcl
+     - 4_place.odb
+     - 4_scan.odb, 4_scan.def, 4_scan.v, scan_chains.txt
+   * - ``cts``
+     - cts.tcl
+     - 4_scan.odb
+     - 5_cts.odb, scan_chains.txt
+   * - ``groute``
+     - groute.tcl
+     - 5_cts.odb
+     - 5_1_groute.odb
+   * - ``route``
+     - route.tcl
+     - 5_1_groute.odb
+     - 5_2_route.odb, 5_2_route.spef
+   * - ``eco``
+     - eco.tcl
+     - 5_2_route.odb
+     - 5_3_eco.odb, 5_3_eco.spef
+   * - ``final``
+     - final.tcl
+     - 5_3_eco.odb
+     - 6_final.odb, 6_final.def, 6_final.v, 6_final.spef, coriander.lef, scan_chains.txt
+
+``gds``, ``views`` and ``layout-picture`` build the hand-off files from the final stage. All files are in build/coriander.
+
+Every stage from the clock tree on times the slow (SS) and fast (FF) corners in one session, with the macros' single view in both. Setup is repaired at both corners and hold with a margin, which is 10 ps at the clock tree and global route and 3 ps on the routed block. The margin before routing covers the few picoseconds by which routing and extraction move hold, and the routed margin only keeps ends off zero.
+
+Port buffers
+------------
+
+Every input and output port that switches drives or is driven by a buffer (``BUFx2``) of its own, placed at its pin, so that the neighbours see one known load and drive. The scan stage inserts them before stitching. Clock inputs are left to the clock tree, and the scan outputs, which are still tied low at that point, get theirs from the stitching.
+
+Scan chains
+-----------
+
+Every flop except the six reset synchronizer stages is a scan flop, 16,993 in all. They form 24 chains of 708 or 709 flops (16,993 = 24 x 708 + 1), a spread of 0.14%.
+
+Chain k takes a horizontal band of the core clock's flops, the bands being counted by height from the south edge with equal numbers of flops. The chain runs west along the lower half of its band and back east along the upper half, so that both ends stand at the east edge. ``scan_in[k]`` and ``scan_out[k]`` are moved along the east edge (M4) to the free pin slots nearest the two ends, and each has a buffer at the pin.
+
+The 75 flops of ``reg_clk`` and the 104 of ``tck`` sit at the east end and head one chain together. The falling-edge ``tdo`` flop comes first, then the rest of ``tck``, then ``reg_clk`` and then the band of core clock flops. The design therefore changes clock only twice along its chains. A lockup latch (``DLLx1``, transparent while its clock is low) stands at each change, clocked by the launching clock and placed beside the flop it feeds.
+
+The first stage of each of the 32 synchronizer bits is followed in its chain by its own second stage, so that it feeds that flop alone and no chain ends on one.
+
+``SDFH`` has only an inverted output, and SI takes it directly. Each flop therefore inverts the shifted data once, and the lockup latches do not invert.
+
+After the clock tree is built, the core clock part of each chain is regrouped so that the flops of one leaf of the tree follow each other, leaf after leaf in their first order along the chain. A shift path within a leaf shares its whole clock path and needs no hold buffer, while one between leaves does at the fast corner. The regrouping cut the changes of leaf from 11,222 to 3,472, and the hold buffers from 8.3% of the cell area to about 4% (runs/03_scan_and_clock_tree.rst).
+
+``scan_en`` reaches every SE pin through the buffer tree that placement built, and the scan stage checks that each SE pin traces back to the port through buffers and an even number of inverters.
+
+The chain order file (scan_chains.txt) is traced from the netlist by the scan, clock tree and final stages, and always matches the newest netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - content
+   * - chain
+     - 0 to 23, the index of ``scan_in`` and ``scan_out``
+   * - position
+     - 0 for the flop fed by ``scan_in``, up to the flop that drives ``scan_out``
+   * - instance
+     - the netlist's instance name, without escapes
+   * - clock
+     - the clock port that the flop's clock traces back to (``clk``, ``reg_clk`` or ``tck``)
+
+Lockup latches are listed as comment lines, ``# lockup CHAIN POSITION INSTANCE CLOCK``, ahead of the flop at POSITION that they feed.
+
+Clock tree
+----------
+
+Each clock gets a tree of its own. The core tree is built from ``BUFx12f`` with a ``BUFx24`` root, and its estimates take M5's wire values, since its trunks are routed on M5 and above where the platform assumes a wire of nearly three times the resistance. The skew limit is 30 ps, against sign-off's bound of 5% of the period (45 ps) for registers on port paths, and the slew limit at the registers is 60 ps.
+
+The 56 clock pins of the 28 macros are sinks of the core tree and are balanced with the registers, so they need no tree of their own. The clock tree stage reports their arrivals against the registers' at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - buffers
+     - sinks
+     - latency at SS (ps)
+   * - ``clk``
+     - 893, 6 to 8 levels
+     - 16,816 registers and 56 macro pins
+     - registers 300 to 325 (mean 311), macros 306 to 320
+   * - ``reg_clk``
+     - 8
+     - 78
+     - 71 to 74
+   * - ``tck``
+     - 23
+     - 107
+     - 227 to 234
+
+At FF the core clock reaches the registers between 182 and 215 ps. The ``tck`` tree reaches out to the TAP's reset synchronizer, which stands beside ``rst_n`` at the middle of the south edge. Once the trees stand, the constraints are read again so that the port budgets count from the mean arrival of the registers.
+
+Routing
+-------
+
+Signals are routed on M2 to M7 and the clock trunks on M5 to M7. M8 and M9 carry the supply alone. Global routing uses every track. A capacity cut of 25% on all layers, as the platform has it, left 11,823 tracks of overflow, most of it on M6 and M4. Without the cut the block routes globally with no overflow at 36% usage (M4 and M6 at 55%) and routes in detail with no violations. The column of bank 0's last macro, next to the centre, is the first place to overflow, and the density cap over the macro groups is set for it (doc/floorplan.rst, runs/04_routing.rst). The platform's technology LEF states no antenna rules, so the antenna check only confirms that nothing needs repair. Fillers and decaps of each threshold voltage fill the rows after detailed routing, because each voltage has its own implant layer.
+
+The routed repair (eco.tcl) reads the extracted parasitics, or sign-off's own (SS.spef and FF.spef) from a folder named by ``ECO_PARASITICS``. It repairs setup and hold at both corners, reroutes only the nets whose pins were added, moved or resized, and fills again.
+
+Hand-off files
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - 6_final.gds
+     - the layout, streamed with the platform's layer map, with the cells as instances and the macros as empty black boxes
+   * - 6_final.def, 6_final.v
+     - the routed layout, and its netlist with scan and without taps, fillers and decaps
+   * - 6_final.spef
+     - extracted parasitics
+   * - coriander.lef
+     - the abstract, with every used layer blocked over the block
+   * - views/coriander_MODE.sdc
+     - the constraints of each mode (func, shift, capture, mbist) as the timer holds them, with the tree's reference pins
+   * - views/coriander_CORNER.lib
+     - a timing model for the slow, fast and typical corners
+   * - scan_chains.txt
+     - the chain order
+
+Each timing model is written in a session with only its corner's libraries, from the functional constraints without their driving cells, which would otherwise add the drive of the clock port to every arc.

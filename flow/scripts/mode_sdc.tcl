@@ -1,0 +1,24 @@
+read_db $::env(INPUT_DB)
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty $lib
+}
+source $::env(SETRC)
+read_spef $::env(INPUT_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(MODE_SDC)
+set_propagated_clock [all_clocks]
+write_sdc $::env(OUTPUT_SDC)
+
+# The timing model is written from the functional constraints without their
+# driving cells, which the model would otherwise count into every arc.
+if {[info exists ::env(OUTPUT_MODEL_SDC)]} {
+  set source [open $::env(OUTPUT_SDC)]
+  set model [open $::env(OUTPUT_MODEL_SDC) w]
+  while {[gets $source line] >= 0} {
+    if {![regexp {^\s*set_driving_cell\M} $line]} {
+      puts $model $line
+    }
+  }
+  close $source
+  close $model
+}

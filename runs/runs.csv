@@ -1,0 +1,13 @@
+run,record,stage reached,setup WNS at SS (ps),setup TNS at SS (ps),hold WNS at FF (ps),overflow (gcell edges),router violations,cell area (um2),hold buffers (% of cell area),SLVT (% of cells),note
+placement,02_floorplan_and_placement.rst,place,-38.0,-158,,0,0,13142,0.00,,ideal clocks; trial detailed route clean
+macros hung by hand,03_scan_and_clock_tree.rst,cts,0.0,0,-1.3,,,14789,9.30,5.8,macro clocks 35 ps late; hold repair stopped at its buffer cap
+macros on the tree,03_scan_and_clock_tree.rst,cts,0.0,0,0.0,,,14693,8.25,6.9,chains in placement order; 11240 changes of clock leaf
+chains regrouped by leaf,03_scan_and_clock_tree.rst,cts,0.0,0,0.0,,,14080,4.32,6.4,3814 changes of clock leaf
+capacity cut 25%,04_routing.rst,groute,-15.2,-38,0.0,11472,,14282,4.44,11.2,global route gave up after 24 rounds
+full capacity,04_routing.rst,final,0.0,0,0.0,0,0,14309,5.34,8.4,sign-off timing: clk setup +4.9 ps and hold +7.3 ps; tdo in shift -3189 ps; 312 ports without buffer
+port buffers,05_signoff_timing.rst,eco,0.0,0,0.0,0,0,14198,4.77,7.3,buffer_ports in the scan stage
+new netlist cap 35%,04_routing.rst,route,-89.4,-2176,0.0,81,4072,14198,4.25,11.4,router stopped after 7.5 min
+bank logic fenced,04_routing.rst,groute,-202.0,-3834,,12552,,,,,placed timing; global route only
+cap 40%,04_routing.rst,groute,,,,0,,,,,global route only
+cap 25%,04_routing.rst,groute,-35.1,-202,,0,,,,,placed timing; global route only
+cap 30%,04_routing.rst,final,0.0,0,0.0,0,0,14081,4.19,7.55,placed -40.4 ps; detailed route 160 s
