@@ -94,3 +94,9 @@ reason = "the chains are stitched after placement, and scan_en is low in functio
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock domain to another; transparent only while the launching clock is low"
+
+# PC bits below the instruction size
+[[allow]]
+what = "unread_input"
+names = ["ren_pc_0[0]", "ren_pc_0[1]", "ren_pc_1[0]", "ren_pc_1[1]"]
+reason = "load PCs are instruction addresses aligned to 4 bytes, so bits 1:0 carry no information and no hash reads them"
