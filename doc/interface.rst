@@ -239,7 +239,7 @@ A result for an ID that is free at the edge that accepts it is ignored: it gives
 Retires and flushes
 -------------------
 
-The reorder buffer retires loads in order, up to two a cycle, lane 0 being the older. A retire names a live ID whose result has been accepted at the same edge or earlier, and its class on ``rob_level_k``. A retire frees the entry and trains the tables as the specification describes. A retire of a free ID is ignored.
+The reorder buffer retires loads in order, up to two a cycle, lane 0 being the older. A retire names a live ID whose result has been accepted at the same edge or earlier, and its class on ``rob_level_k``. A retire frees the entry and trains the tables as the specification describes. A retire of a live ID whose result has not been accepted frees the entry and trains nothing. A retire of a free ID is ignored.
 
 ``rob_flush`` frees every live entry from ``rob_flush_id`` up to the youngest allocated entry, in allocation order. The next allocation then takes ``rob_flush_id``. The reorder buffer names the oldest tracked load being removed, and sends no flush when there is none. A flush whose ``rob_flush_id`` is not live is ignored.
 
@@ -355,9 +355,9 @@ The TAP follows IEEE 1149.1 without TRST, with a 4-bit instruction register. It 
      - 1
      - captured as 0
 
-The instruction register captures ``4'b0101`` in Capture-IR. Memory BIST starts on a rising edge of the start bit, seen in the core domain through a synchronizer after ``rst_n`` has been released. Writing start to 0 and then 1 starts a new run. A run zeroes nothing by itself: after March C- the tables are cleared again (128 cycles) before ``ren_ready`` rises. ``rst_n`` aborts a run. Done and fail pass to ``tck`` through synchronizers, and are cleared when a run starts. Macros are numbered in the order given in the specification. March C- on all 28 macros at once takes 1,280 cycles for the 128-word macros, and the run finishes within 1,300 core cycles of its start.
+The instruction register captures ``4'b0101`` in Capture-IR. Memory BIST starts on a rising edge of the start bit, seen in the core domain through a synchronizer after ``rst_n`` has been released. Writing start to 0 and then 1 starts a new run. A run zeroes nothing by itself: after March C- the tables are cleared again (128 cycles) before ``ren_ready`` rises. ``rst_n`` aborts a run. Done and fail pass to ``tck`` through synchronizers, and are cleared when a run starts. The fail bit and the macro flags are taken once, after the last compare and ahead of done, so they read 0 while a run is in progress. Macros are numbered in the order given in the specification. March C- on all 28 macros at once takes 1,280 cycles for the 128-word macros, and the run finishes within 1,300 core cycles of its start.
 
-Starting memory BIST during traffic ends prediction until the run and the table clear after it are over: ``ren_ready`` falls, responses already in flight are answered with ``prd_use`` low, and table writes of updates and clears in flight are dropped. ``prd_use`` of an answer given between the TAP's Update-DR of the start bit and the fall of ``ren_ready`` is free, because the start crosses into ``clk`` through a synchronizer. Results and retires keep being accepted and free their entries. Starting it while ``rst_n`` is asserted does nothing.
+Starting memory BIST during traffic ends prediction until the run and the table clear after it are over: ``ren_ready`` falls, responses already in flight are answered with ``prd_use`` low, and table writes of updates and clears in flight are dropped. ``prd_use`` of an answer given between the TAP's Update-DR of the start bit and the fall of ``ren_ready`` is free, because the start crosses into ``clk`` through a synchronizer. The loads accepted at the last edge at which ``ren_ready`` is high before the run may read no table, because memory BIST already holds the macros when their lookup would read. Their ``prd_value`` is then undefined, and so is what their retires write into the tables after the run. Results and retires keep being accepted and free their entries. Starting it while ``rst_n`` is asserted does nothing.
 
 Ordering rules
 --------------

@@ -1,3 +1,5 @@
+`include "../tb/cvp_macro_fault_pkg.sv"
+
 module fakeregfile_64x64 (
   input  logic        rclk,
   input  logic        wclk,
@@ -12,9 +14,15 @@ module fakeregfile_64x64 (
 
   logic [63:0] memory [64];
 
+  // This is a test hook. A bench may hold bits of this macro stuck on read through cvp_macro_fault_pkg,
+  // and with none held, which is the default, the model reads as the macro does.
+  int number;
+
+  initial number = cvp_macro_fault_pkg::macro_number($sformatf("%m"));
+
   always_ff @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= memory[raddr_in];
+      rdata_out <= cvp_macro_fault_pkg::read_word(number, int'(raddr_in), memory[raddr_in]);
     end
   end
 

@@ -113,6 +113,7 @@ class cvp_bench;
   int           rob_delay_max;
   int           second_result_percent;
   int           free_result_percent;
+  int           unverified_retire_percent;
   cvp_load      await_result [$];
   cvp_load      await_second [$];
   cvp_load      rob_order [$];
@@ -433,8 +434,13 @@ class cvp_bench;
   function void agent_answered(cvp_load o, int t);
     o.result_due = t + $urandom_range(lsu_delay_min, lsu_delay_max);
     o.retire_due = 1 << 30;
-    if (lsu_auto)
+    // now and then the reorder buffer retires a load whose result never comes
+    if (lsu_auto && rob_auto && unverified_retire_percent > 0 && $urandom_range(0, 99) < unverified_retire_percent) begin
+      o.result_skipped = 1;
+      o.retire_due = o.result_due;
+    end else if (lsu_auto) begin
       await_result.push_back(o);
+    end
     if (rob_auto)
       rob_order.push_back(o);
   endfunction
@@ -555,7 +561,7 @@ class cvp_bench;
         void'(rob_order.pop_front());
         continue;
       end
-      if (!o.result_sent || o.retire_due > t)
+      if ((!o.result_sent && !o.result_skipped) || o.retire_due > t)
         break;
       if (o.second_sent && !o.got_result)
         break;
@@ -657,9 +663,10 @@ class cvp_bench;
 
   // register port, driven and sampled at the falling edge of reg_clk
 
-  // at_once starts the request at the current falling edge instead of the next one
+  // at_once starts the request at the current falling edge instead of the next one, and hold keeps reg_req
+  // high for that many more reg_clk cycles after the acknowledge
   task reg_access(bit write, int addr, logic [31:0] data, output logic [31:0] rdata, output int request_edge,
-                  output int ack_edge, input bit at_once = 0);
+                  output int ack_edge, input bit at_once = 0, input int hold = 0);
     int waited;
     if (!at_once)
       @(negedge vif.reg_clk);
@@ -683,6 +690,11 @@ class cvp_bench;
       if (rdata !== 32'd0)
         bench_error($sformatf("reg_rdata %h for a write, expected 0", rdata));
     end
+    repeat (hold) begin
+      @(negedge vif.reg_clk);
+      if (vif.reg_ack !== 1'b1 || vif.reg_rdata !== rdata)
+        bench_error("reg_ack or reg_rdata changed while reg_req was still high");
+    end
     vif.reg_req = 0;
     vif.reg_write = 0;
     vif.reg_addr = 0;
@@ -697,20 +709,20 @@ class cvp_bench;
     end
   endtask
 
-  task reg_write_task(int addr, logic [31:0] data);
+  task reg_write_task(int addr, logic [31:0] data, int hold = 0);
     logic [31:0] rdata;
     int request_edge;
     int ack_edge;
-    reg_access(1, addr, data, rdata, request_edge, ack_edge);
+    reg_access(1, addr, data, rdata, request_edge, ack_edge, 0, hold);
   endtask
 
   // read and compare; the two counters may move while the access crosses into the core
-  task reg_read_check(int addr, output logic [31:0] seen);
+  task reg_read_check(int addr, output logic [31:0] seen, input int hold = 0);
     logic [31:0] expected;
     logic [31:0] mask;
     int request_edge;
     int ack_edge;
-    reg_access(0, addr, 0, seen, request_edge, ack_edge);
+    reg_access(0, addr, 0, seen, request_edge, ack_edge, 0, hold);
     model.register_expect(addr, ack_edge, expected, mask);
     if (addr == 3) begin
       int low;
@@ -1034,6 +1046,22 @@ class cvp_bench;
                             status[1], status[29:2]));
   endtask
 
+  // a run that must find the faulty macros: nothing shows until done, then exactly their flags
+  task tap_mbist_faulty_run(logic [27:0] faulty, output int cycles_seen);
+    logic [29:0] status;
+    real start_time;
+    tap_write_start(0, 1, 0);
+    tap_write_start(1, 0, 1);
+    start_time = tap_update_time;
+    tap_read_status(status);
+    if (status !== 30'd0)
+      bench_error($sformatf("MBIST_STATUS %h while memory BIST runs, expected 0", status));
+    tap_poll_done(start_time, cycles_seen);
+    tap_read_status(status);
+    if (status !== {faulty, 2'b11})
+      bench_error($sformatf("MBIST_STATUS %h after a run with stuck bits, expected %h", status, {faulty, 2'b11}));
+  endtask
+
   // loads for the traffic runs
 
   localparam int LOADS = 48;
@@ -1151,7 +1179,7 @@ class cvp_bench;
     offers.push_back(x);
   endfunction
 
-  // directed helpers, one load at a time on lane 0
+  // directed sequences, one load at a time on lane 0
 
   task manual_mode();
     lsu_auto = 0;
@@ -1258,8 +1286,9 @@ class cvp_bench;
   task finish_run();
     $display("summary: %0d answers, %0d used, %0d hits, %0d untracked, %0d pairs of one bank", seen_predictions,
              model.stat_used, model.stat_hits, model.stat_untracked, model.stat_pairs);
-    $display("summary: %0d results, %0d ignored, %0d squashes, %0d retires, %0d flushes", model.stat_results,
-             model.stat_results_ignored, seen_squashes, model.stat_retires, model.stat_flushes);
+    $display("summary: %0d results, %0d ignored, %0d squashes, %0d retires (%0d without a result), %0d flushes",
+             model.stat_results, model.stat_results_ignored, seen_squashes, model.stat_retires,
+             model.stat_retires_unverified, model.stat_flushes);
     $display("summary: %0d clears, %0d dropped writes, %0d allocations, %0d decays, %0d marked updates, %0d overflows",
              model.stat_clears_written, model.stat_drops, model.stat_allocations, model.stat_decays,
              model.stat_marked_updates, model.stat_overflows);
@@ -1403,6 +1432,7 @@ class cvp_bench;
     make_loads(10);
     second_result_percent = 4;
     free_result_percent = 3;
+    unverified_retire_percent = 2;
 
     case_begin("random_traffic");
     random_traffic(24, 1);
@@ -1412,6 +1442,7 @@ class cvp_bench;
     case_check(model.stat_pairs > 0, "no pair of one bank was accepted");
     case_check(free_results_sent > 0, "no result for a free id was sent");
     case_check(second_results_sent > 0, "no second result was sent");
+    case_check(model.stat_retires_unverified > 0, "no load was retired without its result");
     case_check(model.stat_drops > 0, "no table write was dropped");
     case_check(model.stat_marked_updates > 0, "no update was marked by a confidence clear");
     case_end();
@@ -1439,7 +1470,7 @@ class cvp_bench;
     case_end();
   endtask
 
-  // training helpers for the directed cases
+  // training steps for the directed cases
 
   task train(logic [63:0] pc, logic [63:0] hist, logic [63:0] base, logic [63:0] stride, int count,
              output cvp_load last);
@@ -2123,6 +2154,77 @@ class cvp_bench;
     case_end();
   endtask
 
+  // retires that come before the result free the entry and train nothing
+  task case_retire_before_result();
+    logic [63:0] pc, hist;
+    logic [63:0] pc_a, hist_a, pc_b, hist_b;
+    cvp_load o;
+    cvp_load x;
+    cvp_load y;
+    cvp_load a;
+    cvp_load b;
+    int squashes_before;
+    case_begin("retire_before_result");
+    fresh_load(0, pc, hist);
+    train(pc, hist, 64'h6_0000, 64'd8, 10, o);
+    case_check(o.used, "training did not reach confidence 7");
+
+    // a used load retired unverified, then a late mismatching result for its free id
+    lookup(pc, hist, 0, x);
+    retire_now(x);
+    settle();
+    case_check(model.live[x.id] == null, "the retire did not free the entry");
+    squashes_before = seen_squashes;
+    stage.lsu_valid[0] = 1;
+    stage.lsu_id[0] = x.id;
+    stage.lsu_value[0] = x.prediction + 64'd3;
+    cycle();
+    settle();
+    case_check(seen_squashes == squashes_before, "a result after the retire raised a squash");
+    lookup(pc, hist, 0, y);
+    case_check(y.prediction == x.prediction && y.conf == x.conf && y.useful == x.useful && y.used,
+               "the provider was trained by a retire without a result");
+    y.actual = y.prediction + 64'd8;
+    result_now(y, y.actual);
+    retire_now(y);
+    settle();
+
+    // two loads without a provider retired together, one on each lane with the other's result at that edge
+    for (int lane = 0; lane < 2; lane++) begin
+      fresh_load(1, pc_a, hist_a);
+      fresh_load(1, pc_b, hist_b);
+      lookup(pc_a, hist_a, 64'h70 + 64'(lane), a);
+      lookup(pc_b, hist_b, 64'h90 + 64'(lane), b);
+      if (lane == 0) begin
+        stage.lsu_valid[0] = 1;
+        stage.lsu_id[0] = b.id;
+        stage.lsu_value[0] = b.actual;
+      end else begin
+        stage.lsu_valid[0] = 1;
+        stage.lsu_id[0] = a.id;
+        stage.lsu_value[0] = a.actual;
+      end
+      stage.rob_valid[0] = 1;
+      stage.rob_id[0] = a.id;
+      stage.rob_valid[1] = 1;
+      stage.rob_id[1] = b.id;
+      cycle();
+      settle();
+      lookup(pc_a, hist_a, 0, a);
+      lookup(pc_b, hist_b, 0, b);
+      case_check(a.hit == (lane == 1) && b.hit == (lane == 0),
+                 $sformatf("lane %0d: a retire without a result allocated an entry", 1 - lane));
+      a.actual = a.prediction;
+      b.actual = b.prediction;
+      result_now(a, a.actual);
+      result_now(b, b.actual);
+      retire_now(a);
+      retire_now(b);
+      settle();
+    end
+    case_end();
+  endtask
+
   task run_hazards();
     power_on();
     set_deterministic();
@@ -2136,6 +2238,7 @@ class cvp_bench;
     case_second_result(0);
     case_second_result(1);
     case_second_result(3);
+    case_retire_before_result();
     check_counters();
   endtask
 
@@ -2393,6 +2496,16 @@ class cvp_bench;
     reg_write_task(2, 32'h0000_0081);
     for (int addr = 0; addr < 16; addr++)
       reg_read_check(addr, seen);
+    case_end();
+
+    // the requester lowers reg_req a few cycles after reg_ack rises
+    case_begin("register_request_held");
+    for (int hold = 1; hold <= 3; hold++) begin
+      reg_write_task(2, 32'h0000_0031 + 32'(hold) * 32'h10, hold);
+      reg_read_check(2, seen, hold);
+      reg_read_check(3, seen, hold);
+    end
+    reg_write_task(2, 32'h0000_0081);
     case_end();
 
     // traffic keeps running while the register port alone is reset
@@ -2679,6 +2792,33 @@ class cvp_bench;
     reg_read_check(3, seen);
     check_tables_clear();
     case_end();
+
+    // one bit stuck at 1 in a value macro and one stuck at 0 in a blacklist macro, then a clean run
+    case_begin("mbist_stuck_bits");
+    manual_mode();
+    cvp_macro_fault_pkg::hold_stuck(9, 5, 41, 1);
+    cvp_macro_fault_pkg::hold_stuck(26, 37, 5, 0);
+    begin
+      bit done;
+      done = 0;
+      fork
+        begin
+          logic [27:0] faulty;
+          faulty = '0;
+          faulty[9] = 1;
+          faulty[26] = 1;
+          tap_mbist_faulty_run(faulty, cycles_seen);
+          cvp_macro_fault_pkg::release_all();
+          tap_mbist_run(1, cycles_seen);
+          done = 1;
+        end
+      join_none
+      while (!done)
+        cycle();
+      wait_ready();
+    end
+    check_tables_clear();
+    case_end();
   endtask
 
   task tap_reset_in_scan();
@@ -2924,6 +3064,7 @@ class cvp_bench;
     rob_delay_max = 3;
     second_result_percent = 0;
     free_result_percent = 0;
+    unverified_retire_percent = 0;
     max_prediction_latency = 0;
     max_squash_latency = 0;
     seen_predictions = 0;

@@ -142,6 +142,7 @@ package cvp_ref_pkg;
     int          result_due;
     int          retire_due;
     bit          result_sent;
+    bit          result_skipped;
     bit          second_sent;
   endclass
 
@@ -261,6 +262,7 @@ package cvp_ref_pkg;
     int          stat_results_ignored;
     int          stat_retires;
     int          stat_retires_ignored;
+    int          stat_retires_unverified;
     int          stat_squashes;
     int          stat_clears_written;
     int          stat_drops;
@@ -295,6 +297,7 @@ package cvp_ref_pkg;
       stat_results_ignored = 0;
       stat_retires = 0;
       stat_retires_ignored = 0;
+      stat_retires_unverified = 0;
       stat_squashes = 0;
       stat_clears_written = 0;
       stat_drops = 0;
@@ -548,7 +551,11 @@ package cvp_ref_pkg;
             o.retire_edge = e;
             o.retire_lane = k;
             o.level = in.rob_level[k];
-            updates.push_back(o);
+            // a load retired before its result frees its entry and trains nothing
+            if (o.got_result)
+              updates.push_back(o);
+            else
+              stat_retires_unverified++;
             retiring[k] = 1;
             stat_retires++;
           end

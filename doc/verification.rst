@@ -1,0 +1,188 @@
+Coriander-VP verification
+=========================
+
+The testbench ``coriander_tb`` (tb/coriander_tb.sv) drives every port of ``coriander`` and compares every output, in every core cycle, with a cycle-level reference model (tb/cvp_ref_model.sv). It is one bench with eleven runs, selected by ``+test`` and ``+seed``, and it passes in Verilator, which sign-off uses, and in the project's simulator (tools/README.rst). The documents it checks against are doc/spec.rst and doc/interface.rst.
+
+Bench
+-----
+
+One engine process drives the core ports. Inputs change at the falling edge of ``clk`` and outputs are sampled 10 ps before the rising edge. Tests stage the transfers for the next edge, and three agents stand in for the neighbours: rename offers loads, the load/store unit returns each answered load's value after a drawn delay, and the reorder buffer retires in order after another. The register port is driven at the falling edge of ``reg_clk`` and the TAP at the falling edge of ``tck``, each from its own process. ``clk`` takes its period from ``+period_ns``, while ``reg_clk`` (10 ns) and ``tck`` (20 ns) are fixed and drift against it. ``scan_en`` and ``scan_in`` are held at 0, since the scan chains are checked on the netlist (doc/checks.rst).
+
+Every run starts with a power-on reset of both domains, during which nothing is judged, and ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a run after 200 us of simulated time.
+
+Reference model
+---------------
+
+The model holds the 28 macros as arrays, the accuracy counters, the registers, the LFSR and the tracking buffer, and is stepped once for every core edge with the transfers that the bench presented at it. It follows the pipelines of the specification edge by edge. A lookup reads the tables at the edge after its acceptance (two edges after for the younger of a pair of one bank), a confidence clear is written four edges after its result, and an update changes the accuracy counters two edges and writes the macros four edges after its retire. Writes meeting on a macro are resolved in the scheduler's priority order and their drops counted, and every written clear marks the live entries and the updates with the same provider. Every answer, squash and level of ``ren_ready`` is therefore known exactly. The few outputs that depend on a crossing are checked within a window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - output
+     - window
+   * - ``ren_ready`` after a core reset
+     - first high 129 to 132 edges after the first edge that follows the release
+   * - ``ren_ready`` after memory BIST
+     - first high 1,406 to 1,431 edges after it fell
+   * - ``prd_use`` between the start bit's Update-DR and the fall of ``ren_ready``
+     - may be 0 where the model has 1
+   * - ``STATUS`` bits 31:16 and ``SQUASHES``
+     - between the counts at the request and two edges after the acknowledge
+   * - ``STATUS`` bits 1:0
+     - not compared while the start of a run crosses into ``clk`` and near its end
+   * - answers and squashes due at the edge where ``rst_n`` falls
+     - may show or not
+
+Rename sends no load from the start bit's Update-DR until ``ren_ready`` falls, because the loads accepted at the last edge before the fall may read no table (doc/interface.rst) and the model cannot follow them.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - plusargs
+     - cases and what they cover
+   * - ``+test=workload``
+     - Two loads a cycle in different banks, results and retires at two a cycle, 4,800 cycles of mostly strided loads. Checks that every cycle of the window answers, verifies and retires two loads, and gives the throughput and latency figures.
+   * - ``+test=random +seed=1`` to ``+seed=4``
+     - 24 phases of 400 cycles with drawn delays of the load/store unit and the reorder buffer, pairs of one bank, flushes with and without a load at the flush edge, a full buffer, second results, results for free IDs, and loads retired without their result. Even seeds raise the accuracy threshold to 4 and ``PROB_ZERO`` to all ones. Register reads of ``STATUS`` and ``SQUASHES`` run during traffic.
+   * - ``+test=pairs``
+     - Pairs of one bank every cycle, a changed stride learned again, allocation past a useful entry, decay of a component 6 entry, and a loop load whose number of instances in flight changes.
+   * - ``+test=hazards``
+     - Retire with or one edge after a mismatching result, a younger instance mispredicting first, a confidence clear written while lookups and updates of its entry are in flight (on each lane), every write priority with the ``STATUS`` count, second results at gaps of 0, 1 and 3 edges, and retires before the result (``retire_before_result``).
+   * - ``+test=flush``
+     - A full buffer and ID wrap, a flush with lookups in flight and a retire and a load at the flush edge, late results and results for free IDs, and random traffic with flushes.
+   * - ``+test=registers``
+     - Reset values, every register with three patterns, a requester that holds ``reg_req`` up to three cycles after ``reg_ack``, ``reg_rst_n`` during traffic with abandoned accesses, and an access waiting through a core reset.
+   * - ``+test=mbist``
+     - TAP instructions, BYPASS and paused scans, memory BIST after training and the table clear after it, a TAP reset in traffic and during a run, memory BIST started during traffic, and a run with stuck bits (``mbist_stuck_bits``) followed by a clean run.
+   * - ``+test=reset``
+     - Power-up with ``tck`` stopped, core resets in traffic with garbage on the inputs, a start bit written in core reset, a core reset aborting memory BIST, and the reset bypass in test mode.
+
+``retire_before_result`` trains a load to confidence 7, retires one instance before its result and then sends that result for the freed ID, and checks that the provider's value, confidence and usefulness are unchanged. It then retires two loads without a provider at one edge, one on each lane, with the other load's result at that edge, and checks that only the load with a result allocates an entry.
+
+``mbist_stuck_bits`` holds bit 41 of word 5 of macro 9 (a value macro) at 1 and bit 5 of word 37 of macro 26 (a blacklist macro) at 0. It reads ``MBIST_STATUS`` about 290 core cycles into the run, when the first fault has been compared, and expects 0. After done it expects done, fail and exactly the flags of macros 9 and 26. The faults are then released and a second run must pass.
+
+Macro fault hook
+----------------
+
+The macro models (macros/*.sv) read their words through ``cvp_macro_fault_pkg`` (tb/cvp_macro_fault_pkg.sv), which they include, so every simulation that reads the models has it. A bench calls ``hold_stuck(macro, word, bit, value)`` to hold one bit of one word at a value on read, and ``release_all()`` to end every fault. The macro number is the specification's, found from the model's instance path, which the netlist keeps. With no fault held, which is the default and the case in every run but ``mbist_stuck_bits``, the models read as before, so the gate-level runs and the own checks are unchanged. The mbist run, stuck bits included, also passes on the routed netlist (build/coriander/6_final.v) from a random start, in 50 s of Verilator.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - figure
+     - run
+     - measured as
+   * - ``predictions_per_cycle``, ``verifications_per_cycle``, ``updates_per_cycle``
+     - workload
+     - answers, results accepted for live entries and retires accepted, over a window of 4,000 cycles that starts 600 cycles after the first load, divided by 4,000
+   * - ``cycles``
+     - workload
+     - core cycles of traffic, 600 of warm-up, the window and 200 more
+   * - ``prediction_latency_cycles``
+     - every run
+     - the largest number of edges from a load's acceptance to its answer
+   * - ``squash_latency_cycles``
+     - every run
+     - the largest number of edges from a result's acceptance to its squash
+   * - ``mbist_cycles``
+     - mbist, reset
+     - core cycles from the Update-DR of the start bit to the first Capture-DR that shows done, rounded up, so it includes the synchronizers and up to one poll (5 ``tck`` cycles)
+
+The last sign-off run recorded 2 predictions, 2 verifications and 2 updates a cycle, 4,800 cycles, a prediction latency of 5 in the workload (6 over all runs, from pairs of one bank), a squash latency of 3 and 1,398 cycles of memory BIST.
+
+Results
+-------
+
+The results below are from ``signoff run signoff/coriander.toml --only design,bench,coverage,mutants --out build/signoff-mutants`` with the default draw of mutants, on the bench that this document describes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - check
+     - result
+     - bar
+   * - coverage, lines
+     - 902 of 904 (99.8%)
+     - 90%
+   * - coverage, branches
+     - 379 of 381 (99.5%)
+     - 90%
+   * - mutants, all
+     - 30 of 30 caught
+     - 26 of 30
+   * - mutants, control logic
+     - 17 of 20 caught
+     - 14 of 20
+
+The lines and branches not reached are the default state of the register port (which no state reaches) and the saturation of the dropped-write count in ``STATUS``, which needs 65,535 dropped writes.
+
+Mutants 28, 96 and 98 of this draw survived until ``retire_before_result`` and ``mbist_stuck_bits`` were added. 28 and 98 make a retire without a result train as if its result had matched, which ``retire_before_result`` sees in the next lookup. 96 lets the fail flags follow the wrappers during the run, which the status read in the middle of ``mbist_stuck_bits`` sees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - mutant
+     - change
+     - why no run can catch it
+   * - 91
+     - rtl/cvp_write_sched.sv:195, reset of ``tag_en`` of macro 22 lost
+     - The write enable keeps its value through a core reset instead of clearing. At the second reset edge it can let the macro write the request that the scheduler registered at the first, and every later write carries an all-zero mask, because the scheduler takes no request while the tables are busy. The table clear that follows every core reset rewrites every word before ``ren_ready`` rises, so no lookup can read the difference.
+   * - 99
+     - rtl/cvp_write_sched.sv:195, reset of ``tag_en`` of macro 13 lost
+     - As for 91, on another tag macro.
+   * - 108
+     - rtl/cvp_ram_128x64.sv:25, macro 17 read during every BIST cycle
+     - The extra reads change only the macro's output register, in the cycles where BIST writes or waits. The wrapper compares only in the cycle after a BIST read, while that register still holds the read, and every lookup after the run reads the macro before using it. Only the loads accepted at the last edge at which ``ren_ready`` is high before the run could see it, because their lookup takes the output registers as the previous lookup left them, and the interface leaves their ``prd_value`` undefined.
+
+Run times
+---------
+
+Every run takes under one second of wall time in either simulator, about 3.5 s for all eleven in Verilator and 4 s in the project's simulator, against the 40 s that sign-off allows. Sign-off's bench check took 55 s with the Verilator build. The Verilator times are the sign-off run's above, and the simulator's were taken on the same bench with four threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - run
+     - Verilator (s)
+     - simulator (s)
+   * - ``+test=workload``
+     - 0.16
+     - 0.7
+   * - ``+test=random``, four seeds
+     - 0.26 to 0.47
+     - 0.3 to 0.5
+   * - ``+test=pairs``
+     - 0.11
+     - 0.2
+   * - ``+test=hazards``
+     - 0.11
+     - 0.1
+   * - ``+test=flush``
+     - 0.10
+     - 0.2
+   * - ``+test=registers``
+     - 0.34
+     - 0.3
+   * - ``+test=mbist``
+     - 0.74
+     - 0.6
+   * - ``+test=reset``
+     - 0.58
+     - 0.5
+
+Not checked
+-----------
+
+The bench does not check scan shift and capture, which the own checks cover on the netlist, nor the answers of loads accepted at the last edge at which ``ren_ready`` is high before memory BIST. The dropped-write count is never driven to its saturation, and test mode is applied only around a reset.
