@@ -235,9 +235,9 @@ Clocks and modes
    * - ``mbist``
      - 0
      - 0
-     - as in ``func``, with the BIST muxes selected by case analysis
+     - as in ``func``; the BIST select of the wrappers is left free, so the BIST paths are timed with the functional ones
 
-Uncertainty is 27 ps for setup and 8 ps for hold in every mode. Every clock gate is an integrated clock gate whose test enable is ``scan_en``.
+Uncertainty is 27 ps for setup and 8 ps for hold in every mode. The ``mbist`` mode does not hold the wrappers' BIST select by case analysis: held on its register's output, it made the sign-off crossing search take that register and the core reset's fanout for synchronizer stages. Both settings of every wrapper mux are therefore timed at 1.1 GHz, which covers the BIST paths. Every clock gate is an integrated clock gate whose test enable is ``scan_en``.
 
 Crossings
 ---------

@@ -72,6 +72,11 @@ reason = "BIST done and fail flags from clk into tck; the flags stand still once
 
 [[crossing]]
 scheme = "reset"
+from = ["tap.reset_sync.synced"]
+reason = "the TAP's synchronized reset gates the BIST start bit ahead of the start synchronizer into clk, so that a TAP held in reset with tck stopped starts no BIST"
+
+[[crossing]]
+scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func", "mbist"]
 reason = "asynchronous reset pins, each through its own reset synchronizer in clk and reg_clk, and rst_n also in tck for the tap"
