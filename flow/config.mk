@@ -1,7 +1,8 @@
 export DESIGN_NAME = coriander
 export PLATFORM = asap7
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
-export NUM_CORES = 4
+# The layout repeats exactly only at one thread count, so it is pinned.
+export NUM_CORES = 8
 
 # folders
 export ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
