@@ -23,6 +23,26 @@ sdc = ["constraints/coriander_capture.sdc"]
 name = "mbist"
 sdc = ["constraints/coriander_mbist.sdc"]
 
+# scan port budgets
+# The specification gives the chains no budget. The tester's edges are
+# placed within 20% of the shift period at each end, and at speed the same
+# share keeps the chain ends timed in capture and in the functional modes.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 0.1818]
+output_ns = [0.0, 0.1818]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 # macros
 # The typical view carries no power, because the specification's macro
 # power is added for each instance. The timing views are the kit's.
