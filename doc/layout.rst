@@ -42,7 +42,7 @@ Every stage from the clock tree on times the slow (SS) and fast (FF) corners in 
 Port buffers
 ------------
 
-Every input and output port that switches drives or is driven by a buffer (``BUFx2``) of its own, placed at its pin, so that the neighbours see one known load and drive. The scan stage inserts them before stitching. Clock inputs are left to the clock tree, and the scan outputs, which are still tied low at that point, get theirs from the stitching.
+Every input and output port that switches drives or is driven by a buffer (``BUFx2``) of its own, placed at its pin, so that the neighbours see one known load and drive. The scan stage inserts them before stitching. Clock inputs are left to the clock tree, and the scan outputs, which are still tied low at that point, get theirs from the stitching. The scan ports' buffers are marked dont_touch, because repair otherwise takes one out where it costs time. The final stage stops if any port meets logic without a buffer or inverter.
 
 Scan chains
 -----------
@@ -57,7 +57,7 @@ The first stage of each of the 32 synchronizer bits is followed in its chain by 
 
 ``SDFH`` has only an inverted output, and SI takes it directly. Each flop therefore inverts the shifted data once, and the lockup latches do not invert.
 
-After the clock tree is built, the core clock part of each chain is regrouped so that the flops of one leaf of the tree follow each other, leaf after leaf in their first order along the chain. A shift path within a leaf shares its whole clock path and needs no hold buffer, while one between leaves does at the fast corner. The regrouping cut the changes of leaf from 11,222 to 3,472, and the hold buffers from 8.3% of the cell area to about 4% (runs/03_scan_and_clock_tree.rst).
+After the clock tree is built, the core clock part of each chain is regrouped so that the flops of one leaf of the tree follow each other, leaf after leaf in their first order along the chain. A shift path within a leaf shares its whole clock path and needs no hold buffer, while one between leaves does at the fast corner. The regrouping cut the changes of leaf from 11,218 to 3,480, and the hold buffers from 8.3% of the cell area to about 4% (runs/03_scan_and_clock_tree.rst).
 
 ``scan_en`` reaches every SE pin through the buffer tree that placement built, and the scan stage checks that each SE pin traces back to the port through buffers and an even number of inverters.
 
@@ -94,24 +94,24 @@ The 56 clock pins of the 28 macros are sinks of the core tree and are balanced w
      - sinks
      - latency at SS (ps)
    * - ``clk``
-     - 893, 6 to 8 levels
+     - 907, 7 to 9 levels
      - 16,816 registers and 56 macro pins
-     - registers 300 to 325 (mean 311), macros 306 to 320
+     - registers 270 to 288 (mean 279), macros 272 to 285
    * - ``reg_clk``
      - 8
      - 78
      - 71 to 74
    * - ``tck``
-     - 23
+     - 22
      - 107
-     - 227 to 234
+     - 243 to 252
 
-At FF the core clock reaches the registers between 182 and 215 ps. The ``tck`` tree reaches out to the TAP's reset synchronizer, which stands beside ``rst_n`` at the middle of the south edge. Once the trees stand, the constraints are read again so that the port budgets count from the mean arrival of the registers.
+At FF the core clock reaches the registers between 160 and 184 ps, and the macros between 165 and 182 ps. The ``tck`` tree reaches out to the TAP's reset synchronizer, which stands beside ``rst_n`` at the middle of the south edge. Once the trees stand, the constraints are read again so that the port budgets count from the mean arrival of the registers.
 
 Routing
 -------
 
-Signals are routed on M2 to M7 and the clock trunks on M5 to M7. M8 and M9 carry the supply alone. Global routing uses every track. A capacity cut of 25% on all layers, as the platform has it, left 11,823 tracks of overflow, most of it on M6 and M4. Without the cut the block routes globally with no overflow at 36% usage (M4 and M6 at 55%) and routes in detail with no violations. The column of bank 0's last macro, next to the centre, is the first place to overflow, and the density cap over the macro groups is set for it (doc/floorplan.rst, runs/04_routing.rst). The platform's technology LEF states no antenna rules, so the antenna check only confirms that nothing needs repair. Fillers and decaps of each threshold voltage fill the rows after detailed routing, because each voltage has its own implant layer.
+Signals are routed on M2 to M7 and the clock trunks on M5 to M7. M8 and M9 carry the supply alone. Global routing uses every track. A capacity cut of 25% on all layers, as the platform has it, left 11,823 tracks of overflow, most of it on M6 and M4. Without the cut the block routes globally with no overflow at 36% usage (M4 and M6 at 55%) and routes in detail with no violations. The global route stage stops with an error when overflow remains, so that detailed routing starts only without it. The column of bank 0's last macro, next to the centre, is the first place to overflow, and the density cap over the macro groups is set for it (doc/floorplan.rst, runs/04_routing.rst). The platform's technology LEF states no antenna rules, so the antenna check only confirms that nothing needs repair. Fillers and decaps of each threshold voltage fill the rows after detailed routing, because each voltage has its own implant layer.
 
 The routed repair (eco.tcl) reads the extracted parasitics, or sign-off's own (SS.spef and FF.spef) from a folder named by ``ECO_PARASITICS``. It repairs setup and hold at both corners, reroutes only the nets whose pins were added, moved or resized, and fills again.
 

@@ -29,7 +29,30 @@ The final layout
 
 A second run on the final layout of run 04 was stopped after its extraction, so that the whole sign-off run could start. On those parasitics the flow's own timer, with the flow constraints, reads setup at +10.2 ps at SS (``trainer.gen_lane[1].stage1_valid``) and hold at +5.6 ps at FF (a shift path into ``track_buffer.gen_entry[28].snap[22]``). A round of the routed repair on them found no miss and only padded 92 hold ends that lay under its 3 ps margin. That round was not applied, and the whole sign-off run reads the layout of run 04 unchanged.
 
+The whole sign-off run on that layout passed placement, routing, DRC, LVS, the grid, IR drop, power and clocks. Slack missed only on ``tdo`` in shift, and electrical found one port without a buffer, ``scan_in[10]``. Its chain starts with the falling-edge ``tdo`` flop, and the repair, which is free to remove buffers that it did not insert, had taken out the buffer that the stitching put at that port. The scan ports' buffers are now dont_touch, and the final stage checks every port for a buffer or inverter. Inverters at ports pass sign-off's check too (``rob_id_0[1]`` and ``rst_n`` meet one), so the final stage allows them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - ports without a buffer
+     - router violations
+     - hold buffers
+     - SLVT cells
+   * - run 04, cap 30%
+     - 1 (``scan_in[10]``)
+     - 0
+     - 4.19%
+     - 7.5%
+   * - scan port buffers kept
+     - 0
+     - 0
+     - 4.05%
+     - 8.0%
+
+Both meet setup and hold at SS and FF on the flow's extraction, with no overflow at global route.
+
 Not checked
 -----------
 
-Electrical and clocks were not run on the final layout, and are left to the whole sign-off run.
+Sign-off's timing of the layout with the kept scan port buffers is left to the whole sign-off run that follows it.

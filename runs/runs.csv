@@ -10,4 +10,5 @@ new netlist cap 35%,04_routing.rst,route,-89.4,-2176,0.0,81,4072,14198,4.25,11.4
 bank logic fenced,04_routing.rst,groute,-202.0,-3834,,12552,,,,,placed timing; global route only
 cap 40%,04_routing.rst,groute,,,,0,,,,,global route only
 cap 25%,04_routing.rst,groute,-35.1,-202,,0,,,,,placed timing; global route only
-cap 30%,04_routing.rst,final,0.0,0,0.0,0,0,14081,4.19,7.55,placed -40.4 ps; detailed route 160 s
+cap 30%,04_routing.rst,final,0.0,0,0.0,0,0,14081,4.19,7.55,placed -40.4 ps; detailed route 160 s; whole sign-off: scan_in[10] without buffer; tdo in shift
+scan port buffers kept,05_signoff_timing.rst,final,0.0,0,0.0,0,0,14138,4.05,8.12,detailed route 177 s; synthesis to GDS 6.8 min

@@ -82,6 +82,9 @@ dict for {chain members} [trace_chains $block] {
     lappend old_nets [[$inst findITerm SI] getNet]
     [$inst findITerm SI] disconnect
   }
+  set tail [$tail_term getInst]
+  set kept [$tail isDoNotTouch]
+  $tail setDoNotTouch 0
   $tail_term disconnect
   set net $head_net
   foreach inst $order {
@@ -89,6 +92,7 @@ dict for {chain members} [trace_chains $block] {
     set net [[$inst findITerm QN] getNet]
   }
   $tail_term connect $net
+  $tail setDoNotTouch $kept
 }
 
 # Buffers that served the old order alone are left without loads.

@@ -32,6 +32,24 @@ if {$unrouted} {
 }
 check_antennas
 
+# Every port that switches meets a buffer or an inverter before any logic.
+set bare {}
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$port getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach term [$net getITerms] {
+    if {![regexp {^(BUF|INV|TIE)} [[[$term getInst] getMaster] getName]]} {
+      lappend bare [$port getName]
+      break
+    }
+  }
+}
+if {[llength $bare]} {
+  error "final: [llength $bare] ports meet logic without a buffer: [lrange $bare 0 9]"
+}
+
 # The chain order is traced from the finished netlist, hold buffers and all.
 set chains [trace_chains $block]
 report_chains $chains

@@ -340,6 +340,7 @@ proc place_beside {inst target} {
 }
 
 set latches {}
+set port_buffers {}
 dict for {chain members} $chains {
   set first [lindex $members 0]
   set last [lindex $members end]
@@ -359,6 +360,7 @@ dict for {chain members} $chains {
   set port_box [$in_port getBBox]
   $buffer setLocation [expr {$east - 20 * $site_width}] [$port_box yMin]
   $buffer setPlacementStatus PLACED
+  lappend port_buffers $buffer
 
   # chain
   set previous ""
@@ -398,12 +400,19 @@ dict for {chain members} $chains {
   $driver_input connect [output_net $last]
   set port_box [$out_port getBBox]
   $driver setLocation [expr {$east - 20 * $site_width}] [$port_box yMin]
+  lappend port_buffers $driver
   if {[llength [$tie_net getITerms]] == 1} {
     odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
     odb::dbNet_destroy $tie_net
   }
 }
 puts "scan: [llength $latches] lockup latches, the foreign clocks at the head of chain $head_chain"
+
+# Repair would take out a scan port's buffer where it costs time, as it did
+# on the chain that starts with the falling-edge tdo flop, so they are kept.
+foreach buffer $port_buffers {
+  $buffer setDoNotTouch 1
+}
 
 # Every SE must reach scan_en through buffers and an even number of inverters.
 proc enable_source {net} {
