@@ -16,37 +16,37 @@ Before design work the plan was reviewed by engineers who had no part in it and 
      - A pair of loads of one bank is answered in 7 cycles. The lookup path used all 6 cycles, the younger load waits one cycle for the bank, and with a registered ``ren_ready`` the next pair is delayed one more cycle (7, 8).
      - high
      - The lookup is cut to 5 cycles. The macros' address registers serve as the cycle 1 register and the provider select follows the macro read. ``ren_ready`` is low for one cycle after a same-bank pair, from a flop fed by the bank bits of the incoming PCs.
-     - bench case back-to-back same-bank pairs, with ``prediction_latency_cycles`` at most 6 in every run. Pipeline model run ``no_same_bank_bubble``.
+     - bench run ``pairs``, case ``same_bank_pairs``, with ``prediction_latency_cycles`` at most 6 in every run. Pipeline model run ``no_same_bank_bubble``.
    * - 2
      - The trainer has neither the provider's old last value nor the usefulness of the longer components, and no read port to fetch them, because the lookups use every read port at full rate. A change of stride is never learned and an allocation can evict useful entries.
      - high
      - The buffer keeps a snapshot of what lookup cycle 2 read (stride, confidence, usefulness, hit, allocation target, blacklist way and counter). Verification stores the mismatch flag and the difference saturated to 25 bits.
-     - bench case of a load whose stride changes and is relearned, and bench case of an allocation that must skip useful entries
+     - bench run ``pairs``, cases ``stride_relearned``, ``allocation_skips_useful`` and ``allocation_decay``
    * - 3
      - A loop load with 12 instances in flight is predicted from the value retired 12 instances back, so a stride learned between retires is always wrong and the load never becomes confident.
      - high
      - The stride is learned against the base the lookup saw (stride used plus stored difference), which is right while the number of instances in flight is steady. A speculative window is not built because it needs two more search and read ports on every entry.
-     - bench loop-load run against the reference model, with a steady gap and with a gap that changes once
+     - bench run ``pairs``, case ``loop_load``, with a steady number in flight and a number that changes once
    * - 4
      - A retire at the edge of its result, or one edge later, reads the prediction before the actual value is written. The trainer sees no mismatch and raises the confidence.
      - medium
      - The trainer's buffer read is forwarded from the verification cycle 2 registers, in update cycle 2 for a retire at the result edge and in update cycle 1 for a retire one edge later. doc/interface.rst gives the outcome.
-     - bench case of a mismatching result with its retire at the same edge and one edge later. Pipeline model runs ``no_forward_same_edge`` and ``no_forward_next_edge``.
+     - bench run ``hazards``, cases of a mismatching result with its retire at the same edge and one edge later. Pipeline model runs ``no_forward_same_edge`` and ``no_forward_next_edge``.
    * - 5
      - The TAP and the memory BIST control have no working reset. Without TRST a four-state simulation keeps the TAP state unknown however long ``tms`` is high, and ``rst_n`` during memory BIST leaves the start bit set, so BIST restarts during the table clear and fails good macros.
      - high
      - ``rst_n`` resets the TAP through a synchronizer on ``tck``, as a power-up reset beside the ``tms`` reset. Memory BIST starts only on a synchronized rising edge of the start bit after ``rst_n`` is released, and ``rst_n`` aborts it.
-     - four-state simulation with no control output unknown after reset, and bench run of ``rst_n`` during memory BIST followed by a passing run
+     - four-state simulation with no control output unknown after reset, and bench run ``reset``, case ``core_reset_in_mbist``, followed by a passing run
    * - 6
      - ``ren_ready`` stays high for two edges after ``rst_n`` falls, because the synchronizer's second stage and the ready flop reset synchronously, so a transfer is accepted by logic in reset.
      - medium
      - The synchronizer flops are cleared asynchronously, and ``ren_ready`` and ``reg_ack`` are gated by the synchronized reset.
-     - bench run of ``rst_n`` during traffic, checking that nothing is accepted while reset is asserted and that an access in the first cycle after it is served
+     - bench run ``reset``, case ``core_reset_in_traffic``, checking that nothing is accepted while reset is asserted and that an access in the first cycle after it is served
    * - 7
      - An older instance's update rewrites confidence 7 from its snapshot after a younger instance's mismatch has cleared it, so the next instance is squashed again.
      - low
      - At each confidence clear, entries and updates in flight with the same provider are marked and later write confidence 0.
-     - bench case of two instances of one provider with the younger mispredicting first. Pipeline model runs ``no_mark_entries`` and ``no_mark_updates``.
+     - bench run ``hazards``, case ``younger_mispredicts_first``. Pipeline model runs ``no_mark_entries`` and ``no_mark_updates``.
    * - 8
      - The standard-cell area is about 30% short. A 64-entry buffer of 300 bits alone is about 11,800 um2 and 76,000 cells, so the block is near 100,000 cells and 75% utilization in the planned 405 by 81 um core.
      - high
@@ -66,21 +66,21 @@ Before design work the plan was reviewed by engineers who had no part in it and 
      - The reorder buffer cannot name a load whose ID has not been returned, and a flush that names the next ID in order instead can free older live entries. With 48 entries all live, a wrong-path load in flight is untracked, the next ID in order wraps to the oldest live entry, and the flush frees every entry.
      - high
      - The interface rules on flushes. The reorder buffer names the oldest tracked load being removed, sends no flush when there is none, and sends none while lookups are in flight after a flush is decided. A flush whose ID is not live is ignored.
-     - bench run flush, case full buffer with an untracked wrong-path load, and case flush naming a free ID. Message model runs ``rob_flushes_early`` and ``rob_names_next_id``.
+     - bench run ``flush``, cases ``full_buffer_and_wrap`` and ``flush_cancels_lookups_in_flight``, and flushes naming a free ID in the ``random`` runs. Message model runs ``rob_flushes_early`` and ``rob_names_next_id``.
    * - 12
      - The TAP is not reset when ``tck`` is stopped, because its reset synchronizer needs ``tck`` edges. Whatever the TAP flops hold at power-up can start memory BIST in normal operation.
      - high
      - Every TAP output into the core is gated with the TAP's synchronized reset.
-     - bench case with ``tck`` stopped after power-up, checking that memory BIST never starts and ``ren_ready`` rises after the table clear. Four-state simulation after reset.
+     - bench run ``reset``, case ``power_up_tck_stopped``, with ``tck`` stopped after power-up, checking that memory BIST never starts and ``ren_ready`` rises after the table clear. Four-state simulation after reset.
    * - 13
      - A late result of a flushed load is verified against the new owner of its ID, and can squash it or corrupt its training.
      - high
      - The interface rule that the load/store unit returns no result for a flushed load from the flush edge on.
-     - bench run flush, case result at the edge before the flush with the ID reused at the flush edge. Message model run ``late_result_after_flush``.
+     - bench run ``flush``, case ``late_and_free_results``, a result at the edge before the flush with the ID reused at the flush edge. Message model run ``late_result_after_flush``.
    * - 14
      - A confidence clear misses the lookups that have read the table but have not yet written the buffer, and the updates between their buffer read and their macro write. Their later updates write the old confidence back.
      - low
      - Lookups that registered their read address at the clear edge or earlier, and every update in flight, are marked as well as the live entries.
-     - bench cases of a lookup that reads the table at the clear edge, a lookup that writes the buffer at the clear edge, a retire one edge before the clear edge and an update whose write is registered at the clear edge. Pipeline model runs ``no_mark_lookups``, ``no_mark_lookup_read``, ``no_mark_fill``, ``no_mark_update_read`` and ``no_mark_update_write``.
+     - bench run ``hazards``, confidence clears while lookups of the same provider are in lookup cycles 2 to 4 and updates are in flight, on both lanes, with a lookup after every update. Pipeline model runs ``no_mark_lookups``, ``no_mark_lookup_read``, ``no_mark_fill``, ``no_mark_update_read`` and ``no_mark_update_write``.
 
 Findings 1, 2, 3, 5 and 8 changed the pipeline, the buffer contents, the reset scheme and the outline. None of the fixes eased a requirement. The model runs are described in doc/protocol_model.rst.
