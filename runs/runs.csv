@@ -12,3 +12,5 @@ cap 40%,04_routing.rst,groute,,,,0,,,,,global route only
 cap 25%,04_routing.rst,groute,-35.1,-202,,0,,,,,placed timing; global route only
 cap 30%,04_routing.rst,final,0.0,0,0.0,0,0,14081,4.19,7.55,placed -40.4 ps; detailed route 160 s; whole sign-off: scan_in[10] without buffer; tdo in shift
 scan port buffers kept,05_signoff_timing.rst,final,0.0,0,0.0,0,0,14138,4.05,8.12,detailed route 177 s; synthesis to GDS 6.8 min
+whole sign-off d2a8a4d,06_whole_signoff.rst,signoff,12.4,0,5.6,0,0,14115,4.19,7.55,SIGNOFF FAIL: structure crossings electrical sdc record; slack open (tdo in shift)
+whole sign-off 8021c8d,07_second_signoff.rst,signoff,20.1,0,7.4,0,0,14171,4.04,8.0,SIGNOFF FAIL: crossings (reset bypass consensus term); slack open (tdo in shift)
