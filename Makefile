@@ -262,7 +262,7 @@ SCAN_CHAINS ?= $(BUILD_DIR)/scan_chains.txt
 CELL_LIB_FILES = $(filter $(KIT_DIR)/%,$(SLOW_LIB_FILES))
 CELL_MODELS = $(CHECK_DIR)/cells.v
 MACRO_MODELS = $(wildcard $(ROOT)/macros/*.sv)
-CLOCK_GATE_MODEL = $(ROOT)/tb/cells/ICGx1_ASAP7_75t_R.sv
+CELL_RTL_MODELS = $(sort $(wildcard $(ROOT)/tb/cells/*.sv))
 
 .PHONY: checks check-scan-shift check-reset-x check-reset-x-rtl check-reset-x-netlist check-mbist check-cell-mix check-scan-structure check-faults
 
@@ -279,7 +279,7 @@ check-scan-shift: $(CELL_MODELS)
 check-reset-x: check-reset-x-rtl check-reset-x-netlist
 
 check-reset-x-rtl: $(RTL_FILES)
-	python3 $(CHECKS)/reset_x.py --design rtl --sources $(RTL_FILES) $(MACRO_MODELS) $(CLOCK_GATE_MODEL) \
+	python3 $(CHECKS)/reset_x.py --design rtl --sources $(RTL_FILES) $(MACRO_MODELS) $(CELL_RTL_MODELS) \
 	  --testbench $(CHECKS)/reset_x_tb.sv --simulator "$(check_simulate)" --random-start "$(check_random_start)" \
 	  --work $(CHECK_DIR)/reset_x_rtl
 

@@ -57,6 +57,8 @@
     "top": "coriander_tb",
     "files": [
       "tb/cells/ICGx1_ASAP7_75t_R.sv",
+      "tb/cells/AO22x1_ASAP7_75t_L.sv",
+      "tb/cells/INVx1_ASAP7_75t_L.sv",
       "tb/cvp_ref_model.sv",
       "tb/coriander_tb.sv"
     ],

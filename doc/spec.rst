@@ -186,7 +186,7 @@ The tables hold the last retired value, and a lookup does not see instances of t
 Reset and table clear
 ---------------------
 
-``rst_n`` and ``reg_rst_n`` each pass a two-stage synchronizer whose flops are cleared asynchronously, so the synchronized reset asserts at once and is released on the second edge. Every other flop resets synchronously from the synchronized reset, because no ASAP7 scan flop has an asynchronous reset. ``ren_ready`` and ``reg_ack`` are gated by the synchronized reset itself. In test mode the synchronizers are bypassed and the raw reset pins drive their outputs.
+``rst_n`` and ``reg_rst_n`` each pass a two-stage synchronizer whose flops are cleared asynchronously, so the synchronized reset asserts at once and is released on the second edge. Every other flop resets synchronously from the synchronized reset, because no ASAP7 scan flop has an asynchronous reset. ``ren_ready`` and ``reg_ack`` are gated by the synchronized reset itself. In test mode the synchronizers are bypassed and the raw reset pins drive their outputs. The bypass mux is an inverter on ``test_mode`` and an AO22, instantiated from the kit in ``cvp_reset_sync`` and kept through synthesis and every repair, because the kit has no two-input mux and merged logic can join the raw reset to the synchronized one outside test mode.
 
 After the core reset, and after every memory BIST run, the block writes 0 to every word of every macro, one address a cycle for 128 cycles (the 64-word macros take addresses 0 to 63), before ``ren_ready`` rises. No lookup reads an unwritten word. The BIST controller runs the clear through the same wrapper muxes as March C-.
 

@@ -20,7 +20,24 @@ module cvp_reset_sync
     end
   end
 
+  logic functional_mode;
+
   // scan test drives the reset straight from the pin
-  assign rst_out_n = test_mode ? rst_in_n : synced;
+  // The bypass is built from kit cells, because synthesis otherwise merges it
+  // into gates with a consensus term (rst_in_n & synced) that lets the raw
+  // reset reach the synchronous resets outside test mode. The kit has no
+  // two-input mux, so an AO22 with an inverted select stands for one.
+  INVx1_ASAP7_75t_L bypass_select (
+    .A(test_mode),
+    .Y(functional_mode)
+  );
+
+  AO22x1_ASAP7_75t_L bypass_mux (
+    .A1(test_mode),
+    .A2(rst_in_n),
+    .B1(functional_mode),
+    .B2(synced),
+    .Y (rst_out_n)
+  );
 
 endmodule

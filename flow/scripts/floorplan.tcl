@@ -16,6 +16,21 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# The reset synchronizers' test-mode bypass stays one inverter and one AO22
+# through every repair, so that no raw reset reaches a synchronous reset
+# except through that mux.
+set bypass_cells 0
+foreach inst [$block getInsts] {
+  if {[regexp {reset_sync[./]bypass_(mux|select)$} [string map {\\ ""} [$inst getName]]]} {
+    $inst setDoNotTouch 1
+    incr bypass_cells
+  }
+}
+if {$bypass_cells == 0} {
+  error "floorplan: no reset bypass cells found"
+}
+puts "floorplan: $bypass_cells reset bypass cells kept"
+
 proc microns {value} {
   return [expr {$value / double($::dbu)}]
 }
