@@ -26,6 +26,10 @@ read_sdc -read_dir $::env(SDC_DIR) $::env(SDC_FILE)
 # The instantiated clock gates stay even where an enable is constant.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
+# The reset synchronizers' test-mode bypass cells stay as instantiated, so
+# that the raw reset reaches the synchronous resets only through the mux.
+set_dont_touch [get_cells -hierarchical bypass_*]
+
 # wires
 source $::env(PLATFORM_DIR)/setRC.tcl
 
