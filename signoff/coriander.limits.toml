@@ -88,9 +88,19 @@ load_ff = 10
 
 [[timing.port]]
 name = ["tms", "tdi", "tdo"]
-modes = ["func", "shift", "capture", "mbist"]
+modes = ["func", "capture", "mbist"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# The TAP's 8 ns is 40% of the 50 MHz TCK. While the chains shift, the tester
+# drives TCK at 10 ns with the core clock, and the TAP keeps the same share.
+[[timing.port]]
+name = ["tms", "tdi", "tdo"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
@@ -125,3 +135,9 @@ max = 4
 [[goal]]
 figure = "bench_max_mbist_cycles"
 max = 2000
+
+# outline: the 5:1 strip at 63% utilization, fixed at RTL freeze
+# (core 400.95 x 80.19 um, die 405.27 x 84.51 um)
+[[goal]]
+figure = "die_area_um2"
+max = 34250
