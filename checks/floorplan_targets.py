@@ -18,6 +18,14 @@ PIN_SIDES = [
 ]
 ASPECT = 5.0
 ASPECT_TOLERANCE = 0.05
+# the outline fixed at RTL freeze, and the die area goal of the specification
+DIE_UM = (405.27, 84.51)
+CORE_UM = (2.16, 2.16, 403.11, 82.35)
+DIE_AREA_MAX_UM2 = 34250
+OUTLINE_TOLERANCE_UM = 0.001
+# A later netlist may differ from the frozen one by a few hundred cells, which
+# moves the utilization of the fixed core by a few tenths of a point.
+UTILIZATION_TARGET = 63.0
 UTILIZATION_TOLERANCE = 1.5
 PLACED_UTILIZATION_MAX = 75.0
 CHANNEL_MIN_UM = 3.0
@@ -130,9 +138,21 @@ def main():
         if stage == "floorplan":
             failures.check(abs(width / height - ASPECT) <= ASPECT * ASPECT_TOLERANCE, "outline/aspect",
                            f"core {width:.2f} x {height:.2f} um, {width / height:.2f}:1, wanted {ASPECT:.0f}:1")
+            die_size = (die[2] - die[0], die[3] - die[1])
+            failures.check(die[0] == 0 and die[1] == 0 and all(abs(a - b) <= OUTLINE_TOLERANCE_UM for a, b in zip(die_size, DIE_UM))
+                           and die_size[0] * die_size[1] <= DIE_AREA_MAX_UM2, "outline/die",
+                           f"die {die_size[0]:.3f} x {die_size[1]:.3f} um ({die_size[0] * die_size[1]:.0f} um2), "
+                           f"wanted {DIE_UM[0]} x {DIE_UM[1]} um and at most {DIE_AREA_MAX_UM2} um2")
+            failures.check(all(abs(a - b) <= OUTLINE_TOLERANCE_UM for a, b in zip(core, CORE_UM)), "outline/core",
+                           f"core ({core[0]:.3f} {core[1]:.3f}) to ({core[2]:.3f} {core[3]:.3f}) um, wanted {CORE_UM}")
+            fixed = [float(value) for value in config.get("DIE_AREA", "").split()] == [0.0, 0.0, *DIE_UM] and \
+                [float(value) for value in config.get("CORE_AREA", "").split()] == list(CORE_UM)
+            failures.check(fixed, "outline/settings",
+                           f"DIE_AREA '{config.get('DIE_AREA')}' and CORE_AREA '{config.get('CORE_AREA')}', wanted the fixed outline")
             target = float(config.get("CORE_UTILIZATION", "0"))
-            failures.check(target == 63 and abs(utilization - target) <= UTILIZATION_TOLERANCE, "outline/utilization",
-                           f"{utilization:.1f}% of the core at the floorplan (cells, taps and macros), wanted 63%")
+            failures.check(target == UTILIZATION_TARGET and abs(utilization - target) <= UTILIZATION_TOLERANCE, "outline/utilization",
+                           f"{utilization:.1f}% of the core at the floorplan (cells, taps and macros), "
+                           f"wanted {UTILIZATION_TARGET:.0f}% within {UTILIZATION_TOLERANCE} points")
         else:
             failures.check(utilization <= PLACED_UTILIZATION_MAX, "placed/utilization",
                            f"{utilization:.1f}% after placement, at most {PLACED_UTILIZATION_MAX:.0f}%")

@@ -1,12 +1,12 @@
 Coriander-VP floorplan
 ======================
 
-Coriander-VP is a 5:1 strip with its long edges against rename (north) and the load/store unit (south). The two bank groups of table macros stand towards the west and east ends, the blacklist macros at the east end, and the logic that every lane shares fills the centre between them. The strip is sized at 63% utilization, counted as standard cells, taps and macros over the core. The scripts are flow/scripts/floorplan.tcl, pdn.tcl and place.tcl, with their settings in the floorplan and power grid blocks of flow/config.mk.
+Coriander-VP is a 5:1 strip with its long edges against rename (north) and the load/store unit (south). The two bank groups of table macros stand towards the west and east ends, the blacklist macros at the east end, and the logic that every lane shares fills the centre between them. The outline was fixed at RTL freeze, from the frozen netlist at 63% utilization counted as standard cells, taps and macros over the core. The scripts are flow/scripts/floorplan.tcl, pdn.tcl and place.tcl, with their settings in the floorplan and power grid blocks of flow/config.mk.
 
 Area
 ----
 
-The core is derived from the synthesized netlist on every run. Each plain flop is counted at the area of the scan flop that replaces it, and the macros at their LEF outlines. The bottom-up count below is the planning estimate scaled to the 48-entry tracking buffer, and the synthesized column is the netlist that the current layout was made from.
+The outline that integration receives does not follow each synthesis. It was derived once, from the netlist frozen with the RTL, and stands in the floorplan settings as ``DIE_AREA`` and ``CORE_AREA``. Each plain flop is counted at the area of the scan flop that replaces it, and the macros at their LEF outlines. The bottom-up count below is the planning estimate scaled to the 48-entry tracking buffer, and the synthesized column is the frozen netlist.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +30,9 @@ The core is derived from the synthesized netlist on every run. Each plain flop i
      -
      - 187 um2, 6,414 cells
 
-The macros are 24 ``fakeregfile_128x64`` of 8.36 by 33.6 um and four ``fakeregfile_64x64`` of 8.36 by 28 um. The end caps are tap cells as well, and their number follows the row cuts at the macros, so the script lays the rows out once to count them and then sizes the core.
+The macros are 24 ``fakeregfile_128x64`` of 8.36 by 33.6 um and four ``fakeregfile_64x64`` of 8.36 by 28 um. The end caps are tap cells as well, and their number follows the row cuts at the macros.
+
+The derivation below fixed the outline. On every run the floorplan script now reports the netlist's utilization of that fixed core against the 63% target, and the floorplan target check (checks/floorplan_targets.py) holds the die, the core and the settings to the outline to 1 nm, the die area to the specification's 34,250 um2, and the utilization at the floorplan to 63% within 1.5 points. The tolerance allows for a later netlist of a few hundred cells more or less. The netlist with the kept reset bypass cells gives 63.2% (12,450 um2 of cells).
 
 .. list-table::
    :header-rows: 1

@@ -63,13 +63,15 @@ export SYNTH_DONT_USE = $(DONT_USE_CELLS)
 export SYNTH_EFFORT = medium
 
 # layout
+# The outline is fixed at RTL freeze (doc/floorplan.rst). The floorplan
+# reports the utilization of each netlist against the 63% target.
 export CORE_UTILIZATION = 63
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # floorplan
-export CORE_ASPECT_RATIO = 0.2
-export CORE_MARGIN = 2.16
+export DIE_AREA = 0 0 405.27 84.51
+export CORE_AREA = 2.16 2.16 403.11 82.35
 export MACRO_PLACE_HALO = 1.0 1.0
 # The cap keeps each bank's logic and the centre's apart. At 35% half of bank
 # 0's cells ended in the centre, and the nets across its last macro column,

@@ -171,80 +171,60 @@ proc place_pair {west east x row} {
   place_macro -macro_name $east -location [list $east_x $y] -orientation [lindex $orients 1]
 }
 
-# Rows, macros and taps for a core of the given area, returning the area of
-# the taps. The end caps follow the row cuts at the macros, so their area is
-# known only after a first layout.
-proc lay_out_core {area} {
-  global block core_lx core_ly core_ux core_uy centre_lx centre_ux
-  set rows [expr {round(sqrt($area * $::env(CORE_ASPECT_RATIO)) / $::row_height)}]
-  set sites [expr {round($rows * $::row_height / $::env(CORE_ASPECT_RATIO) / $::site_width)}]
-  set width [expr {$sites * $::site_width}]
-  set height [expr {$rows * $::row_height}]
-  set margin $::env(CORE_MARGIN)
-  initialize_floorplan -site [$::site getName] \
-    -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \
-    -core_area [list $margin $margin [expr {$width + $margin}] [expr {$height + $margin}]]
-  source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
-  set ::track_grids {}
-  foreach layer {M3 M5} {
-    set grid [$block findTrackGrid [[$::db getTech] findLayer $layer]]
-    lappend ::track_grids [$grid getGridPatternX 0]
-  }
-
-  set core [$block getCoreArea]
-  set core_lx [microns [$core xMin]]
-  set core_ly [microns [$core yMin]]
-  set core_ux [microns [$core xMax]]
-  set core_uy [microns [$core yMax]]
-
-  # Bank groups stand on either side of the centre. Component c and c + 3
-  # share a column, and the value macro takes the side nearer the centre.
-  set blacklist_x [expr {$core_ux - $::east_strip - $::pair_width}]
-  set centre_lx [expr {$core_lx + $::west_strip + 3 * $::pair_width}]
-  set centre_ux [expr {$blacklist_x - 3 * $::pair_width}]
-  if {$centre_ux - $centre_lx < 0.25 * ($core_ux - $core_lx)} {
-    error "floorplan: centre of [expr {$centre_ux - $centre_lx}] um is too narrow"
-  }
-  foreach column {0 1 2} {
-    set bank0_x [expr {$centre_lx - ($column + 1) * $::pair_width}]
-    set bank1_x [expr {$centre_ux + $column * $::pair_width}]
-    foreach row {north south} c [list $column [expr {$column + 3}]] {
-      place_pair [dict get $::tag_macros 0,$c] [dict get $::value_macros 0,$c] $bank0_x $row
-      place_pair [dict get $::value_macros 1,$c] [dict get $::tag_macros 1,$c] $bank1_x $row
-    }
-  }
-
-  # Each blacklist copy is read by one bank, so a copy's two ways face each other.
-  place_pair [dict get $::blacklist_macros 0,0] [dict get $::blacklist_macros 0,1] $blacklist_x north
-  place_pair [dict get $::blacklist_macros 1,0] [dict get $::blacklist_macros 1,1] $blacklist_x south
-
-  # End caps are taps too, so that the short rows in the pin channels are tapped.
-  tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) \
-    -endcap_master $::env(TAP_CELL_NAME) -halo_width_x $::halo -halo_width_y $::halo
-
-  set taps 0
-  foreach inst [$block getInsts] {
-    if {[$inst getMaster] eq $::tap_master} {
-      incr taps
-    }
-  }
-  return [expr {$taps * [master_area $::tap_master]}]
+# Rows, macros and taps in the fixed outline. The end caps are taps too, so
+# that the short rows in the pin channels are tapped.
+initialize_floorplan -site [$site getName] -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set track_grids {}
+foreach layer {M3 M5} {
+  set grid [$block findTrackGrid [[$db getTech] findLayer $layer]]
+  lappend track_grids [$grid getGridPatternX 0]
 }
 
-# core size
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set tap_area [lay_out_core [expr {($cell_area + $macro_area) / $utilization}]]
+set core [$block getCoreArea]
+set core_lx [microns [$core xMin]]
+set core_ly [microns [$core yMin]]
+set core_ux [microns [$core xMax]]
+set core_uy [microns [$core yMax]]
+
+# Bank groups stand on either side of the centre. Component c and c + 3
+# share a column, and the value macro takes the side nearer the centre.
+set blacklist_x [expr {$core_ux - $east_strip - $pair_width}]
+set centre_lx [expr {$core_lx + $west_strip + 3 * $pair_width}]
+set centre_ux [expr {$blacklist_x - 3 * $pair_width}]
+if {$centre_ux - $centre_lx < 0.25 * ($core_ux - $core_lx)} {
+  error "floorplan: centre of [expr {$centre_ux - $centre_lx}] um is too narrow"
+}
+foreach column {0 1 2} {
+  set bank0_x [expr {$centre_lx - ($column + 1) * $pair_width}]
+  set bank1_x [expr {$centre_ux + $column * $pair_width}]
+  foreach row {north south} c [list $column [expr {$column + 3}]] {
+    place_pair [dict get $tag_macros 0,$c] [dict get $value_macros 0,$c] $bank0_x $row
+    place_pair [dict get $value_macros 1,$c] [dict get $tag_macros 1,$c] $bank1_x $row
+  }
+}
+
+# Each blacklist copy is read by one bank, so a copy's two ways face each other.
+place_pair [dict get $blacklist_macros 0,0] [dict get $blacklist_macros 0,1] $blacklist_x north
+place_pair [dict get $blacklist_macros 1,0] [dict get $blacklist_macros 1,1] $blacklist_x south
+
+tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) -halo_width_x $halo -halo_width_y $halo
+
+# utilization against the target
+# The outline was fixed at RTL freeze from the frozen netlist at the target,
+# so a later netlist is measured against it rather than resizing the core.
+set tap_area 0.0
 foreach inst [$block getInsts] {
   if {[$inst getMaster] eq $tap_master} {
-    odb::dbInst_destroy $inst
-  } elseif {[[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus NONE
+    set tap_area [expr {$tap_area + [master_area $tap_master]}]
   }
 }
-set core_area [expr {($cell_area + $macro_area + $tap_area) / $utilization}]
-set tap_area [lay_out_core $core_area]
-puts [format "floorplan: cells %.1f um2 (%d scan flops), macros %.1f um2, taps %.1f um2, core %.1f um2 needed" \
-  $cell_area [llength $scan_flops] $macro_area $tap_area $core_area]
+set core_size [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
+puts [format "floorplan: cells %.1f um2 (%d scan flops), macros %.1f um2, taps %.1f um2" \
+  $cell_area [llength $scan_flops] $macro_area $tap_area]
+puts [format "floorplan: utilization %.1f%% of the fixed core, target %s%%" \
+  [expr {100.0 * ($cell_area + $macro_area + $tap_area) / $core_size}] $::env(CORE_UTILIZATION)]
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -323,7 +303,6 @@ set placed_area 0.0
 foreach inst [$block getInsts] {
   set placed_area [expr {$placed_area + [master_area [$inst getMaster]]}]
 }
-set core_size [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um at (%.3f %.3f)" \
   [microns [$die dx]] [microns [$die dy]] \
   [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}] $core_lx $core_ly]

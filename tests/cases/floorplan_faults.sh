@@ -34,4 +34,12 @@ check "$build/2_floorplan.def" "$build/4_place.def" "$work/config.mk" layers/set
 sed 's/^export CORE_UTILIZATION = 63/export CORE_UTILIZATION = 70/' flow/config.mk > "$work/config.mk"
 check "$build/2_floorplan.def" "$build/4_place.def" "$work/config.mk" outline/utilization
 
-echo "floorplan check faults: 4 caught"
+# a die grown past the fixed outline
+sed 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) /DIEAREA ( 0 0 ) ( 1800000 /' "$build/2_floorplan.def" > "$work/die.def"
+check "$work/die.def" "$build/4_place.def" flow/config.mk outline/die
+
+# the core sized from the netlist again
+sed 's/^export CORE_AREA = .*/export CORE_AREA = 2.16 2.16 403.11 80.19/' flow/config.mk > "$work/config.mk"
+check "$build/2_floorplan.def" "$build/4_place.def" "$work/config.mk" outline/settings
+
+echo "floorplan check faults: 6 caught"
