@@ -142,6 +142,19 @@ $(GROUTE_DB): $(STAMP_DIR)/groute.sha
 	INPUT_DB=$(CTS_DB) OUTPUT_DB=$@ \
 	  $(route) $(SCRIPT_DIR)/groute.tcl 2>&1 | tee $(LOG_DIR)/5_1_groute.log
 
+# trials
+# A routing trial runs the global route of the current clock tree database with
+# other settings on the command line, in a folder of its own, for example
+# make trial-groute TRIAL=reserve10 ROUTING_LAYER_ADJUSTMENT=0.10
+TRIAL_DIR = $(ROOT)/build/trials/$(TRIAL)
+
+.PHONY: trial-groute
+trial-groute: $(CTS_DB)
+	test -n "$(TRIAL)"
+	mkdir -p $(TRIAL_DIR)
+	INPUT_DB=$(CTS_DB) OUTPUT_DB=$(TRIAL_DIR)/5_1_groute.odb REPORT_DIR=$(TRIAL_DIR) \
+	  $(route) $(SCRIPT_DIR)/groute.tcl 2>&1 | tee $(TRIAL_DIR)/5_1_groute.log
+
 # detailed route
 route: $(ROUTE_DB)
 

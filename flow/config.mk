@@ -84,6 +84,10 @@ export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.62
 
 # power grid
+# M6 is the only horizontal signal layer over the macros, so its straps are
+# the narrowest that the kit's width table allows above the minimum.
+export PDN_M6_WIDTH = 0.160
+export PDN_M6_PITCH = 5.4
 export BUMP_PITCH = 50
 export BUMP_LANDING = 16
 export SUPPLY_VOLTAGE = 0.70
@@ -101,7 +105,9 @@ export CTS_MAX_SLEW = 60
 export HOLD_SLACK_MARGIN = 10
 
 # routing
-export ROUTING_LAYER_ADJUSTMENT = 0
+# Global routing and the placer keep 10% of every signal layer in reserve,
+# for metal ECOs and for what detailed routing cannot reach.
+export ROUTING_LAYER_ADJUSTMENT = 0.10
 # Each threshold voltage has its own implant layer, so every flavour needs
 # fillers of its own.
 FILL_MASTERS = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10

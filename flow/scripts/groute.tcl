@@ -40,8 +40,13 @@ repair_timing -setup
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repaired.rpt
+global_route -end_incremental
 check_placement -verbose
+
+# The incremental routes after repair leave overflow where the repair added
+# cells, several times what the first route left, so the repaired block is
+# routed again as a whole.
+global_route -congestion_report_file $::env(REPORT_DIR)/congestion_repaired.rpt -verbose
 
 # The platform's technology LEF states no antenna rules and has no diode
 # cell, so the check can only confirm that nothing needs repair.

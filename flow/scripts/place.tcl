@@ -82,6 +82,10 @@ dict for {name places} $pins {
 puts "place: [llength $held] port registers held at their ports"
 
 # global placement
+# The placer's congestion estimate keeps the same capacity reserve as global
+# routing, so that it spreads cells wherever the reserve would overflow.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 foreach inst $held {
   $inst setPlacementStatus PLACED
