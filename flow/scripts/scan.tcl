@@ -19,7 +19,19 @@ report_tns
 # port buffers
 # Every port that switches meets a buffer of its own, so that the block's
 # pins see one known load and drive. The scan ports get theirs below.
+# The reset bypass cells are released for this step alone, since the
+# buffers go between them and the reset and test_mode ports.
+set kept_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend kept_cells $inst
+    $inst setDoNotTouch 0
+  }
+}
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+foreach inst $kept_cells {
+  $inst setDoNotTouch 1
+}
 
 # The clock of a register is the port that its clock pin traces back to,
 # through buffers, inverters and clock gates.
