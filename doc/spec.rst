@@ -53,6 +53,13 @@ Macros
 
 Each macro has one read port and one write port on ``clk``, and registers its read address and its write inputs at the clock edge. A read of the word being written at the same edge returns the old word. The write mask selects the bits written. Lookups use the read ports. Updates, confidence clears, allocations, the table clear and memory BIST share the write port through the write scheduler.
 
+Macro access
+~~~~~~~~~~~~
+
+A macro is read only by a lookup of its bank, at the edge that ends lookup cycle 1, and by the read operations of memory BIST. It is written only by the write scheduler at the edge that ends update cycle 4, by the table clear and by memory BIST. No lookup reads a macro while memory BIST or the table clear runs. Memory BIST never reads and writes a macro in one cycle, and every BIST write is a whole word of zeros or of ones. The table clear reads nothing and writes whole words of zeros.
+
+No macro is read or written at an edge that follows an edge at which the synchronized core reset (``rst_sync_n``) is low. This covers every edge of a core reset except the first, and the first edge after the release. A read or a write that was registered before ``rst_n`` fell may still take place at the first edge of the reset.
+
 Hashes
 ------
 

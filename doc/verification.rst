@@ -60,9 +60,11 @@ Runs
    * - ``+test=mbist``
      - TAP instructions, BYPASS and paused scans, memory BIST after training and the table clear after it, a TAP reset in traffic and during a run, memory BIST started during traffic, and a run with stuck bits (``mbist_stuck_bits``) followed by a clean run.
    * - ``+test=reset``
-     - Power-up with ``tck`` stopped, core resets in traffic with garbage on the inputs, a start bit written in core reset, a core reset aborting memory BIST, and the reset bypass in test mode.
+     - Power-up with ``tck`` stopped, core resets in traffic with garbage on the inputs, core resets at the edge of scheduled writes (``core_reset_meets_writes``), a start bit written in core reset, a core reset aborting memory BIST, and the reset bypass in test mode.
 
 ``retire_before_result`` trains a load to confidence 7, retires one instance before its result and then sends that result for the freed ID, and checks that the provider's value, confidence and usefulness are unchanged. It then retires two loads without a provider at one edge, one on each lane, with the other load's result at that edge, and checks that only the load with a result allocates an entry.
+
+``core_reset_meets_writes`` trains one load in each bank on values that never repeat, so that every instance allocates one component higher, until their providers are component 1, 3 or 5. The two loads then retire at one edge, and ``rst_n`` falls in the cycle that ends with their writes. The bank 1 load shares the way 0 blacklist entry of the bank 0 load and takes way 1. Over its three rounds every one of the 28 macros has a write at the first edge of a reset, which the case checks from the model.
 
 ``mbist_stuck_bits`` holds bit 41 of word 5 of macro 9 (a value macro) at 1 and bit 5 of word 37 of macro 26 (a blacklist macro) at 0. It reads ``MBIST_STATUS`` about 290 core cycles into the run, when the first fault has been compared, and expects 0. After done it expects done, fail and exactly the flags of macros 9 and 26. The faults are then released and a second run must pass.
 
@@ -70,6 +72,36 @@ Macro fault hook
 ----------------
 
 The macro models (macros/*.sv) read their words through ``cvp_macro_fault_pkg`` (tb/cvp_macro_fault_pkg.sv), which they include, so every simulation that reads the models has it. A bench calls ``hold_stuck(macro, word, bit, value)`` to hold one bit of one word at a value on read, and ``release_all()`` to end every fault. The macro number is the specification's, found from the model's instance path, which the netlist keeps. With no fault held, which is the default and the case in every run but ``mbist_stuck_bits``, the models read as before, so the gate-level runs and the own checks are unchanged. The mbist run, stuck bits included, also passes on the routed netlist (build/coriander/6_final.v) from a random start, in 50 s of Verilator.
+
+Macro access checks
+-------------------
+
+The macro models also report their pins at every edge of ``clk`` to ``cvp_macro_access_pkg`` (tb/cvp_macro_access_pkg.sv), which they include, and which checks the access rules of doc/spec.rst (Macro access). Just before each core edge the bench tells the package what the macros may do at it. It takes the phase (reset, table clear, memory BIST or operation) from the reference model and its record of the resets, and the macros that the model's lookups read and its clears and updates write at that edge. Nothing is judged until the power-on reset has acted, nor at the first edge of any reset. A run fails when a macro never reported its pins.
+
+All eleven runs, with these checks, also pass on the routed netlist of layout commit 8021c8d (the flattened gate-level netlist of its last sign-off run), from all ones and from a random start, in about 55 s each of Verilator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 34 38
+
+   * - assertion
+     - edges
+     - check
+   * - ``macro_quiet_in_reset``
+     - from the second edge of a core reset to the first edge after the release
+     - no read and no write
+   * - ``macro_clear_write_only``
+     - the table clear after a core reset, until ``ren_ready`` rises
+     - no read, and every write is a whole word of zeros
+   * - ``macro_bist_one_operation``
+     - from the fall of ``ren_ready`` for memory BIST until it rises again
+     - no read and write at one edge, and every write is a whole word of zeros or of ones
+   * - ``macro_read_by_lookup``
+     - all other edges
+     - the read enable is high exactly when a lookup of the macro's bank reads at that edge
+   * - ``macro_written_by_scheduler``
+     - all other edges
+     - the write enable is high exactly when a clear or an update due at that edge writes the macro, whichever request wins
 
 Figures
 -------
@@ -102,7 +134,7 @@ The last sign-off run recorded 2 predictions, 2 verifications and 2 updates a cy
 Results
 -------
 
-The results below are from ``signoff run signoff/coriander.toml --only design,bench,coverage,mutants --out build/signoff-mutants`` with the default draw of mutants, on the bench that this document describes.
+The results below are from ``signoff run signoff/coriander.toml --only design,bench,coverage,mutants -j 4`` with the default draw of mutants, on the bench that this document describes and the macro models with their access hook.
 
 .. list-table::
    :header-rows: 1
@@ -112,43 +144,28 @@ The results below are from ``signoff run signoff/coriander.toml --only design,be
      - result
      - bar
    * - coverage, lines
-     - 902 of 904 (99.8%)
+     - 901 of 903 (99.8%)
      - 90%
    * - coverage, branches
-     - 379 of 381 (99.5%)
+     - 377 of 379 (99.5%)
      - 90%
    * - mutants, all
      - 30 of 30 caught
      - 26 of 30
    * - mutants, control logic
-     - 17 of 20 caught
+     - 20 of 20 caught
      - 14 of 20
 
 The lines and branches not reached are the default state of the register port (which no state reaches) and the saturation of the dropped-write count in ``STATUS``, which needs 65,535 dropped writes.
 
 Mutants 28, 96 and 98 of this draw survived until ``retire_before_result`` and ``mbist_stuck_bits`` were added. 28 and 98 make a retire without a result train as if its result had matched, which ``retire_before_result`` sees in the next lookup. 96 lets the fail flags follow the wrappers during the run, which the status read in the middle of ``mbist_stuck_bits`` sees.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 8 30 62
-
-   * - mutant
-     - change
-     - why no run can catch it
-   * - 91
-     - rtl/cvp_write_sched.sv:195, reset of ``tag_en`` of macro 22 lost
-     - The write enable keeps its value through a core reset instead of clearing. At the second reset edge it can let the macro write the request that the scheduler registered at the first, and every later write carries an all-zero mask, because the scheduler takes no request while the tables are busy. The table clear that follows every core reset rewrites every word before ``ren_ready`` rises, so no lookup can read the difference.
-   * - 99
-     - rtl/cvp_write_sched.sv:195, reset of ``tag_en`` of macro 13 lost
-     - As for 91, on another tag macro.
-   * - 108
-     - rtl/cvp_ram_128x64.sv:25, macro 17 read during every BIST cycle
-     - The extra reads change only the macro's output register, in the cycles where BIST writes or waits. The wrapper compares only in the cycle after a BIST read, while that register still holds the read, and every lookup after the run reads the macro before using it. Only the loads accepted at the last edge at which ``ren_ready`` is high before the run could see it, because their lookup takes the output registers as the previous lookup left them, and the interface leaves their ``prd_value`` undefined.
+Mutants 91, 99 and 108 changed no output that the interface defines, and survived until the macro access checks were added. 91 and 99 (rtl/cvp_write_sched.sv:195) lose the reset of the write enable of tag macros 22 and 13, which then keeps its value through a core reset. Where a write of that macro is due at the first edge of the reset, as ``core_reset_meets_writes`` arranges, the macro is written again at the second edge and ``macro_quiet_in_reset`` fails. 108 (rtl/cvp_ram_128x64.sv:25) reads macro 17 in every cycle of memory BIST and of the table clear, and ``macro_clear_write_only`` fails in the clear after the power-on reset of every run. No mutant of this draw survives.
 
 Run times
 ---------
 
-Every run takes under one second of wall time in either simulator, about 3.5 s for all eleven in Verilator and 4 s in the project's simulator, against the 40 s that sign-off allows. Sign-off's bench check took 55 s with the Verilator build. The Verilator times are the sign-off run's above, and the simulator's were taken on the same bench with four threads.
+No run takes more than about one second of wall time in either simulator, which gives about 5 s for all eleven in Verilator and 6 s in the project's simulator, against the 40 s that sign-off allows. Sign-off's bench check took 84 s with the Verilator build. The Verilator times are the sign-off run's above, and the simulator's were taken on the same bench with four threads.
 
 .. list-table::
    :header-rows: 1
@@ -158,31 +175,31 @@ Every run takes under one second of wall time in either simulator, about 3.5 s f
      - Verilator (s)
      - simulator (s)
    * - ``+test=workload``
-     - 0.16
-     - 0.7
+     - 0.28
+     - 0.9
    * - ``+test=random``, four seeds
-     - 0.26 to 0.47
-     - 0.3 to 0.5
+     - 0.55 to 0.63
+     - 0.3 to 0.8
    * - ``+test=pairs``
-     - 0.11
+     - 0.09
      - 0.2
    * - ``+test=hazards``
-     - 0.11
-     - 0.1
-   * - ``+test=flush``
      - 0.10
      - 0.2
-   * - ``+test=registers``
-     - 0.34
-     - 0.3
-   * - ``+test=mbist``
-     - 0.74
-     - 0.6
-   * - ``+test=reset``
-     - 0.58
+   * - ``+test=flush``
+     - 0.17
      - 0.5
+   * - ``+test=registers``
+     - 0.29
+     - 0.6
+   * - ``+test=mbist``
+     - 0.81
+     - 0.9
+   * - ``+test=reset``
+     - 1.00
+     - 0.9
 
 Not checked
 -----------
 
-The bench does not check scan shift and capture, which the own checks cover on the netlist, nor the answers of loads accepted at the last edge at which ``ren_ready`` is high before memory BIST. The dropped-write count is never driven to its saturation, and test mode is applied only around a reset.
+The bench does not check scan shift and capture, which the own checks cover on the netlist, nor the answers of loads accepted at the last edge at which ``ren_ready`` is high before memory BIST. The dropped-write count is never driven to its saturation, and test mode is applied only around a reset. The macro access checks judge nothing at the first edge of a reset, and during the table clear and memory BIST they do not follow the addresses or the order of the operations.

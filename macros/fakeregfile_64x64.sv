@@ -1,4 +1,5 @@
 `include "../tb/cvp_macro_fault_pkg.sv"
+`include "../tb/cvp_macro_access_pkg.sv"
 
 module fakeregfile_64x64 (
   input  logic        rclk,
@@ -25,6 +26,11 @@ module fakeregfile_64x64 (
       rdata_out <= cvp_macro_fault_pkg::read_word(number, int'(raddr_in), memory[raddr_in]);
     end
   end
+
+  // A bench checks the access rules of the specification on the pins through cvp_macro_access_pkg, which
+  // judges nothing until the bench sets it.
+  always @(posedge wclk)
+    cvp_macro_access_pkg::check(number, ren_in, wen_in, wdata_in, wmask_in);
 
   always_ff @(posedge wclk) begin
     if (wen_in) begin

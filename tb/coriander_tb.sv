@@ -3,6 +3,8 @@
 timeunit 1ns;
 timeprecision 1ps;
 
+`include "cvp_macro_access_pkg.sv"
+
 interface cvp_bench_if;
   logic         clk;
   logic         reg_clk;
@@ -101,6 +103,12 @@ class cvp_bench;
   int           error_limit;
   int           reset_action;
   bit           garbage_in_reset;
+
+  // macro access
+  bit           macro_reset_before;
+  int           macro_judge_from;
+  bit           due_reads [BANKS];
+  bit           due_writes [MACROS];
 
   // agents
   bit           lsu_auto;
@@ -278,7 +286,10 @@ class cvp_bench;
     results_before = model.stat_results;
     retires_before = model.stat_retires;
     accepted_now.delete();
+    find_due_reads(t);
+    find_due_writes(t);
     model.step(t, stage, vif.ren_ready === 1'b1);
+    set_macro_rules(t);
     foreach (model.accepted_loads[i]) begin
       accepted_now.push_back(model.accepted_loads[i]);
       if (offer_auto && offers.size() > 0)
@@ -421,6 +432,74 @@ class cvp_bench;
       if (answered_now[i].tracked)
         agent_answered(answered_now[i], t);
   endtask
+
+  // macro access
+
+  function void find_due_reads(int t);
+    foreach (due_reads[b])
+      due_reads[b] = 0;
+    foreach (model.lookups[i])
+      if (model.lookups[i].read_edge == t)
+        due_reads[model.lookups[i].bank] = 1;
+  endfunction
+
+  // the macros that the clears and updates due at edge t write, whichever request wins each
+  function void find_due_writes(int t);
+    foreach (due_writes[m])
+      due_writes[m] = 0;
+    foreach (model.clears[i])
+      if (model.clears[i].write_edge == t)
+        due_writes[12 + 6 * model.clears[i].bank + model.clears[i].comp - 1] = 1;
+    foreach (model.updates[i]) begin
+      cvp_load o;
+      o = model.updates[i];
+      if (o.retire_edge + UPDATE_WRITE == t) begin
+        if (o.hit) begin
+          due_writes[6 * o.bank + o.comp - 1] = 1;
+          due_writes[12 + 6 * o.bank + o.comp - 1] = 1;
+        end
+        if ((o.mismatch || !o.hit) && o.alloc_valid) begin
+          if (!o.alloc_decay)
+            due_writes[6 * o.bank + o.alloc_comp - 1] = 1;
+          due_writes[12 + 6 * o.bank + o.alloc_comp - 1] = 1;
+        end
+        if (o.hit && (o.bl_hit || o.mismatch)) begin
+          due_writes[24 + 2 * o.bl_way] = 1;
+          due_writes[25 + 2 * o.bl_way] = 1;
+        end
+      end
+    end
+  endfunction
+
+  // The first edge of a reset is left free, because a read or write registered before rst_n fell may still
+  // reach the macros there.
+  function void set_macro_rules(int t);
+    if (t < macro_judge_from)
+      cvp_macro_access_pkg::access = cvp_macro_access_pkg::ACCESS_FREE;
+    else if (macro_reset_before)
+      cvp_macro_access_pkg::access = cvp_macro_access_pkg::ACCESS_CLOSED;
+    else
+      case (model.state)
+        STATE_CLEAR: cvp_macro_access_pkg::access = cvp_macro_access_pkg::ACCESS_CLEAR;
+        STATE_BIST: cvp_macro_access_pkg::access = cvp_macro_access_pkg::ACCESS_BIST;
+        STATE_RUN: cvp_macro_access_pkg::access = cvp_macro_access_pkg::ACCESS_RUN;
+        default: cvp_macro_access_pkg::access = cvp_macro_access_pkg::ACCESS_FREE;
+      endcase
+    foreach (due_reads[b])
+      cvp_macro_access_pkg::read_expected[b] = due_reads[b];
+    foreach (due_writes[m])
+      cvp_macro_access_pkg::write_expected[m] = due_writes[m];
+    macro_reset_before = model.state == STATE_RESET || t <= model.reset_hold_edge;
+  endfunction
+
+  function void check_macro_reports();
+    foreach (cvp_macro_access_pkg::reported[m])
+      if (!cvp_macro_access_pkg::reported[m])
+        bench_error($sformatf("macro %0d never reported its pins, so its access was not checked", m));
+    if (cvp_macro_access_pkg::unknown_reports > 0)
+      bench_error($sformatf("%0d pin reports came from a macro of no known number",
+                            cvp_macro_access_pkg::unknown_reports));
+  endfunction
 
   // load/store unit and reorder buffer
 
@@ -652,6 +731,7 @@ class cvp_bench;
     vif.reg_rst_n = 0;
     -> vif.drive;
     model.core_reset(next_edge());
+    macro_judge_from = next_edge() + 1;
     cycles(6);
     vif.reg_rst_n = 1;
     -> vif.drive;
@@ -1295,6 +1375,7 @@ class cvp_bench;
     print_latency();
     if (mbist_cycles_figure > 0)
       $display("FIGURE mbist_cycles %0d", mbist_cycles_figure);
+    check_macro_reports();
     if (errors == 0 && case_fails == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1478,25 +1559,30 @@ class cvp_bench;
       run_once(pc, hist, base + 64'(k) * stride, last);
   endtask
 
+  // whether a load's entries are all unused in the model's tables
+  function bit load_is_fresh(logic [63:0] pc, logic [63:0] hist);
+    bit bank;
+    bank = pc[2];
+    for (int c = 1; c <= 6; c++)
+      if (model.tag_mem[bank][c-1][table_index(pc, hist, c)] != 0)
+        return 0;
+    for (int w = 0; w < 2; w++) begin
+      logic [6:0] index;
+      logic [63:0] word;
+      index = blacklist_index(pc, w);
+      word = model.bl_mem[2*w + bank][index[6:1]];
+      if ((index[0] ? word[63] : word[31]) != 0)
+        return 0;
+    end
+    return 1;
+  endfunction
+
   // a load of the given bank whose entries are all unused in the model's tables
   function void fresh_load(bit bank, output logic [63:0] pc, output logic [63:0] hist);
-    bit clean;
     do begin
       pc = random_pc(bank);
       hist = {$urandom, $urandom};
-      clean = 1;
-      for (int c = 1; c <= 6; c++)
-        if (model.tag_mem[bank][c-1][table_index(pc, hist, c)] != 0)
-          clean = 0;
-      for (int w = 0; w < 2; w++) begin
-        logic [6:0] index;
-        logic [63:0] word;
-        index = blacklist_index(pc, w);
-        word = model.bl_mem[2*w + bank][index[6:1]];
-        if ((index[0] ? word[63] : word[31]) != 0)
-          clean = 0;
-      end
-    end while (!clean);
+    end while (!load_is_fresh(pc, hist));
   endfunction
 
   // pairs, strides and allocation
@@ -2838,6 +2924,63 @@ class cvp_bench;
     tap_write_start(0, 0, 0);
   endtask
 
+  // rst_n falls in the cycle that ends with the writes of two retires, one in each bank, whose providers are
+  // components 1, 3 and 5 in turn, so that every macro has a write at the first edge of some reset
+  task case_core_reset_meets_writes();
+    bit met [MACROS];
+    int count;
+    case_begin("core_reset_meets_writes");
+    manual_mode();
+    foreach (met[m])
+      met[m] = 0;
+    for (int c = 1; c <= 5; c += 2) begin
+      logic [63:0] pc [2];
+      logic [63:0] hist [2];
+      cvp_load o [2];
+      int write_edge;
+
+      // the bank 1 load shares the way 0 blacklist entry of the bank 0 load and takes way 1
+      do begin
+        fresh_load(0, pc[0], hist[0]);
+        pc[1] = pc[0] ^ 64'h204;
+        hist[1] = {$urandom, $urandom};
+      end while (!load_is_fresh(pc[1], hist[1]));
+
+      // every value differs from the prediction, so each instance allocates one component higher
+      for (int k = 0; k < c; k++)
+        for (int b = 0; b < 2; b++)
+          run_once(pc[b], hist[b], {$urandom, $urandom}, o[b]);
+      for (int b = 0; b < 2; b++) begin
+        lookup(pc[b], hist[b], {$urandom, $urandom}, o[b]);
+        case_check(o[b].comp == c, $sformatf("the bank %0d load's provider is %0d, expected %0d", b, o[b].comp, c));
+        result_now(o[b], o[b].actual);
+      end
+      for (int b = 0; b < 2; b++) begin
+        stage.rob_valid[b] = 1;
+        stage.rob_id[b] = o[b].id;
+      end
+      cycle();
+
+      write_edge = o[0].retire_edge + UPDATE_WRITE;
+      while (next_edge() < write_edge)
+        cycle();
+      find_due_writes(write_edge);
+      foreach (met[m])
+        met[m] |= due_writes[m];
+      reset_action = RESET_ASSERT;
+      cycle();
+      cycles(25);
+      reset_action = RESET_RELEASE;
+      cycle();
+      wait_ready();
+    end
+    count = 0;
+    foreach (met[m])
+      count += met[m];
+    case_check(count == MACROS, $sformatf("a reset met writes on %0d of %0d macros", count, MACROS));
+    case_end();
+  endtask
+
   // power-up with tck stopped, and the core reset in traffic and in memory BIST
 
   task run_reset();
@@ -2909,6 +3052,8 @@ class cvp_bench;
       reg_read_check(addr, seen);
     tap_sequence(2);
     case_end();
+
+    case_core_reset_meets_writes();
 
     case_begin("tap_in_core_reset");
     manual_mode();
@@ -3054,6 +3199,8 @@ class cvp_bench;
     case_errors = 0;
     reset_action = RESET_NONE;
     garbage_in_reset = 0;
+    macro_reset_before = 0;
+    macro_judge_from = 1 << 30;
     lsu_auto = 0;
     rob_auto = 0;
     offer_auto = 0;
