@@ -78,10 +78,13 @@ set_output_delay {*}$register_reference -max 4000 $register_outputs
 set_output_delay {*}$register_reference -min 0 $register_outputs
 
 # tap, east edge
+# The TAP's neighbours take 40% of the TCK period at each end: 8 ns at the
+# 20 ns TCK, and 4 ns at the 10 ns TCK that the tester drives while it shifts.
+set tap_budget [expr {0.4 * $tap_period}]
 set tap_inputs [get_ports {tms tdi}]
-set_input_delay {*}$tap_reference -max 8000 $tap_inputs
+set_input_delay {*}$tap_reference -max $tap_budget $tap_inputs
 set_input_delay {*}$tap_reference -min 0 $tap_inputs
-set_output_delay {*}$tap_reference -max 8000 [get_ports tdo]
+set_output_delay {*}$tap_reference -max $tap_budget [get_ports tdo]
 set_output_delay {*}$tap_reference -min 0 [get_ports tdo]
 
 # Scan ports take 20% of the clock period at each end. At the 10 ns shift
@@ -112,22 +115,49 @@ set_max_delay $tap_period -ignore_clock_latency -from $reset_ports -to [get_port
 set_false_path -hold -from $reset_ports
 
 # crossings
-# The register request passes a two-stage synchronizer into clk, and the
-# address, write flag and data are held by the handshake until it is seen.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-# Hold does not apply between the asynchronous register port and core clocks.
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-# The core acknowledge passes a two-stage synchronizer into reg_clk, and the
-# read data stand still until the request falls.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-# Hold does not apply between the asynchronous core and register port clocks.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
-# The BIST start bit passes a two-stage synchronizer into clk.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
-# Hold does not apply between the asynchronous tap and core clocks.
-set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
-# BIST done and the fail flags pass two-stage synchronizers into tck, and the
-# flags stand still once done is set.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
-# Hold does not apply between the asynchronous core and tap clocks.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+# The register port, core and TAP clocks are asynchronous in every mode but
+# shift. In shift the tester drives all three in phase at 10 ns, the flops
+# take their scan data, and the only paths between the clocks are the chain
+# crossings through the lockup latches. Those are timed as synchronous paths
+# there, for setup at the slow corner and hold at the fast one, so shift
+# takes none of the exceptions below.
+if {!$clocks_in_phase} {
+  # The register request passes a two-stage synchronizer into clk, and the
+  # address, write flag and data are held by the handshake until it is seen.
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+  # Hold does not apply between the asynchronous register port and core clocks.
+  set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+  # The core acknowledge passes a two-stage synchronizer into reg_clk, and the
+  # read data stand still until the request falls.
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+  # Hold does not apply between the asynchronous core and register port clocks.
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+  # The BIST start bit passes a two-stage synchronizer into clk.
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+  # Hold does not apply between the asynchronous tap and core clocks.
+  set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+  # BIST done and the fail flags pass two-stage synchronizers into tck, and the
+  # flags stand still once done is set.
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+  # Hold does not apply between the asynchronous core and tap clocks.
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+} else {
+  # In shift scan_en is high and every scan flop takes its scan input, so
+  # the functional data that reach a scan flop's D pin from another clock are
+  # not captured. Those paths alone are false. The chain crossings reach SI
+  # pins and lockup latches, and stay timed.
+  foreach capture {clk reg_clk tck} {
+    set scan_data_pins {}
+    foreach pin [all_registers -clock [get_clocks $capture] -edge_triggered -data_pins] {
+      if {[get_property $pin lib_pin_name] eq "D" && [string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend scan_data_pins $pin
+      }
+    }
+    foreach launch {clk reg_clk tck} {
+      if {$launch ne $capture && [llength $scan_data_pins]} {
+        # no capture at a scan flop's D pin while the chains shift
+        set_false_path -from [get_clocks $launch] -to $scan_data_pins
+      }
+    }
+  }
+}

@@ -238,11 +238,13 @@ Clocks and modes
    * - ``capture``
      - 1
      - 0
-     - ``clk`` at 0.909 ns, the others as in ``func``
+     - ``clk`` at 0.909 ns, ``reg_clk`` at 10 ns and ``tck`` at 20 ns, asynchronous to ``clk`` as in ``func``
    * - ``mbist``
      - 0
      - 0
      - as in ``func``; the BIST select of the wrappers is left free, so the BIST paths are timed with the functional ones
+
+In shift the tester drives the three clocks in phase from one source, so they are timed as synchronous clocks and the chain crossings through the lockup latches are checked for setup at the slow corner and hold at the fast corner. In capture the tester pulses ``clk`` at speed while ``reg_clk`` and ``tck`` keep running at their own periods, so the register port and the TAP stay asynchronous to the core and take the same crossing constraints as in ``func``. With ``scan_en`` low, no chain crossing is active in capture.
 
 Uncertainty is 27 ps for setup and 8 ps for hold in every mode. The ``mbist`` mode does not hold the wrappers' BIST select by case analysis: held on its register's output, it made the sign-off crossing search take that register and the core reset's fanout for synchronizer stages. Both settings of every wrapper mux are therefore timed at 1.1 GHz, which covers the BIST paths. Every clock gate is an integrated clock gate whose test enable is ``scan_en``.
 
