@@ -21,7 +21,7 @@ GROUTE_DB = $(BUILD_DIR)/5_1_groute.odb
 ROUTE_DB = $(BUILD_DIR)/5_2_route.odb
 ECO_DB = $(BUILD_DIR)/5_3_eco.odb
 FINAL_DB = $(BUILD_DIR)/6_final.odb
-FINAL_OUTPUTS = $(addprefix $(BUILD_DIR)/6_final.,def v spef) $(BUILD_DIR)/$(DESIGN_NAME).lef
+FINAL_OUTPUTS = $(addprefix $(BUILD_DIR)/6_final.,def v spef)
 FINAL_GDS = $(BUILD_DIR)/6_final.gds
 VIEW_DIR = $(BUILD_DIR)/views
 MODES = func shift capture mbist
@@ -184,7 +184,7 @@ $(STAMP_DIR)/final.sha: $(ECO_DB) $(SCRIPT_DIR)/final.tcl $(STAGE_SCRIPTS) $(SDC
 
 $(FINAL_DB): $(STAMP_DIR)/final.sha
 	INPUT_DB=$(ECO_DB) OUTPUT_DB=$@ OUTPUT_DEF=$(BUILD_DIR)/6_final.def OUTPUT_VERILOG=$(BUILD_DIR)/6_final.v \
-	  OUTPUT_SPEF=$(BUILD_DIR)/6_final.spef OUTPUT_LEF=$(BUILD_DIR)/$(DESIGN_NAME).lef SCAN_CHAINS=$(SCAN_CHAINS) \
+	  OUTPUT_SPEF=$(BUILD_DIR)/6_final.spef SCAN_CHAINS=$(SCAN_CHAINS) \
 	  $(route) $(SCRIPT_DIR)/final.tcl 2>&1 | tee $(LOG_DIR)/6_final.log
 
 $(FINAL_OUTPUTS): $(FINAL_DB)
@@ -205,8 +205,16 @@ $(FINAL_GDS): $(BUILD_DIR)/6_final.def $(SCRIPT_DIR)/gds.py
 
 # hand-off views
 # Each mode's constraints are written with the tree's reference pins, and
-# each corner's timing model in a session of its own.
-views: $(MODE_SDCS) $(TIMING_MODELS) $(BUILD_DIR)/$(DESIGN_NAME).lef $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef $(FINAL_GDS)
+# each corner's timing model in a session of its own. The abstract and the
+# chain order come from the finished layout.
+VIEW_LEF = $(VIEW_DIR)/$(DESIGN_NAME).lef
+
+views: $(MODE_SDCS) $(TIMING_MODELS) $(VIEW_LEF) $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef $(FINAL_GDS) $(SCAN_CHAINS)
+
+$(VIEW_LEF): $(FINAL_DB) $(SCRIPT_DIR)/abstract.tcl
+	mkdir -p $(@D)
+	INPUT_DB=$(FINAL_DB) OUTPUT_LEF=$@ \
+	  $(route) $(SCRIPT_DIR)/abstract.tcl 2>&1 | tee $(LOG_DIR)/views_abstract.log
 
 $(VIEW_DIR)/$(DESIGN_NAME)_%.sdc: $(FINAL_DB) $(BUILD_DIR)/6_final.spef $(ROOT)/constraints/$(DESIGN_NAME)_%.sdc $(SDC_SOURCES) $(SCRIPT_DIR)/mode_sdc.tcl
 	mkdir -p $(@D)
@@ -225,6 +233,30 @@ $(VIEW_DIR)/$(DESIGN_NAME)_%.lib: $(FINAL_DB) $(BUILD_DIR)/6_final.spef $(MODEL_
 	INPUT_DB=$(FINAL_DB) INPUT_SPEF=$(BUILD_DIR)/6_final.spef MODEL_SDC=$(MODEL_SDC) MODEL_CORNER=$* \
 	  MODEL_LIB_FILES="$(model_libs_$*)" OUTPUT_LIB=$@ \
 	  $(route) $(SCRIPT_DIR)/timing_model.tcl 2>&1 | tee $(LOG_DIR)/views_$*.log
+
+# integration figures
+# The pin table in doc/ is generated from the final DEF, and utilization and
+# clock latency are measured on the final layout, one corner a session.
+.PHONY: pins utilization clock-report
+
+pins: $(BUILD_DIR)/6_final.def $(ROOT)/flow/pin_table.py
+	python3 $(ROOT)/flow/pin_table.py $(BUILD_DIR)/6_final.def -o doc/pins.rst
+
+utilization: $(BUILD_DIR)/6_final.def $(ROOT)/flow/utilization.py
+	mkdir -p $(REPORT_DIR)
+	python3 $(ROOT)/flow/utilization.py --def $(BUILD_DIR)/6_final.def --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) \
+	  | tee $(REPORT_DIR)/utilization.txt
+
+CLOCK_REPORTS = $(foreach corner,$(VIEW_CORNERS),$(REPORT_DIR)/clock_report_$(corner).txt)
+clock-report: $(CLOCK_REPORTS)
+
+$(REPORT_DIR)/clock_report_%.txt: $(FINAL_DB) $(BUILD_DIR)/6_final.spef $(SDC_SOURCES) $(SCRIPT_DIR)/clock_report.tcl \
+  $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(TYPICAL_LIB_FILES)
+	mkdir -p $(@D) $(LOG_DIR)
+	INPUT_DB=$(FINAL_DB) INPUT_SPEF=$(BUILD_DIR)/6_final.spef MODE_SDC=constraints/$(DESIGN_NAME)_func.sdc \
+	  CLOCK_CORNER=$* CLOCK_LIB_FILES="$(model_libs_$*)" \
+	  $(route) $(SCRIPT_DIR)/clock_report.tcl 2>&1 | tee $(LOG_DIR)/clock_report_$*.log
+	sed -n '/^clock report:/,$$p' $(LOG_DIR)/clock_report_$*.log > $@
 
 # picture of the finished block for the README
 layout-picture: $(LAYOUT_PICTURE)
@@ -319,6 +351,36 @@ check-faults:
 	FINAL_NETLIST=$(FINAL_NETLIST) sh tests/cases/mbist_faults.sh
 	FINAL_DEF=$(FINAL_DEF) sh tests/cases/cell_mix_faults.sh
 	FINAL_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) sh tests/cases/scan_structure_faults.sh
+	$(MAKE) check-views-faults
+
+# hand-off views against the layout
+# The timing model check times the routed block flat at each corner first.
+# The output load is the neighbours' load of constraints/coriander_interfaces.sdc.
+FINAL_SPEF ?= $(BUILD_DIR)/6_final.spef
+SUPPLY_PIN_LAYER = M9
+PORT_LOAD = 10
+
+.PHONY: check-views check-abstract-lef check-timing-model check-views-faults
+
+check-views: check-abstract-lef check-timing-model
+
+check-abstract-lef:
+	python3 $(CHECKS)/abstract_lef.py --lef $(VIEW_DIR)/$(DESIGN_NAME).lef --def $(FINAL_DEF) --tech-lef $(TECH_LEF) \
+	  --cell-lef $(SC_LEF) $(MACRO_LEF) --supply-layer $(SUPPLY_PIN_LAYER)
+
+check-timing-model: $(addprefix check-timing-model-,$(VIEW_CORNERS))
+
+check-timing-model-%:
+	mkdir -p $(CHECK_DIR)
+	rm -f $(CHECK_DIR)/port_timing_$*.tsv
+	INPUT_DB=$(FINAL_DB) INPUT_SPEF=$(FINAL_SPEF) MODEL_SDC=$(VIEW_DIR)/$(DESIGN_NAME)_model.sdc MODEL_CORNER=$* \
+	  MODEL_LIB_FILES="$(model_libs_$*)" PORT_LOAD=$(PORT_LOAD) OUTPUT_TABLE=$(CHECK_DIR)/port_timing_$*.tsv \
+	  $(route) $(SCRIPT_DIR)/port_timing.tcl > $(CHECK_DIR)/port_timing_$*.log 2>&1 || tail -n 5 $(CHECK_DIR)/port_timing_$*.log
+	python3 $(CHECKS)/timing_model.py --lib $(VIEW_DIR)/$(DESIGN_NAME)_$*.lib --flat $(CHECK_DIR)/port_timing_$*.tsv --corner $*
+
+check-views-faults:
+	FINAL_DEF=$(FINAL_DEF) VIEW_DIR=$(VIEW_DIR) sh tests/cases/abstract_lef_faults.sh
+	VIEW_DIR=$(VIEW_DIR) CHECK_DIR=$(CHECK_DIR) sh tests/cases/timing_model_faults.sh
 
 # equivalence of the final netlist and the RTL
 equivalence-final: $(FINAL_NETLIST)
@@ -356,9 +418,14 @@ bumps: $(PDN_DB)
 
 # whole sign-off
 # Every level is rebuilt from the checkout to GDS, then the sign-off command
-# and the own checks run on it. Outside CI: it needs about 40 minutes and up
-# to 36 GB.
+# and the own checks run on it, and the hand-off views are built and checked
+# against the layout. SIGNOFF_FLAGS passes --record or --release. Outside CI:
+# it needs over an hour and up to 36 GB.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 signoff: final gds $(MACRO_POWER_LIB_FILES)
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
+	$(MAKE) views
+	$(MAKE) check-views

@@ -63,6 +63,27 @@ Checks
 
 ``make checks`` runs all five. With ``make -k checks`` every check runs even when one fails.
 
+Two further checks hold the hand-off views, which ``make views`` builds from the final database into build/coriander/views, against the layout that they stand for. ``make check-views`` runs both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 22 34
+
+   * - make target
+     - what it runs
+     - figure
+     - pass rule
+   * - ``check-abstract-lef``
+     - ``abstract_lef.py``: the abstract (views/coriander.lef) against the final DEF, with the layer widths from the technology LEF
+     - pins, supply straps and routed shapes compared
+     - the outline equals the die, every pin of the DEF is a pin of the abstract with the same direction, layer and rectangles and none is extra, the M9 straps of VDD and VSS are the supply pins, and every routed wire, via and special wire on M1 to M8 and every cell outline lies inside an obstruction of its layer or a pin
+   * - ``check-timing-model``
+     - ``port_timing.tcl`` times the routed block flat at one corner (the final database, its SPEF, the corner's Liberty and the model constraints), and ``timing_model.py`` compares the corner's timing model with it
+     - setup and hold at every input against its clock, clock to output at every output, rise and fall, largest difference
+     - every figure of the model within 5 ps or 2% of the flat figure, whichever is larger, at SS (late), FF (early) and TT (both)
+
+The timing model keeps the constraints' 5% derates in its setup and hold figures but not in its delay arcs, and the flat timing follows the same split. The level above must apply its own derate to the model's delay arcs. Constraints are compared at zero input slew, a point of the table, and output delays at the neighbours' load of 10 fF, which the table interpolates to within 1.4 ps. The setup figures of ``rst_n`` and ``reg_rst_n`` are not compared, because they are bounded by ``set_max_delay -ignore_clock_latency``, which no timing model carries. Neither are combinational arcs, the minimum period, pulse widths, pin capacitances or transition limits.
+
 Counting rules
 --------------
 
@@ -96,3 +117,7 @@ Each check is seen to fail on planted faults by a script in ``tests/cases/``, wh
      - 12,000 LVT cells turned into SLVT, every buffer and inverter named as a hold buffer, a DEF without its COMPONENTS section
    * - ``scan_structure_faults.sh``
      - a lockup latch taken out, a chain that ends on a synchronizer first stage, a first stage followed by another flop, a scan input left open, two flops swapped in the chain order file
+   * - ``abstract_lef_faults.sh``
+     - a pin moved by 0.1 um, a pin left out, the M3 obstruction taken out, a VDD strap missing from the supply pin, a pin of the DEF turned by 90 degrees
+   * - ``timing_model_faults.sh``
+     - the setup constraint of ``lsu_valid[0]`` 20 ps short, the hold arc of ``reg_req`` taken out, the fast model handed over as the slow one, a model cut off halfway, no routed database to time

@@ -58,7 +58,6 @@ write_chains $chains $::env(SCAN_CHAINS)
 # layout and netlist
 write_def $::env(OUTPUT_DEF)
 write_verilog -remove_cells $::env(PHYSICAL_CELLS) $::env(OUTPUT_VERILOG)
-write_abstract_lef -bloat_occupied_layers $::env(OUTPUT_LEF)
 
 # parasitics and timing on the extracted wires
 extract_for_timing $::env(OUTPUT_SPEF)
