@@ -1,0 +1,462 @@
+Coriander-VP integration
+========================
+
+Coriander-VP is delivered to the core as one hard block, ``coriander``, a 5:1 strip placed between rename on its north edge and the load/store unit on its south edge. The reorder buffer meets its west edge, and the register port, the TAP, the scan channels and ``test_mode`` enter on its east edge. What is seen at the ports and through the registers is specified in doc/interface.rst.
+
+The figures below were measured on the layout of commit 8021c8d, each by the script or sign-off run named with it, and the scripts are run again on each new layout (``make pins``, ``make utilization`` and ``make clock-report``). The sign-off figures are those of the run recorded in runs/07_second_signoff.rst.
+
+Outline
+-------
+
+The block is placed unrotated (R0). Its outline is the die of the layout, and the core is inset from it by 2.16 um (eight rows) on all four sides. That margin holds the signal pins and no cells. The 28 macros stand in two rows inside the core, with the logic that all lanes share in the centre between the two bank groups (doc/floorplan.rst).
+
+.. list-table:: Areas of the layout of commit 8021c8d, from flow/utilization.py on the final DEF
+   :header-rows: 1
+   :widths: 30 70
+
+   * - quantity
+     - value
+   * - die (block outline)
+     - 405.270 by 84.510 um, 34,249.37 um2, origin at its lower left corner
+   * - core
+     - 400.950 by 80.190 um at (2.160, 2.160), 32,152.18 um2
+   * - standard cells
+     - 87,815 instances, 14,171.51 um2
+   * - taps
+     - 6,414 instances, 187.03 um2
+   * - macros
+     - 28 instances, 7,677.82 um2
+   * - fillers and decaps
+     - 73,171 instances, 8,529.24 um2, not counted
+   * - utilization
+     - 68.54%
+
+Utilization is counted as standard cells, taps and macros over the core, as the floorplan counts it against the specification's 63%. That target holds for the synthesized netlist, and the clock trees, port buffers and repairs add cells after it. Sign-off's placement check reports the same 68.54% on this layout.
+
+Abstract and keep-outs
+~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract (coriander.lef) gives the signal pins on M4 and M5 and the supply pins on M9, and blocks the layers below them.
+
+.. list-table:: Layers of the abstract
+   :header-rows: 1
+   :widths: 20 80
+
+   * - layer
+     - content
+   * - M1 to M7
+     - obstruction over the whole outline, cut open around the signal pins
+   * - M4
+     - signal pins of the east and west edges
+   * - M5
+     - signal pins of the north and south edges
+   * - M8
+     - obstruction where the block's supply straps run
+   * - M9
+     - supply pins, the VDD and VSS straps, with no obstruction between them
+
+Inside the block, signals are routed on M2 to M7 and the supply uses M1, M2 and M5 to M9. Sign-off's routing check found no signal net above M7. The core therefore places no cell inside the outline and routes no signal across it, since M8 and M9 carry the supply alone. It reaches each signal pin from outside the outline on the layer of the pin. Each pin is a 0.024 by 0.084 um rectangle that ends at the outline. The block needs no keep-out outside its outline, and the bump landings (16 um) on the M9 straps are its only connection from above (Supply). The abstract of the layout of commit 8021c8d was written before the pins were cut out, and blocks M1 to M9 and the threshold voltage implant layers over the whole outline.
+
+The pins face their neighbours only in R0. Rename and the predictions are on the north edge over the centre, the load/store unit on the south edge over the centre, ``clk`` and ``rst_n`` together at the middle of the south edge under the root of the core clock tree, and the reorder buffer on the west edge. The register port, the TAP, the scan ports and ``test_mode`` are on the east edge. Other orientations have not been checked.
+
+Pins
+----
+
+The tables are generated from the final DEF by flow/pin_table.py (``make pins``), here from the layout of commit 8021c8d. Each row is one port, a bus taking one row. Positions are the pin centres in um from the die origin, along the edge. The pin placer orders the pins of all ports within each region. The buses of one edge therefore interleave, and a row gives the span of a bus rather than a contiguous group.
+
+.. include:: pins.rst
+
+Supply
+------
+
+The block's supply pins are its M9 straps (the table above), 1.6 um wide and a VDD and VSS pair every 5.4 um, across the full height of the core. The core's supply is expected to reach them from bumps at a 50 um pitch that alternate VDD and VSS along both axes. flow/scripts/bumps.tcl (``make bumps``) centres that array on the die and writes the feed points into signoff/bumps.toml. On the layout of commit 8021c8d it reports 8 columns by 2 rows from (27.635, 17.255) um, with 72 feed points for each supply.
+
+.. list-table:: Bump centres in block coordinates, from flow/scripts/bumps.tcl on the layout of commit 8021c8d
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - y (um)
+     - VDD at x (um)
+     - VSS at x (um)
+   * - 17.255
+     - 27.635, 127.635, 227.635, 327.635
+     - 77.635, 177.635, 277.635, 377.635
+   * - 67.255
+     - 77.635, 177.635, 277.635, 377.635
+     - 27.635, 127.635, 227.635, 327.635
+
+Each bump feeds the straps of its net under its 16 um landing, at the centre of the landing and 6.4 um above and below it, because M9 is too resistive to take a bump's current from one point. A core grid that feeds the straps elsewhere or more sparsely must be analysed again with the block's current.
+
+Sign-off's static analysis feeds each rail at these points as ideal sources, and loads it with the workload's power at the typical corner. Static drop is linear in the load current, and the drop at 1.25 times that power is 1.25 times the measured drop. The specification allows 3% of the 0.70 V supply on each rail at 1.25 times the workload's power, for the block and the rest of the core's supply path together, since their drops add. The block's share and what it leaves are derived in the table from sign-off's figures.
+
+.. list-table:: Static drop, from sign-off's ir and power checks on the layout of commit 8021c8d (97.78 mW at the workload, 53.80 mW of it in the macros)
+   :header-rows: 1
+   :widths: 12 30 20 18 20
+
+   * - rail
+     - worst drop at the workload's power
+     - at 1.25 times the power
+     - limit at 1.25 times
+     - left for the core's supply path
+   * - VDD
+     - 10.35 mV (1.48%) at (329.535, 81.810)
+     - 12.93 mV (1.85%)
+     - 21.0 mV (3%)
+     - 8.07 mV (1.15%)
+   * - VSS
+     - 9.32 mV (1.33%) at (375.435, 81.540)
+     - 11.65 mV (1.66%)
+     - 21.0 mV (3%)
+     - 9.35 mV (1.34%)
+
+Both worst points lie along the north edge towards the east end. The power and the drop rest on the specification's macro power and the macros' typical-only views, and are estimates.
+
+Clocks
+------
+
+.. list-table:: Clock ports
+   :header-rows: 1
+   :widths: 12 28 26 34
+
+   * - port
+     - place
+     - period
+     - relation
+   * - ``clk``
+     - south edge, middle, M5
+     - 0.909 ns, 10 ns in shift
+     - 
+   * - ``reg_clk``
+     - east edge, M4
+     - 10 ns
+     - asynchronous to ``clk``, in phase with it in shift
+   * - ``tck``
+     - east edge, M4
+     - 20 ns, 10 ns in shift
+     - asynchronous to ``clk``, in phase with it in shift
+
+In the functional, capture and BIST modes the three clocks are asynchronous, and each crossing passes a synchronizer (doc/spec.rst, Crossings). The mode constraints bound each crossing to one core period and check no hold across it, and the core's constraints should treat the three clocks in the same way. In shift the tester drives all three at 10 ns in phase, and the two chain crossings through lockup latches are timed as synchronous paths.
+
+Latency is the arrival of a register's active clock edge at its clock pin, taken from the clock port, midway between the early and late arrival under the 5% derates. The port budgets count the clock in the same way. Skew is the latest latency of a group less the earliest. The port registers of an interface are the first registers behind each of its inputs and the last in front of each of its outputs, which are the ends of the paths that its budgets bind. The macros' clock pins are not counted. The one falling-edge register, the TAP's ``tdo`` flop, is measured from the falling edge of ``tck``.
+
+.. list-table:: Clock latency in ps, from flow/scripts/clock_report.tcl on the layout of commit 8021c8d (flow parasitics, functional constraints)
+   :header-rows: 1
+   :widths: 28 10 10 10 10 10 11 11
+
+   * - registers
+     - count
+     - SS mean
+     - SS skew
+     - TT mean
+     - TT skew
+     - FF mean
+     - FF skew
+   * - all of ``clk``
+     - 16,816
+     - 280.2
+     - 43.0
+     - 207.3
+     - 34.6
+     - 166.8
+     - 32.4
+   * - all of ``reg_clk``
+     - 77
+     - 68.0
+     - 1.8
+     - 50.7
+     - 1.8
+     - 40.9
+     - 1.9
+   * - all of ``tck``
+     - 106
+     - 216.8
+     - 9.8
+     - 166.0
+     - 8.3
+     - 137.2
+     - 7.1
+   * - rename ports (``clk``)
+     - 409
+     - 284.4
+     - 17.6
+     - 211.0
+     - 11.3
+     - 170.3
+     - 10.7
+   * - load/store ports (``clk``)
+     - 261
+     - 288.2
+     - 14.2
+     - 214.5
+     - 16.8
+     - 173.7
+     - 19.4
+   * - reorder buffer ports (``clk``)
+     - 172
+     - 282.1
+     - 9.1
+     - 209.0
+     - 5.6
+     - 168.4
+     - 7.3
+   * - scan ports (``clk``)
+     - 47
+     - 270.6
+     - 19.7
+     - 202.7
+     - 12.0
+     - 164.9
+     - 8.9
+   * - register port (``reg_clk``)
+     - 74
+     - 68.1
+     - 1.8
+     - 50.7
+     - 1.8
+     - 40.9
+     - 1.9
+   * - TAP ports (``tck``)
+     - 10
+     - 216.7
+     - 5.6
+     - 165.8
+     - 5.4
+     - 136.9
+     - 5.4
+   * - scan ports (``tck``)
+     - 1
+     - 221.0
+     - 0.0
+     - 170.2
+     - 0.0
+     - 141.4
+     - 0.0
+
+The one ``tck`` scan port register is the ``tdo`` flop at the head of chain 10. Sign-off's extraction puts the mean latency within 6 ps of these at SS (278.7 ps for ``clk``, 67.7 ps for ``reg_clk`` and 221.9 ps for ``tck``), and the port registers of ``clk`` within 15.8 ps of the mean against its bound of 5% of the period (45.45 ps). The neighbours' registers should be clocked at the block's mean latency of their clock, because the port budgets below count from it. The Liberty views give the block's clock tree delay as clock tree path arcs of each clock port.
+
+Port budgets
+------------
+
+A budget is the share of the clock period that the specification gives the neighbour, counted from the mean clock arrival at the block's registers. At an input, the neighbour's data must arrive at the pin no later than the budget after the clock edge, and may change from the edge on. At an output, the neighbour may take up to the budget from the pin to its capturing register, setup included, and may need no hold time beyond its clock edge. The inputs were timed driven by a ``BUFx2_ASAP7_75t_R`` and the outputs into 10 fF. A neighbour that drives a port more weakly or loads it more heavily must be timed again with the block's views.
+
+.. list-table:: Port budgets of the specification (signoff/coriander.limits.toml, signoff/coriander.toml)
+   :header-rows: 1
+   :widths: 22 30 10 20 18
+
+   * - neighbour, edge
+     - ports
+     - clock
+     - modes
+     - budget at inputs and outputs
+   * - rename, north
+     - ``ren_*``, ``prd_*``
+     - ``clk``
+     - func, capture, mbist
+     - 364 ps
+   * - load/store unit, south
+     - ``lsu_*``
+     - ``clk``
+     - func, capture, mbist
+     - 409 ps
+   * - reorder buffer, west
+     - ``rob_*``
+     - ``clk``
+     - func, capture, mbist
+     - 500 ps
+   * - register port, east
+     - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     - all four
+     - 4 ns
+   * - TAP, east
+     - ``tms``, ``tdi``, ``tdo``
+     - ``tck``
+     - func, capture, mbist
+     - 8 ns (40% of the 20 ns period)
+   * - TAP, east
+     - ``tms``, ``tdi``, ``tdo``
+     - ``tck``
+     - shift
+     - 4 ns (40% of the 10 ns period)
+   * - scan channels, east
+     - ``scan_in``, ``scan_out``, and ``scan_en`` where it is not held
+     - ``clk``
+     - shift
+     - 2 ns (20% of the 10 ns period)
+   * - scan channels, east
+     - ``scan_in``, ``scan_out``, and ``scan_en`` where it is not held
+     - ``clk``
+     - func, capture, mbist
+     - 181.8 ps (20% of the period)
+
+``scan_en`` is held by case analysis in all modes but capture, where its 181.8 ps applies. ``test_mode`` is static and has no budget. In shift the rename, load/store and reorder buffer ports carry no transfer, and their paths are only bounded to one shift period with no hold check. ``rst_n`` and ``reg_rst_n`` are asynchronous. Their paths are bounded to one core period, or to one ``reg_clk`` or ``tck`` period where they force ``reg_ack``, ``reg_rdata`` or ``tdo`` low, with no hold check.
+
+The budgets are met in the functional, capture and BIST modes at all three corners. The tightest are at the west and south edges. Sign-off's worst setup path at SS starts at ``rob_id_0[5]`` with 20.1 ps of slack, and its worst hold path at FF starts at ``lsu_value_1[22]`` with 7.4 ps. Neither of these two budgets can be relaxed. The worst output, ``ren_ready``, has 146.4 ps left at SS. The sign-off run of this layout timed ``tdo`` in shift against 8 ns and found it 3.17 ns late, because it changes on the falling edge of ``tck`` as IEEE 1149.1 requires. The 4 ns budget for shift was set after that run and has not been signed off yet.
+
+Resets
+------
+
+``rst_n`` resets the core clock domain and, through a separate synchronizer on ``tck``, the TAP. ``reg_rst_n`` resets the register port on ``reg_clk``. Each domain can be reset alone. A reset asserts at once, because the synchronizers are cleared asynchronously, and is released on the second edge of the domain's clock after the pin rises. A clock that does not run holds its domain in reset.
+
+.. list-table:: Outputs during ``rst_n`` alone, in functional mode
+   :header-rows: 1
+   :widths: 26 36 38
+
+   * - output
+     - while ``rst_n`` is low
+     - in the first cycle after its release
+   * - ``ren_ready``
+     - 0 at once
+     - 0, and rises at the 131st ``clk`` edge after the release (2 for the synchronizer, 128 for the table clear, 1 for the ready register)
+   * - ``prd_valid``, ``prd_tracked``, ``prd_use``, ``prd_id_k``, ``prd_value_k``
+     - 0 from the first ``clk`` edge after ``rst_n`` falls
+     - 0, until a load accepted after ``ren_ready`` rises is answered
+   * - ``lsu_squash``, ``lsu_squash_id_k``
+     - 0 from the first ``clk`` edge after ``rst_n`` falls
+     - 0, until a result of a load tracked after the reset mispredicts
+   * - ``reg_ack``, ``reg_rdata``
+     - unchanged, and an access waiting for the core is held
+     - the held access completes once the core has left reset
+   * - ``tdo``
+     - 0 at once, and the TAP goes to Test-Logic-Reset at the next ``tck`` edge
+     - 0, and the TAP leaves reset at the second ``tck`` edge after the release
+   * - ``scan_out``
+     - the last flop of each chain
+     - the last flop of each chain
+
+.. list-table:: Outputs during ``reg_rst_n`` alone
+   :header-rows: 1
+   :widths: 26 36 38
+
+   * - output
+     - while ``reg_rst_n`` is low
+     - in the first cycle after its release
+   * - ``reg_ack``, ``reg_rdata``
+     - 0 at once
+     - 0, and the first request after the release is served normally
+   * - all other outputs
+     - unchanged
+     - unchanged
+
+The requester lowers ``reg_req`` while ``reg_rst_n`` is asserted. A TAP reset (five ``tck`` edges with ``tms`` high) changes no output, since ``tdo`` is 0 outside Shift-DR and Shift-IR. An answer or squash that the core domain registered before ``rst_n`` fell completes its cycle.
+
+``scan_out`` follows the last flop of its chain in all modes. At the end of several chains that flop is a datapath register without reset, so ``scan_out`` can be unknown after reset in a four-state simulation. It carries no function outside test and must feed nothing but the scan channels.
+
+The four-state reset check (checks/reset_x.py, ``make check-reset-x``) passes on the netlist of the layout of commit 8021c8d. From unknown registers and from three random start states, ``ren_ready``, ``prd_valid``, ``prd_tracked``, ``prd_use``, ``lsu_squash``, ``reg_ack`` and ``tdo`` are known in all 400 cycles after the release of ``rst_n``, ``ren_ready`` rises at the 131st edge, and a lookup and a register read are answered. The check follows only these control bits. The data outputs are reset to 0 in the RTL, but their values in reset are not checked on the netlist. The testbench's ``reset`` and ``registers`` runs (doc/verification.rst) apply each reset alone in mid-traffic, and pass on the RTL and on the routed netlist in sign-off's gate-level runs of this layout.
+
+In test mode (``test_mode`` high) the synchronizers are bypassed and each reset pin drives the resets of its domain directly. The tester then holds ``rst_n`` low across at least two edges of ``clk`` and ``tck``, and ``reg_rst_n`` across two edges of ``reg_clk``.
+
+Test
+----
+
+.. list-table:: Pin settings of each mode (doc/spec.rst)
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - func
+     - 0
+     - 0
+     - ``clk`` at 0.909 ns, ``reg_clk`` at 10 ns, ``tck`` at 20 ns
+   * - shift
+     - 1
+     - 1
+     - ``clk``, ``reg_clk`` and ``tck`` at 10 ns in phase, from the tester
+   * - capture
+     - 1
+     - 0
+     - ``clk`` at 0.909 ns, the others as in func
+   * - mbist
+     - 0
+     - 0
+     - as in func
+
+Scan chains
+~~~~~~~~~~~
+
+All flops except the six reset synchronizer stages are scan flops, 16,993 in all, on 24 chains. Chain 0 holds 709 flops and chains 1 to 23 hold 708 each. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and both ends are on the east edge. Chain 10 begins with the 104 flops of ``tck``, the falling-edge ``tdo`` flop first, then takes the 75 flops of ``reg_clk`` and then flops of ``clk``. Each of its two changes of clock has a lockup latch (``DLLx1``) on the launching clock, ``scan_lockup_10_104`` on ``tck`` ahead of position 104 and ``scan_lockup_10_179`` on ``reg_clk`` ahead of position 179. All other chains hold flops of ``clk`` only. These figures are from the chain order file of the layout of commit 8021c8d and from checks/scan_structure.py (``make check-scan-structure``), which traces the chains through its netlist and passes.
+
+A scan flop passes its data on inverted, because ``SDFH`` has only ``QN``, so a chain of odd length inverts. The shift simulation (checks/scan_shift.py, ``make check-scan-shift``) on the same netlist finds chain 0 inverted and chains 1 to 23 true, and reads back all 16,993 flops.
+
+The chain order file (scan_chains.txt) lists each chain from the flop fed by ``scan_in`` to the flop that drives ``scan_out``, with the lockup latches as comment lines. Its fields are given in doc/layout.rst. It is written with the final netlist and matches it only.
+
+Shift and capture
+~~~~~~~~~~~~~~~~~
+
+A test pattern is applied as follows.
+
+#. ``test_mode`` is raised and held for the whole test, and the resets are applied as described under Resets.
+#. ``scan_en`` is raised, and ``clk``, ``reg_clk`` and ``tck`` are driven together at 10 ns. Each ``scan_in[k]`` must be stable within 2 ns of the rising edge, and each ``scan_out[k]`` is valid from 2 ns before the next rising edge until that edge. ``scan_in[10]`` is taken by the falling-edge ``tdo`` flop in the middle of the cycle, the other inputs at the rising edge. 709 shift cycles load the longest chain.
+#. ``scan_en`` is lowered, and ``clk`` gives its capture edges at 0.909 ns while ``reg_clk`` and ``tck`` run as in the functional mode. While ``clk`` runs at that period, ``scan_en`` is timed with its capture budget of 181.8 ps.
+#. ``scan_en`` is raised again and the response is shifted out while the next pattern is shifted in.
+
+The TAP is not used while the chains shift.
+
+TAP and memory BIST
+~~~~~~~~~~~~~~~~~~~
+
+The TAP follows IEEE 1149.1 without TRST and has a 4-bit instruction register. Its instructions and data registers are specified in doc/interface.rst. Data are shifted least significant bit first, ``tdi`` is sampled on the rising edge of ``tck`` and ``tdo`` changes on the falling edge.
+
+Memory BIST runs March C- on all 28 macros at once, with both backgrounds, in 1,280 core cycles plus its pipeline. It is started and read through the TAP with ``rst_n`` released and ``clk`` running at its functional period:
+
+#. After ``rst_n`` rises, ``tck`` gives at least two edges, and five edges with ``tms`` high put the TAP in Test-Logic-Reset with ``IDCODE`` selected. A 32-bit scan of the data register returns ``32'h1C0D_E001``.
+#. ``MBIST_CTRL`` (``4'b1000``) is loaded, and a 1-bit data scan of 1 applies the start bit at Update-DR. The rising edge of the start bit starts the run once it has crossed into ``clk``. ``ren_ready`` falls for the run and the table clear after it.
+#. ``MBIST_STATUS`` (``4'b1001``) is loaded, and bit 0 (done) is polled with 1-bit data scans, each of which takes five ``tck`` cycles from Update-DR through Select-DR.
+#. Once done reads 1, a 30-bit scan returns done (bit 0), the fail bit (bit 1, the OR of the flags) and the fail flag of each macro (bits 29:2, macro 0 to 27, numbered as in doc/spec.rst). The flags read 0 while the run is in progress.
+
+The BIST check (checks/mbist_tap.py, ``make check-mbist``) drives this sequence at the 20 ns ``tck`` on the netlist of the layout of commit 8021c8d. It reads the IDCODE, sees done 1,406 core cycles after the Update-DR of the start bit and finds all 28 macros passing. The figure includes the crossings and up to one poll, against the specification's 2,000 cycles. The testbench's ``mbist`` run gave 1,398 cycles on the RTL in the same way, in the sign-off run of that layout. After the run, the tables are cleared in 128 cycles before ``ren_ready`` rises, and ``rst_n`` aborts a run.
+
+Hand-off files
+--------------
+
+``make views`` builds all the hand-off files of the layout into build/coriander, through the final stage and the GDS merge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 44 22
+
+   * - file
+     - content
+     - make target
+   * - 6_final.gds
+     - the layout, with the macros as empty black boxes
+     - ``gds``, ``views``
+   * - coriander.lef
+     - the abstract
+     - ``final``, ``views``
+   * - views/coriander_slow.lib, views/coriander_typical.lib, views/coriander_fast.lib
+     - timing views of the block at SS, TT and FF, written from views/coriander_model.sdc
+     - ``views``
+   * - 6_final.v
+     - the netlist, with the scan chains and without taps, fillers and decaps
+     - ``final``, ``views``
+   * - 6_final.spef
+     - extracted parasitics of the netlist
+     - ``final``, ``views``
+   * - views/coriander_func.sdc, _shift.sdc, _capture.sdc, _mbist.sdc
+     - the constraints of each mode as the timer holds them after the tree, with the port budgets referred to the registers' clock pins
+     - ``views``
+   * - scan_chains.txt
+     - the chain order
+     - ``final``, ``views``
+
+The mode constraints name pins inside the block and serve flat timing with the netlist and its parasitics. They are in ps and fF, the units of the kit's Liberty. The timing views are written one corner to a session, from the functional constraints without their driving cells, and serve timing of the block as one cell. The GDS holds no layout of the macros, which must be merged from the memories' source for the chip.
+
+Estimates
+~~~~~~~~~
+
+The macros have one timing view, a typical one, which is used at all corners with a 10% derate on either side. The following figures rest on it and are estimates:
+
+* the setup and hold slack of the paths that start or end at a macro, at all corners, and the minimum period of the macros' clock pins,
+* the power (97.78 mW) and the static drop, which also take the specification's macro power,
+* the arcs of the timing views wherever a macro lies on them.
+
+The port budgets, the clock latencies and the scan and reset figures do not rest on the macros' timing. The macros enter them only through the capacitance of their pins.
+
+Not checked
+~~~~~~~~~~~
+
+The block has not yet been placed in a core, and the abstract, the timing views and the bump plan have not been used at a higher level. Orientations other than R0 have not been checked. Sign-off's DRC ran on 74 of the die's 369 windows and leaves out 113,325 markers in 14 rules that stock blocks break too, and its LVS traced the metal to the cells' pins without extracting devices, because the kit has no LVS deck. The layout of commit 8021c8d is not signed off. Besides ``tdo`` in shift, it fails sign-off's reset crossing check, because synthesis merged the test-mode bypass of each reset synchronizer with a redundant term (signoff/pending).
