@@ -156,9 +156,9 @@ The grid is a mesh from the M1 and M2 rails to M9. M8 and M9 carry no signals, s
      - 9%, 22% over the macros
    * - M6
      - horizontal
-     - 0.288
+     - 0.160
      - 5.4
-     - 11%
+     - 6%
    * - M7
      - vertical
      - 0.544
@@ -184,7 +184,7 @@ IR drop budget
 
 The limit is 3% of the supply at 1.25 times the power of the full-rate workload. Static drop is linear in the load current, so this is 2.4% at the workload's own power, 16.8 mV of the 0.70 V typical supply on each rail. The macros draw the specification's 2.0 mW for each 128x64 and 1.2 mW for each 64x64, 52.8 mW in all. Sign-off adds these to a power view of the macros whose own power groups are empty (a run-time copy of the kit's view with the timing unchanged), since the kit's view charges about 5.9 mW a macro for its clock pins alone.
 
-flow/scripts/ir.tcl analyses the placed block with these sources, the specification's macro power and an activity of 0.2 on every net. On the current placement it reads 111 mW and a worst drop of 7.7 mV (1.10%) on VDD and 10.3 mV (1.47%) on VSS. This is an estimate: it has no clock tree, no workload activity and a typical-only macro model, and the sign-off analysis replaces it. Most of the drop is in M6, and halving the M7 pitch is the first step if the workload's power needs more margin.
+flow/scripts/ir.tcl analyses the placed block with these sources, the specification's macro power and an activity of 0.2 on every net. On the current placement it reads 111 mW and a worst drop of 8.7 mV (1.25%) on VDD and 10.0 mV (1.43%) on VSS. This is an estimate: it has no clock tree, no workload activity and a typical-only macro model, and the sign-off analysis replaces it. Most of the drop is in M6. The M6 straps were narrowed from 0.288 um to 0.160 um to give signals room over the macros, which raised the placed drop from 1.06% and 1.33%, and doubling their pitch as well gave 2.03%, too near the limit (runs/08_routing_margin.rst). Halving the M7 pitch is the first step if the workload's power needs more margin.
 
 Placement
 ---------

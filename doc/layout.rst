@@ -111,7 +111,7 @@ At FF the core clock reaches the registers between 160 and 184 ps, and the macro
 Routing
 -------
 
-Signals are routed on M2 to M7 and the clock trunks on M5 to M7. M8 and M9 carry the supply alone. Global routing uses every track. A capacity cut of 25% on all layers, as the platform has it, left 11,823 tracks of overflow, most of it on M6 and M4. Without the cut the block routes globally with no overflow at 36% usage (M4 and M6 at 55%) and routes in detail with no violations. The global route stage stops with an error when overflow remains, so that detailed routing starts only without it. The column of bank 0's last macro, next to the centre, is the first place to overflow, and the density cap over the macro groups is set for it (doc/floorplan.rst, runs/04_routing.rst). The platform's technology LEF states no antenna rules, so the antenna check only confirms that nothing needs repair. Fillers and decaps of each threshold voltage fill the rows after detailed routing, because each voltage has its own implant layer.
+Signals are routed on M2 to M7 and the clock trunks on M5 to M7. M8 and M9 carry the supply alone. Global routing holds 10% of every signal layer in reserve, for metal ECOs and for what detailed routing cannot reach, and the placer's routability mode keeps the same reserve. In a 5:1 strip nearly every net runs east to west, so M2, M4 and M6 carry the load (M4 and M6 at about 61% of their tracks) while the vertical layers stay near a third of theirs. Over a macro M6 is the only horizontal layer, which is why the core grid's M6 straps are 0.160 um wide. The repaired block is routed again as a whole, because the incremental routes after repair left several times the first route's overflow. A few gcell edges, each by one track, still exceed the reserved capacity at bank 0's macro pin edges and in the centre, all within the real capacity (runs/08_routing_margin.rst). The global route stage stops with an error when overflow beyond the real capacity remains, so that detailed routing starts only without it. The platform's technology LEF states no antenna rules, so the antenna check only confirms that nothing needs repair. Fillers and decaps of each threshold voltage fill the rows after detailed routing, because each voltage has its own implant layer.
 
 The routed repair (eco.tcl) reads the extracted parasitics, or sign-off's own (SS.spef and FF.spef) from a folder named by ``ECO_PARASITICS``. It repairs setup and hold at both corners, reroutes only the nets whose pins were added, moved or resized, and fills again.
 
@@ -129,8 +129,8 @@ Hand-off files
      - the routed layout, and its netlist with scan and without taps, fillers and decaps
    * - 6_final.spef
      - extracted parasitics
-   * - coriander.lef
-     - the abstract, with every used layer blocked over the block
+   * - views/coriander.lef
+     - the abstract: the outline, every signal pin on its layer, M1 to M7 blocked over the outline except a cut-out at each pin, M8 blocked where its supply straps run, and the M9 straps as the VDD and VSS pins
    * - views/coriander_MODE.sdc
      - the constraints of each mode (func, shift, capture, mbist) as the timer holds them, with the tree's reference pins
    * - views/coriander_CORNER.lib
