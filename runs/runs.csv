@@ -14,3 +14,9 @@ cap 30%,04_routing.rst,final,0.0,0,0.0,0,0,14081,4.19,7.55,placed -40.4 ps; deta
 scan port buffers kept,05_signoff_timing.rst,final,0.0,0,0.0,0,0,14138,4.05,8.12,detailed route 177 s; synthesis to GDS 6.8 min
 whole sign-off d2a8a4d,06_whole_signoff.rst,signoff,12.4,0,5.6,0,0,14115,4.19,7.55,SIGNOFF FAIL: structure crossings electrical sdc record; slack open (tdo in shift)
 whole sign-off 8021c8d,07_second_signoff.rst,signoff,20.1,0,7.4,0,0,14171,4.04,8.0,SIGNOFF FAIL: crossings (reset bypass consensus term); slack open (tdo in shift)
+reserve 0 baseline,08_routing_margin.rst,groute,0.0,0,0.0,0,,14443,5.03,9.96,placed -44.2 ps; 31.7% of the die above capacity; first route -5.3 ps
+reserve 10%,08_routing_margin.rst,groute,0.0,0,0.0,9,,14472,5.12,10.69,12 edges on the first route; 30.9% above capacity
+M6 straps 0.160 um,08_routing_margin.rst,groute,0.0,0,0.0,20,,14474,4.91,7.93,placed -46.0 ps; 8 edges first route; 34 after incremental routes; placed IR 1.25/1.43%
+placer keeps the reserve,08_routing_margin.rst,groute,0.0,0,0.0,13,,14387,4.92,9.13,placed -32.2 ps; 9 edges first route; 4 after incremental routes; 28.5% above capacity
+M6 pitch 10.8 um,08_routing_margin.rst,groute,0.0,0,0.0,8,,14374,4.48,5.08,placed -30.7 ps; 24.7% above capacity; placed IR 2.03/1.92%; rejected for IR
+reserve 10% production,08_routing_margin.rst,final,0.0,0,0.0,13,0,14422,5.05,9.92,one track over the reserve on 13 edges; detailed route 65 s
