@@ -229,7 +229,8 @@ model_libs_slow = $(SLOW_LIB_FILES)
 model_libs_fast = $(FAST_LIB_FILES)
 model_libs_typical = $(TYPICAL_LIB_FILES)
 
-$(VIEW_DIR)/$(DESIGN_NAME)_%.lib: $(FINAL_DB) $(BUILD_DIR)/6_final.spef $(MODEL_SDC) $(SCRIPT_DIR)/timing_model.tcl
+$(VIEW_DIR)/$(DESIGN_NAME)_%.lib: $(FINAL_DB) $(BUILD_DIR)/6_final.spef $(MODEL_SDC) $(SCRIPT_DIR)/timing_model.tcl \
+  $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(TYPICAL_LIB_FILES)
 	INPUT_DB=$(FINAL_DB) INPUT_SPEF=$(BUILD_DIR)/6_final.spef MODEL_SDC=$(MODEL_SDC) MODEL_CORNER=$* \
 	  MODEL_LIB_FILES="$(model_libs_$*)" OUTPUT_LIB=$@ \
 	  $(route) $(SCRIPT_DIR)/timing_model.tcl 2>&1 | tee $(LOG_DIR)/views_$*.log
