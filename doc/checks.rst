@@ -118,6 +118,6 @@ Each check is seen to fail on planted faults by a script in ``tests/cases/``, wh
    * - ``scan_structure_faults.sh``
      - a lockup latch taken out, a chain that ends on a synchronizer first stage, a first stage followed by another flop, a scan input left open, two flops swapped in the chain order file
    * - ``abstract_lef_faults.sh``
-     - a pin moved by 0.1 um, a pin left out, the M3 obstruction taken out, a VDD strap missing from the supply pin, a pin of the DEF turned by 90 degrees
+     - a pin moved by 0.1 um, a pin left out, the M3 obstruction taken out, a VDD strap missing from the supply pin, a pin of the DEF turned by 90 degrees, a DEF cut off before its nets
    * - ``timing_model_faults.sh``
      - the setup constraint of ``lsu_valid[0]`` 20 ps short, the hold arc of ``reg_req`` taken out, the fast model handed over as the slow one, a model cut off halfway, no routed database to time

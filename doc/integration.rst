@@ -3,14 +3,14 @@ Coriander-VP integration
 
 Coriander-VP is delivered to the core as one hard block, ``coriander``, a 5:1 strip placed between rename on its north edge and the load/store unit on its south edge. The reorder buffer meets its west edge, and the register port, the TAP, the scan channels and ``test_mode`` enter on its east edge. What is seen at the ports and through the registers is specified in doc/interface.rst.
 
-The figures below were measured on the layout of commit 8021c8d, each by the script or sign-off run named with it, and the scripts are run again on each new layout (``make pins``, ``make utilization`` and ``make clock-report``). The sign-off figures are those of the run recorded in runs/07_second_signoff.rst.
+The figures below were measured on the signed-off candidate layout of commit 2ced6ef, built from a clean checkout, each by the script named with it. The scripts are run again on each new layout (``make pins``, ``make utilization``, ``make clock-report``, ``make views``, ``make check-views`` and ``make checks``). The whole sign-off run of this layout had not finished when they were taken. The IR drop, the power, the slack and the other figures of sign-off are therefore still those of the earlier run on the layout of commit 8021c8d (runs/07_second_signoff.rst), and each is marked as such where it appears.
 
 Outline
 -------
 
 The block is placed unrotated (R0). Its outline is the die of the layout, and the core is inset from it by 2.16 um (eight rows) on all four sides. That margin holds the signal pins and no cells. The 28 macros stand in two rows inside the core, with the logic that all lanes share in the centre between the two bank groups (doc/floorplan.rst).
 
-.. list-table:: Areas of the layout of commit 8021c8d, from flow/utilization.py on the final DEF
+.. list-table:: Areas of the signed-off candidate layout of commit 2ced6ef, from flow/utilization.py on the final DEF (``make utilization``)
    :header-rows: 1
    :widths: 30 70
 
@@ -21,57 +21,70 @@ The block is placed unrotated (R0). Its outline is the die of the layout, and th
    * - core
      - 400.950 by 80.190 um at (2.160, 2.160), 32,152.18 um2
    * - standard cells
-     - 87,815 instances, 14,171.51 um2
+     - 91,516 instances, 14,455.90 um2
    * - taps
      - 6,414 instances, 187.03 um2
    * - macros
      - 28 instances, 7,677.82 um2
    * - fillers and decaps
-     - 73,171 instances, 8,529.24 um2, not counted
+     - 73,624 instances, 8,244.86 um2, not counted
    * - utilization
-     - 68.54%
+     - 69.42% (45.54% cells and taps, 23.88% macros)
 
-Utilization is counted as standard cells, taps and macros over the core, as the floorplan counts it against the specification's 63%. That target holds for the synthesized netlist, and the clock trees, port buffers and repairs add cells after it. Sign-off's placement check reports the same 68.54% on this layout.
+Utilization is counted as standard cells, taps and macros over the core, as the floorplan counts it against the specification's 63%. That target holds for the synthesized netlist, and the clock trees, port buffers and repairs add cells after it. In the earlier sign-off run, sign-off's placement check reported the same figure as flow/utilization.py on the layout of commit 8021c8d (68.54%).
 
 Abstract and keep-outs
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The abstract (coriander.lef) gives the signal pins on M4 and M5 and the supply pins on M9, and blocks the layers below them.
+The hand-off abstract is build/coriander/views/coriander.lef, which ``make views`` writes from the final database with flow/scripts/abstract.tcl. It gives the outline as a block of 405.27 by 84.51 um with its origin at the lower left corner, the 724 signal pins on M4 and M5, and the M9 straps of VDD and VSS as the supply pins.
 
-.. list-table:: Layers of the abstract
+.. list-table:: Layers of the abstract of the signed-off candidate layout of commit 2ced6ef (views/coriander.lef)
    :header-rows: 1
-   :widths: 20 80
+   :widths: 14 34 52
 
    * - layer
-     - content
-   * - M1 to M7
-     - obstruction over the whole outline, cut open around the signal pins
+     - pins
+     - obstruction
+   * - M1 to M3
+     - none
+     - one rectangle over the whole outline
    * - M4
-     - signal pins of the east and west edges
+     - 155 signal pins of the east and west edges
+     - the whole outline except a cut-out at each pin (307 rectangles)
    * - M5
-     - signal pins of the north and south edges
+     - 569 signal pins of the north and south edges
+     - the whole outline except a cut-out at each pin (572 rectangles)
+   * - M6 and M7
+     - none
+     - one rectangle over the whole outline
    * - M8
-     - obstruction where the block's supply straps run
+     - none
+     - the block's 30 horizontal supply straps, 1.6 um wide
    * - M9
-     - supply pins, the VDD and VSS straps, with no obstruction between them
+     - 74 VDD and 75 VSS straps, 1.6 um wide, across the core
+     - none
 
-Inside the block, signals are routed on M2 to M7 and the supply uses M1, M2 and M5 to M9. Sign-off's routing check found no signal net above M7. The core therefore places no cell inside the outline and routes no signal across it, since M8 and M9 carry the supply alone. It reaches each signal pin from outside the outline on the layer of the pin. Each pin is a 0.024 by 0.084 um rectangle that ends at the outline. The block needs no keep-out outside its outline, and the bump landings (16 um) on the M9 straps are its only connection from above (Supply). The abstract of the layout of commit 8021c8d was written before the pins were cut out, and blocks M1 to M9 and the threshold voltage implant layers over the whole outline.
+Each signal pin is a 0.024 by 0.084 um rectangle that ends at the outline. Its cut-out is as deep as the pin and wider than it by the layer's minimum spacing (0.024 um) on either side, so the core reaches the pin from outside the outline on the layer of the pin. The abstract carries no implant layer.
+
+Inside the block, signals are routed on M2 to M7 and the supply uses M1, M2 and M5 to M9. Global routing keeps 10% of the capacity of M2 to M7 in reserve, for metal ECOs inside the block (runs/08_routing_margin.rst). The final DEF of this layout holds no signal wire above M7. The core places no cell inside the outline. The abstract leaves M8 open between the block's straps and M9 open between its supply pins. A route of the core over the block on these two layers is therefore legal by the abstract, but none has been tried and its coupling into the block has not been analysed. The block needs no keep-out outside its outline, and the bump landings (16 um) on the M9 straps are its only connection from above (Supply).
+
+The final stage wrote an abstract of its own (build/coriander/coriander.lef) up to the layout of commit 8021c8d. It blocks every layer over the whole outline, the pins and the M9 straps included, and must not be used (runs/09_views.rst).
 
 The pins face their neighbours only in R0. Rename and the predictions are on the north edge over the centre, the load/store unit on the south edge over the centre, ``clk`` and ``rst_n`` together at the middle of the south edge under the root of the core clock tree, and the reorder buffer on the west edge. The register port, the TAP, the scan ports and ``test_mode`` are on the east edge. Other orientations have not been checked.
 
 Pins
 ----
 
-The tables are generated from the final DEF by flow/pin_table.py (``make pins``), here from the layout of commit 8021c8d. Each row is one port, a bus taking one row. Positions are the pin centres in um from the die origin, along the edge. The pin placer orders the pins of all ports within each region. The buses of one edge therefore interleave, and a row gives the span of a bus rather than a contiguous group.
+The tables are generated from the final DEF by flow/pin_table.py (``make pins``), here from the signed-off candidate layout of commit 2ced6ef. Each row is one port, a bus taking one row. Positions are the pin centres in um from the die origin, along the edge. The pin placer orders the pins of all ports within each region. The buses of one edge therefore interleave, and a row gives the span of a bus rather than a contiguous group.
 
 .. include:: pins.rst
 
 Supply
 ------
 
-The block's supply pins are its M9 straps (the table above), 1.6 um wide and a VDD and VSS pair every 5.4 um, across the full height of the core. The core's supply is expected to reach them from bumps at a 50 um pitch that alternate VDD and VSS along both axes. flow/scripts/bumps.tcl (``make bumps``) centres that array on the die and writes the feed points into signoff/bumps.toml. On the layout of commit 8021c8d it reports 8 columns by 2 rows from (27.635, 17.255) um, with 72 feed points for each supply.
+The block's supply pins are its M9 straps (the table above), 1.6 um wide and a VDD and VSS pair every 5.4 um, across the full height of the core. The core's supply is expected to reach them from bumps at a 50 um pitch that alternate VDD and VSS along both axes. flow/scripts/bumps.tcl (``make bumps``) centres that array on the die and writes the feed points into signoff/bumps.toml. On the layout of commit 8021c8d it reported 8 columns by 2 rows from (27.635, 17.255) um, with 72 feed points for each supply. The signed-off candidate layout of commit 2ced6ef has the same die and the same 149 M9 straps in its final DEF, and the rule of bumps.tcl applied to them gives the same feed points as the committed signoff/bumps.toml.
 
-.. list-table:: Bump centres in block coordinates, from flow/scripts/bumps.tcl on the layout of commit 8021c8d
+.. list-table:: Bump centres in block coordinates, from flow/scripts/bumps.tcl on the layout of commit 8021c8d, unchanged on the layout of commit 2ced6ef
    :header-rows: 1
    :widths: 16 42 42
 
@@ -89,7 +102,7 @@ Each bump feeds the straps of its net under its 16 um landing, at the centre of 
 
 Sign-off's static analysis feeds each rail at these points as ideal sources, and loads it with the workload's power at the typical corner. Static drop is linear in the load current, and the drop at 1.25 times that power is 1.25 times the measured drop. The specification allows 3% of the 0.70 V supply on each rail at 1.25 times the workload's power, for the block and the rest of the core's supply path together, since their drops add. The block's share and what it leaves are derived in the table from sign-off's figures.
 
-.. list-table:: Static drop, from sign-off's ir and power checks on the layout of commit 8021c8d (97.78 mW at the workload, 53.80 mW of it in the macros)
+.. list-table:: Static drop, from sign-off's ir and power checks in the earlier run on the layout of commit 8021c8d (runs/07_second_signoff.rst, 97.78 mW at the workload, 53.80 mW of it in the macros)
    :header-rows: 1
    :widths: 12 30 20 18 20
 
@@ -109,7 +122,7 @@ Sign-off's static analysis feeds each rail at these points as ideal sources, and
      - 21.0 mV (3%)
      - 9.35 mV (1.34%)
 
-Both worst points lie along the north edge towards the east end. The power and the drop rest on the specification's macro power and the macros' typical-only views, and are estimates.
+Both worst points lie along the north edge towards the east end. The power and the drop rest on the specification's macro power and the macros' typical-only views, and are estimates. The core grid's M6 straps have been narrowed from 0.288 to 0.160 um since that run, which raised the flow's own placed estimate from 1.06% to 1.25% on VDD and from 1.33% to 1.43% on VSS (runs/08_routing_margin.rst). The drop of the layout of commit 2ced6ef is therefore expected to lie above these figures.
 
 Clocks
 ------
@@ -139,7 +152,7 @@ In the functional, capture and BIST modes the three clocks are asynchronous, and
 
 Latency is the arrival of a register's active clock edge at its clock pin, taken from the clock port, midway between the early and late arrival under the 5% derates. The port budgets count the clock in the same way. Skew is the latest latency of a group less the earliest. The port registers of an interface are the first registers behind each of its inputs and the last in front of each of its outputs, which are the ends of the paths that its budgets bind. The macros' clock pins are not counted. The one falling-edge register, the TAP's ``tdo`` flop, is measured from the falling edge of ``tck``.
 
-.. list-table:: Clock latency in ps, from flow/scripts/clock_report.tcl on the layout of commit 8021c8d (flow parasitics, functional constraints)
+.. list-table:: Clock latency in ps, from flow/scripts/clock_report.tcl on the signed-off candidate layout of commit 2ced6ef (``make clock-report``, flow parasitics, functional constraints)
    :header-rows: 1
    :widths: 28 10 10 10 10 10 11 11
 
@@ -153,86 +166,86 @@ Latency is the arrival of a register's active clock edge at its clock pin, taken
      - FF skew
    * - all of ``clk``
      - 16,816
-     - 280.2
-     - 43.0
-     - 207.3
-     - 34.6
-     - 166.8
-     - 32.4
+     - 274.3
+     - 32.0
+     - 201.4
+     - 21.5
+     - 161.4
+     - 23.6
    * - all of ``reg_clk``
      - 77
-     - 68.0
-     - 1.8
-     - 50.7
-     - 1.8
-     - 40.9
-     - 1.9
+     - 66.6
+     - 1.2
+     - 49.7
+     - 1.1
+     - 40.1
+     - 1.2
    * - all of ``tck``
      - 106
-     - 216.8
-     - 9.8
-     - 166.0
+     - 103.0
      - 8.3
-     - 137.2
-     - 7.1
+     - 77.6
+     - 6.9
+     - 63.2
+     - 6.1
    * - rename ports (``clk``)
      - 409
-     - 284.4
-     - 17.6
-     - 211.0
-     - 11.3
-     - 170.3
-     - 10.7
+     - 277.3
+     - 13.3
+     - 202.9
+     - 6.6
+     - 162.1
+     - 6.6
    * - load/store ports (``clk``)
      - 261
-     - 288.2
-     - 14.2
-     - 214.5
-     - 16.8
-     - 173.7
-     - 19.4
+     - 279.7
+     - 17.3
+     - 205.1
+     - 9.8
+     - 164.4
+     - 6.1
    * - reorder buffer ports (``clk``)
      - 172
-     - 282.1
+     - 276.4
+     - 17.6
+     - 203.1
      - 9.1
-     - 209.0
-     - 5.6
-     - 168.4
-     - 7.3
+     - 163.1
+     - 6.3
    * - scan ports (``clk``)
      - 47
-     - 270.6
-     - 19.7
-     - 202.7
-     - 12.0
-     - 164.9
-     - 8.9
+     - 268.8
+     - 23.6
+     - 199.7
+     - 13.1
+     - 161.8
+     - 9.3
    * - register port (``reg_clk``)
      - 74
-     - 68.1
-     - 1.8
-     - 50.7
-     - 1.8
-     - 40.9
-     - 1.9
+     - 66.6
+     - 1.2
+     - 49.7
+     - 1.1
+     - 40.1
+     - 1.2
    * - TAP ports (``tck``)
      - 10
-     - 216.7
+     - 103.5
+     - 6.3
+     - 77.7
      - 5.6
-     - 165.8
-     - 5.4
-     - 136.9
-     - 5.4
+     - 63.2
+     - 5.1
    * - scan ports (``tck``)
      - 1
-     - 221.0
+     - 106.6
      - 0.0
-     - 170.2
+     - 78.0
      - 0.0
-     - 141.4
+     - 62.9
      - 0.0
 
-The one ``tck`` scan port register is the ``tdo`` flop at the head of chain 10. Sign-off's extraction puts the mean latency within 6 ps of these at SS (278.7 ps for ``clk``, 67.7 ps for ``reg_clk`` and 221.9 ps for ``tck``), and the port registers of ``clk`` within 15.8 ps of the mean against its bound of 5% of the period (45.45 ps). The neighbours' registers should be clocked at the block's mean latency of their clock, because the port budgets below count from it. The Liberty views give the block's clock tree delay as clock tree path arcs of each clock port.
+The one ``tck`` scan port register is the ``tdo`` flop at the head of chain 11. At SS the port registers of ``clk`` lie within 13.2 ps of the mean latency of all ``clk`` registers, against sign-off's bound of 5% of the period (45.45 ps). The clock tree stage of this layout built the ``tck`` tree from 9 buffers in three levels (logs/5_cts.log), and the ``tck`` registers see less than half the latency that the same report gave on the layout of commit 8021c8d (216.8 ps at SS). In the earlier sign-off run on the layout of commit 8021c8d, sign-off's extraction put the mean latency at SS within 6 ps of the flow's figures of that layout (278.7 ps for ``clk``, 67.7 ps for ``reg_clk`` and 221.9 ps for ``tck``), and the port registers of ``clk`` within 15.8 ps of the mean. The neighbours' registers should be clocked at the block's mean latency of their clock, because the port budgets below count from it. The Liberty views give the block's clock tree delay as clock tree path arcs of each clock port.
 
 Port budgets
 ------------
@@ -291,7 +304,7 @@ A budget is the share of the clock period that the specification gives the neigh
 
 ``scan_en`` is held by case analysis in all modes but capture, where its 181.8 ps applies. ``test_mode`` is static and has no budget. In shift the rename, load/store and reorder buffer ports carry no transfer, and their paths are only bounded to one shift period with no hold check. ``rst_n`` and ``reg_rst_n`` are asynchronous. Their paths are bounded to one core period, or to one ``reg_clk`` or ``tck`` period where they force ``reg_ack``, ``reg_rdata`` or ``tdo`` low, with no hold check.
 
-The budgets are met in the functional, capture and BIST modes at all three corners. The tightest are at the west and south edges. Sign-off's worst setup path at SS starts at ``rob_id_0[5]`` with 20.1 ps of slack, and its worst hold path at FF starts at ``lsu_value_1[22]`` with 7.4 ps. Neither of these two budgets can be relaxed. The worst output, ``ren_ready``, has 146.4 ps left at SS. The sign-off run of this layout timed ``tdo`` in shift against 8 ns and found it 3.17 ns late, because it changes on the falling edge of ``tck`` as IEEE 1149.1 requires. The 4 ns budget for shift was set after that run and has not been signed off yet.
+In the earlier sign-off run on the layout of commit 8021c8d (runs/07_second_signoff.rst), the budgets were met in the functional, capture and BIST modes at all three corners. The tightest were at the west and south edges. Sign-off's worst setup path at SS started at ``rob_id_0[5]`` with 20.1 ps of slack, and its worst hold path at FF at ``lsu_value_1[22]`` with 7.4 ps. Neither of these two budgets can be relaxed. The worst output, ``ren_ready``, had 146.4 ps left at SS. That run timed ``tdo`` in shift against 8 ns and found it 3.17 ns late, because it changes on the falling edge of ``tck`` as IEEE 1149.1 requires. The shift budget of 4 ns was set after that run, and the layout of commit 2ced6ef has not yet been signed off against it.
 
 Resets
 ------
@@ -307,7 +320,7 @@ Resets
      - in the first cycle after its release
    * - ``ren_ready``
      - 0 at once
-     - 0, and rises at the 131st ``clk`` edge after the release (2 for the synchronizer, 128 for the table clear, 1 for the ready register)
+     - 0, and rises at the 131st ``clk`` edge after the release, the first edge after the release counting as the first (2 for the synchronizer, 128 for the table clear, 1 for the ready register)
    * - ``prd_valid``, ``prd_tracked``, ``prd_use``, ``prd_id_k``, ``prd_value_k``
      - 0 from the first ``clk`` edge after ``rst_n`` falls
      - 0, until a load accepted after ``ren_ready`` rises is answered
@@ -342,7 +355,7 @@ The requester lowers ``reg_req`` while ``reg_rst_n`` is asserted. A TAP reset (f
 
 ``scan_out`` follows the last flop of its chain in all modes. At the end of several chains that flop is a datapath register without reset, so ``scan_out`` can be unknown after reset in a four-state simulation. It carries no function outside test and must feed nothing but the scan channels.
 
-The four-state reset check (checks/reset_x.py, ``make check-reset-x``) passes on the netlist of the layout of commit 8021c8d. From unknown registers and from three random start states, ``ren_ready``, ``prd_valid``, ``prd_tracked``, ``prd_use``, ``lsu_squash``, ``reg_ack`` and ``tdo`` are known in all 400 cycles after the release of ``rst_n``, ``ren_ready`` rises at the 131st edge, and a lookup and a register read are answered. The check follows only these control bits. The data outputs are reset to 0 in the RTL, but their values in reset are not checked on the netlist. The testbench's ``reset`` and ``registers`` runs (doc/verification.rst) apply each reset alone in mid-traffic, and pass on the RTL and on the routed netlist in sign-off's gate-level runs of this layout.
+The four-state reset check (checks/reset_x.py, ``make check-reset-x-netlist``) passes on the netlist of the signed-off candidate layout of commit 2ced6ef. From unknown registers and from three random start states, ``ren_ready``, ``prd_valid``, ``prd_tracked``, ``prd_use``, ``lsu_squash``, ``reg_ack`` and ``tdo`` are known in all 400 cycles after the release of ``rst_n``, ``ren_ready`` rises at the 131st edge in every run, and a lookup and a register read are answered. The check follows only these control bits. The data outputs are reset to 0 in the RTL, but their values in reset are not checked on the netlist. The testbench's ``reset`` and ``registers`` runs (doc/verification.rst) apply each reset alone in mid-traffic. They passed on the RTL and on the routed netlist in sign-off's gate-level runs of the earlier run on the layout of commit 8021c8d.
 
 In test mode (``test_mode`` high) the synchronizers are bypassed and each reset pin drives the resets of its domain directly. The tester then holds ``rst_n`` low across at least two edges of ``clk`` and ``tck``, and ``reg_rst_n`` across two edges of ``reg_clk``.
 
@@ -377,7 +390,7 @@ Test
 Scan chains
 ~~~~~~~~~~~
 
-All flops except the six reset synchronizer stages are scan flops, 16,993 in all, on 24 chains. Chain 0 holds 709 flops and chains 1 to 23 hold 708 each. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and both ends are on the east edge. Chain 10 begins with the 104 flops of ``tck``, the falling-edge ``tdo`` flop first, then takes the 75 flops of ``reg_clk`` and then flops of ``clk``. Each of its two changes of clock has a lockup latch (``DLLx1``) on the launching clock, ``scan_lockup_10_104`` on ``tck`` ahead of position 104 and ``scan_lockup_10_179`` on ``reg_clk`` ahead of position 179. All other chains hold flops of ``clk`` only. These figures are from the chain order file of the layout of commit 8021c8d and from checks/scan_structure.py (``make check-scan-structure``), which traces the chains through its netlist and passes.
+All flops except the six reset synchronizer stages are scan flops, 16,993 in all, on 24 chains. Chain 0 holds 709 flops and chains 1 to 23 hold 708 each. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and both ends are on the east edge. Chain 11 begins with the 104 flops of ``tck``, the falling-edge ``tdo`` flop first, then takes the 75 flops of ``reg_clk`` and then 529 flops of ``clk``. Each of its two changes of clock has a lockup latch (``DLLx1``) on the launching clock, ``scan_lockup_11_104`` on ``tck`` ahead of position 104 and ``scan_lockup_11_179`` on ``reg_clk`` ahead of position 179. All other chains hold flops of ``clk`` only. These figures are from the chain order file of the signed-off candidate layout of commit 2ced6ef and from checks/scan_structure.py (``make check-scan-structure``), which traces the chains through its netlist and passes. The chain that carries ``tck`` and ``reg_clk`` is chain 10 on the layout of commit 8021c8d and chain 11 on this one, because the scan stage puts them at the head of the chain whose band holds the middle of the ``reg_clk`` and ``tck`` registers, which moves with placement. Test patterns must therefore be generated from the chain order file of the layout that is taped out.
 
 A scan flop passes its data on inverted, because ``SDFH`` has only ``QN``, so a chain of odd length inverts. The shift simulation (checks/scan_shift.py, ``make check-scan-shift``) on the same netlist finds chain 0 inverted and chains 1 to 23 true, and reads back all 16,993 flops.
 
@@ -389,7 +402,7 @@ Shift and capture
 A test pattern is applied as follows.
 
 #. ``test_mode`` is raised and held for the whole test, and the resets are applied as described under Resets.
-#. ``scan_en`` is raised, and ``clk``, ``reg_clk`` and ``tck`` are driven together at 10 ns. Each ``scan_in[k]`` must be stable within 2 ns of the rising edge, and each ``scan_out[k]`` is valid from 2 ns before the next rising edge until that edge. ``scan_in[10]`` is taken by the falling-edge ``tdo`` flop in the middle of the cycle, the other inputs at the rising edge. 709 shift cycles load the longest chain.
+#. ``scan_en`` is raised, and ``clk``, ``reg_clk`` and ``tck`` are driven together at 10 ns. Each ``scan_in[k]`` must be stable within 2 ns of the rising edge, and each ``scan_out[k]`` is valid from 2 ns before the next rising edge until that edge. ``scan_in[11]`` is taken by the falling-edge ``tdo`` flop in the middle of the cycle, the other inputs at the rising edge. 709 shift cycles load the longest chain.
 #. ``scan_en`` is lowered, and ``clk`` gives its capture edges at 0.909 ns while ``reg_clk`` and ``tck`` run as in the functional mode. While ``clk`` runs at that period, ``scan_en`` is timed with its capture budget of 181.8 ps.
 #. ``scan_en`` is raised again and the response is shifted out while the next pattern is shifted in.
 
@@ -407,7 +420,7 @@ Memory BIST runs March C- on all 28 macros at once, with both backgrounds, in 1,
 #. ``MBIST_STATUS`` (``4'b1001``) is loaded, and bit 0 (done) is polled with 1-bit data scans, each of which takes five ``tck`` cycles from Update-DR through Select-DR.
 #. Once done reads 1, a 30-bit scan returns done (bit 0), the fail bit (bit 1, the OR of the flags) and the fail flag of each macro (bits 29:2, macro 0 to 27, numbered as in doc/spec.rst). The flags read 0 while the run is in progress.
 
-The BIST check (checks/mbist_tap.py, ``make check-mbist``) drives this sequence at the 20 ns ``tck`` on the netlist of the layout of commit 8021c8d. It reads the IDCODE, sees done 1,406 core cycles after the Update-DR of the start bit and finds all 28 macros passing. The figure includes the crossings and up to one poll, against the specification's 2,000 cycles. The testbench's ``mbist`` run gave 1,398 cycles on the RTL in the same way, in the sign-off run of that layout. After the run, the tables are cleared in 128 cycles before ``ren_ready`` rises, and ``rst_n`` aborts a run.
+The BIST check (checks/mbist_tap.py, ``make check-mbist``) drives this sequence at the 20 ns ``tck`` on the netlist of the signed-off candidate layout of commit 2ced6ef. It reads the IDCODE, sees done 1,406 core cycles after the Update-DR of the start bit and finds all 28 macros passing. The figure includes the crossings and up to one poll, against the specification's 2,000 cycles. The testbench's ``mbist`` run gave 1,398 cycles on the RTL in the same way, in the earlier sign-off run on the layout of commit 8021c8d. After the run, the tables are cleared in 128 cycles before ``ren_ready`` rises, and ``rst_n`` aborts a run.
 
 Hand-off files
 --------------
@@ -424,9 +437,9 @@ Hand-off files
    * - 6_final.gds
      - the layout, with the macros as empty black boxes
      - ``gds``, ``views``
-   * - coriander.lef
-     - the abstract
-     - ``final``, ``views``
+   * - views/coriander.lef
+     - the abstract (Abstract and keep-outs)
+     - ``views``
    * - views/coriander_slow.lib, views/coriander_typical.lib, views/coriander_fast.lib
      - timing views of the block at SS, TT and FF, written from views/coriander_model.sdc
      - ``views``
@@ -443,7 +456,11 @@ Hand-off files
      - the chain order
      - ``final``, ``views``
 
+The hand-off LEF is build/coriander/views/coriander.lef. ``make check-views`` holds the abstract and the timing models to the layout that they stand for (doc/checks.rst). On the signed-off candidate layout of commit 2ced6ef, built and checked in a clean checkout, the abstract check passed on all 726 pins and 4,555,930 routed shapes, and the timing models passed at SS, FF and TT with no figure more than 1.72 ps from flat timing (runs/09_views.rst).
+
 The mode constraints name pins inside the block and serve flat timing with the netlist and its parasitics. They are in ps and fF, the units of the kit's Liberty. The timing views are written one corner to a session, from the functional constraints without their driving cells, and serve timing of the block as one cell. The GDS holds no layout of the macros, which must be merged from the memories' source for the chip.
+
+The timing models keep the constraints' 5% derates in their setup and hold figures but not in their delay arcs. The level above must therefore apply its own derate to the models' delay arcs and none to their setup and hold arcs, so that each figure is derated once (runs/09_views.rst, doc/checks.rst). The models' setup figures of ``rst_n`` and ``reg_rst_n`` are not held to flat timing, because the one-period bound on the reset paths is an exception that no timing model carries. Those paths are timed with the mode constraints, the netlist and its parasitics.
 
 Estimates
 ~~~~~~~~~
@@ -451,7 +468,7 @@ Estimates
 The macros have one timing view, a typical one, which is used at all corners with a 10% derate on either side. The following figures rest on it and are estimates:
 
 * the setup and hold slack of the paths that start or end at a macro, at all corners, and the minimum period of the macros' clock pins,
-* the power (97.78 mW) and the static drop, which also take the specification's macro power,
+* the power (97.78 mW in the earlier sign-off run on the layout of commit 8021c8d) and the static drop, which also take the specification's macro power,
 * the arcs of the timing views wherever a macro lies on them.
 
 The port budgets, the clock latencies and the scan and reset figures do not rest on the macros' timing. The macros enter them only through the capacitance of their pins.
@@ -459,4 +476,6 @@ The port budgets, the clock latencies and the scan and reset figures do not rest
 Not checked
 ~~~~~~~~~~~
 
-The block has not yet been placed in a core, and the abstract, the timing views and the bump plan have not been used at a higher level. Orientations other than R0 have not been checked. Sign-off's DRC ran on 74 of the die's 369 windows and leaves out 113,325 markers in 14 rules that stock blocks break too, and its LVS traced the metal to the cells' pins without extracting devices, because the kit has no LVS deck. The layout of commit 8021c8d is not signed off. Besides ``tdo`` in shift, it fails sign-off's reset crossing check, because synthesis merged the test-mode bypass of each reset synchronizer with a redundant term (signoff/pending).
+The block has not yet been placed in a core, and the abstract, the timing views and the bump plan have not been used at a higher level. Orientations other than R0 have not been checked. The models' combinational arcs, minimum period, pulse widths, pin capacitances and transition limits are not compared with the layout.
+
+The whole sign-off run of the signed-off candidate layout of commit 2ced6ef had not finished when these figures were taken, and the sign-off figures above are those of the earlier run on the layout of commit 8021c8d (runs/07_second_signoff.rst). In that run sign-off's DRC ran on 74 of the die's 369 windows and left out 113,325 markers in 14 rules that stock blocks break too, and its LVS traced the metal to the cells' pins without extracting devices, because the kit has no LVS deck. That layout failed sign-off's reset crossing check, because synthesis had merged the test-mode bypass of each reset synchronizer with a redundant term, and ``tdo`` in shift against the budget of 8 ns then in force. The bypass cells are now kept through synthesis and repair (doc/spec.rst, Reset and table clear), the shift budget of ``tdo`` is 4 ns, and signoff/pending is empty.

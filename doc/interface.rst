@@ -311,7 +311,7 @@ Each domain has its own reset, and a reset of one domain alone does the followin
    * - reset
      - effect
    * - ``rst_n``
-     - ``ren_ready`` falls at once and rises 131 edges after the first edge that follows the release (two for the synchronizer, 128 for the table clear, one for the ready register). Every ID is freed and the first ID after the reset is 0. Lookups, results and retires in flight are dropped, no output pulses, and the core-side registers return to their reset values. After release every macro word is written to 0. The TAP goes to Test-Logic-Reset with IDCODE selected, the BIST start bit is cleared, and any memory BIST is aborted, after which ``MBIST_STATUS`` reads 0. A register access that is waiting for the core is held, and completes once the core has left reset (its write then lands in the reset values).
+     - ``ren_ready`` falls at once and rises at the 131st edge after the release, the first edge after the release counting as the first (two for the synchronizer, 128 for the table clear, one for the ready register). Every ID is freed and the first ID after the reset is 0. Lookups, results and retires in flight are dropped, no output pulses, and the core-side registers return to their reset values. After release every macro word is written to 0. The TAP goes to Test-Logic-Reset with IDCODE selected, the BIST start bit is cleared, and any memory BIST is aborted, after which ``MBIST_STATUS`` reads 0. A register access that is waiting for the core is held, and completes once the core has left reset (its write then lands in the reset values).
    * - ``reg_rst_n``
      - ``reg_ack`` falls at once and the register port's own state is cleared. The core-side registers keep their values. An access in progress is abandoned; the requester must lower ``reg_req`` while ``reg_rst_n`` is asserted, and the core side completes its half of the handshake by itself. The first request after release is served normally.
    * - TAP reset (``tms`` high for five ``tck`` edges)

@@ -33,9 +33,9 @@ The placed block is taken to a routed GDS in six stages. Each stage is one scrip
    * - ``final``
      - final.tcl
      - 5_3_eco.odb
-     - 6_final.odb, 6_final.def, 6_final.v, 6_final.spef, coriander.lef, scan_chains.txt
+     - 6_final.odb, 6_final.def, 6_final.v, 6_final.spef, scan_chains.txt
 
-``gds``, ``views`` and ``layout-picture`` build the hand-off files from the final stage. All files are in build/coriander.
+``gds``, ``views`` and ``layout-picture`` build the hand-off files from the final stage, the abstract among them (views/coriander.lef, flow/scripts/abstract.tcl). All files are in build/coriander.
 
 Every stage from the clock tree on times the slow (SS) and fast (FF) corners in one session, with the macros' single view in both. Setup is repaired at both corners and hold with a margin, which is 10 ps at the clock tree and global route and 3 ps on the routed block. The margin before routing covers the few picoseconds by which routing and extraction move hold, and the routed margin only keeps ends off zero.
 
@@ -94,19 +94,19 @@ The 56 clock pins of the 28 macros are sinks of the core tree and are balanced w
      - sinks
      - latency at SS (ps)
    * - ``clk``
-     - 907, 7 to 9 levels
+     - 997, 8 levels
      - 16,816 registers and 56 macro pins
-     - registers 270 to 288 (mean 279), macros 272 to 285
+     - registers 262 to 287 (mean 273), macros 265 to 283
    * - ``reg_clk``
      - 8
      - 78
-     - 71 to 74
+     - 69 to 72
    * - ``tck``
-     - 22
+     - 9
      - 107
-     - 243 to 252
+     - 110 to 121
 
-At FF the core clock reaches the registers between 160 and 184 ps, and the macros between 165 and 182 ps. The ``tck`` tree reaches out to the TAP's reset synchronizer, which stands beside ``rst_n`` at the middle of the south edge. Once the trees stand, the constraints are read again so that the port budgets count from the mean arrival of the registers.
+These are the clock tree stage's figures for the layout of commit 2ced6ef, on the estimated wires of that stage. At FF the core clock reaches the registers between 152 and 182 ps, and the macros between 163 and 178 ps. The routed figures, measured by flow/scripts/clock_report.tcl, are in doc/integration.rst. Once the trees stand, the constraints are read again so that the port budgets count from the mean arrival of the registers.
 
 Routing
 -------
