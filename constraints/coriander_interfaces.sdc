@@ -144,8 +144,9 @@ if {!$clocks_in_phase} {
 } else {
   # In shift scan_en is high and every scan flop takes its scan input, so
   # the functional data that reach a scan flop's D pin from another clock are
-  # not captured. Those paths alone are false. The chain crossings reach SI
-  # pins and lockup latches, and stay timed.
+  # not captured. Those paths keep the crossing's bound of one period and
+  # lose their hold check, as in the other modes. The chain crossings reach
+  # SI pins and lockup latches, and stay timed for setup and hold.
   foreach capture {clk reg_clk tck} {
     set scan_data_pins {}
     foreach pin [all_registers -clock [get_clocks $capture] -edge_triggered -data_pins] {
@@ -155,8 +156,10 @@ if {!$clocks_in_phase} {
     }
     foreach launch {clk reg_clk tck} {
       if {$launch ne $capture && [llength $scan_data_pins]} {
-        # no capture at a scan flop's D pin while the chains shift
-        set_false_path -from [get_clocks $launch] -to $scan_data_pins
+        # functional crossing into a scan flop's D pin, bounded to one period
+        set_max_delay $core_period -ignore_clock_latency -from [get_clocks $launch] -to $scan_data_pins
+        # no capture at a scan flop's D pin while the chains shift, so no hold check
+        set_false_path -hold -from [get_clocks $launch] -to $scan_data_pins
       }
     }
   }
