@@ -3,14 +3,14 @@ Coriander-VP integration
 
 Coriander-VP is delivered to the core as one hard block, ``coriander``, a 5:1 strip placed between rename on its north edge and the load/store unit on its south edge. The reorder buffer meets its west edge, and the register port, the TAP, the scan channels and ``test_mode`` enter on its east edge. What is seen at the ports and through the registers is specified in doc/interface.rst.
 
-The figures below were measured on the signed-off candidate layout of commit 2ced6ef, built from a clean checkout, each by the script named with it. The scripts are run again on each new layout (``make pins``, ``make utilization``, ``make clock-report``, ``make views``, ``make check-views`` and ``make checks``). The whole sign-off run of this layout had not finished when they were taken. The IR drop, the power, the slack and the other figures of sign-off are therefore still those of the earlier run on the layout of commit 8021c8d (runs/07_second_signoff.rst), and each is marked as such where it appears.
+The figures below were measured on the signed-off layout of commit 2a11cbf (runs/11_signoff.rst), each by the script or sign-off check named with it. The synthesized netlist, the final DEF and the final netlist of that layout are byte for byte those of commit 2ced6ef, on which the pin table, the areas and the clock latencies were taken in a clean checkout. The scripts are run again on each new layout (``make pins``, ``make utilization``, ``make clock-report``, ``make views``, ``make check-views`` and ``make checks``).
 
 Outline
 -------
 
 The block is placed unrotated (R0). Its outline is the die of the layout, and the core is inset from it by 2.16 um (eight rows) on all four sides. That margin holds the signal pins and no cells. The 28 macros stand in two rows inside the core, with the logic that all lanes share in the centre between the two bank groups (doc/floorplan.rst).
 
-.. list-table:: Areas of the signed-off candidate layout of commit 2ced6ef, from flow/utilization.py on the final DEF (``make utilization``)
+.. list-table:: Areas of the signed-off layout of commit 2a11cbf (runs/11_signoff.rst), from flow/utilization.py on the final DEF (``make utilization``)
    :header-rows: 1
    :widths: 30 70
 
@@ -31,14 +31,14 @@ The block is placed unrotated (R0). Its outline is the die of the layout, and th
    * - utilization
      - 69.42% (45.54% cells and taps, 23.88% macros)
 
-Utilization is counted as standard cells, taps and macros over the core, as the floorplan counts it against the specification's 63%. That target holds for the synthesized netlist, and the clock trees, port buffers and repairs add cells after it. In the earlier sign-off run, sign-off's placement check reported the same figure as flow/utilization.py on the layout of commit 8021c8d (68.54%).
+Utilization is counted as standard cells, taps and macros over the core, as the floorplan counts it against the specification's 63%. That target holds for the synthesized netlist, and the clock trees, port buffers and repairs add cells after it. In sign-off run 11 on the same layout, the placement check reported the same 69.42% as flow/utilization.py.
 
 Abstract and keep-outs
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The hand-off abstract is build/coriander/views/coriander.lef, which ``make views`` writes from the final database with flow/scripts/abstract.tcl. It gives the outline as a block of 405.27 by 84.51 um with its origin at the lower left corner, the 724 signal pins on M4 and M5, and the M9 straps of VDD and VSS as the supply pins.
 
-.. list-table:: Layers of the abstract of the signed-off candidate layout of commit 2ced6ef (views/coriander.lef)
+.. list-table:: Layers of the abstract views/coriander.lef of the signed-off layout of commit 2a11cbf (runs/11_signoff.rst)
    :header-rows: 1
    :widths: 14 34 52
 
@@ -75,16 +75,16 @@ The pins face their neighbours only in R0. Rename and the predictions are on the
 Pins
 ----
 
-The tables are generated from the final DEF by flow/pin_table.py (``make pins``), here from the signed-off candidate layout of commit 2ced6ef. Each row is one port, a bus taking one row. Positions are the pin centres in um from the die origin, along the edge. The pin placer orders the pins of all ports within each region. The buses of one edge therefore interleave, and a row gives the span of a bus rather than a contiguous group.
+The tables are generated from the final DEF by flow/pin_table.py (``make pins``), here from the signed-off layout of commit 2a11cbf (runs/11_signoff.rst). Each row is one port, a bus taking one row. Positions are the pin centres in um from the die origin, along the edge. The pin placer orders the pins of all ports within each region. The buses of one edge therefore interleave, and a row gives the span of a bus rather than a contiguous group.
 
 .. include:: pins.rst
 
 Supply
 ------
 
-The block's supply pins are its M9 straps (the table above), 1.6 um wide and a VDD and VSS pair every 5.4 um, across the full height of the core. The core's supply is expected to reach them from bumps at a 50 um pitch that alternate VDD and VSS along both axes. flow/scripts/bumps.tcl (``make bumps``) centres that array on the die and writes the feed points into signoff/bumps.toml. On the layout of commit 8021c8d it reported 8 columns by 2 rows from (27.635, 17.255) um, with 72 feed points for each supply. The signed-off candidate layout of commit 2ced6ef has the same die and the same 149 M9 straps in its final DEF, and the rule of bumps.tcl applied to them gives the same feed points as the committed signoff/bumps.toml.
+The block's supply pins are its M9 straps (the table above), 1.6 um wide and a VDD and VSS pair every 5.4 um, across the full height of the core. The core's supply is expected to reach them from bumps at a 50 um pitch that alternate VDD and VSS along both axes. flow/scripts/bumps.tcl (``make bumps``) centres that array on the die and writes the feed points into signoff/bumps.toml. On the layout of commit 8021c8d it reported 8 columns by 2 rows from (27.635, 17.255) um, with 72 feed points for each supply. The signed-off layout of commit 2a11cbf (runs/11_signoff.rst) has the same die and the same 149 M9 straps in its final DEF, and sign-off's ir check in that run fed each rail at the 72 points of the committed signoff/bumps.toml.
 
-.. list-table:: Bump centres in block coordinates, from flow/scripts/bumps.tcl on the layout of commit 8021c8d, unchanged on the layout of commit 2ced6ef
+.. list-table:: Bump centres in block coordinates, from flow/scripts/bumps.tcl on the layout of commit 8021c8d, unchanged on the signed-off layout of commit 2a11cbf (runs/11_signoff.rst)
    :header-rows: 1
    :widths: 16 42 42
 
@@ -100,9 +100,28 @@ The block's supply pins are its M9 straps (the table above), 1.6 um wide and a V
 
 Each bump feeds the straps of its net under its 16 um landing, at the centre of the landing and 6.4 um above and below it, because M9 is too resistive to take a bump's current from one point. A core grid that feeds the straps elsewhere or more sparsely must be analysed again with the block's current.
 
-Sign-off's static analysis feeds each rail at these points as ideal sources, and loads it with the workload's power at the typical corner. Static drop is linear in the load current, and the drop at 1.25 times that power is 1.25 times the measured drop. The specification allows 3% of the 0.70 V supply on each rail at 1.25 times the workload's power, for the block and the rest of the core's supply path together, since their drops add. The block's share and what it leaves are derived in the table from sign-off's figures.
+Sign-off's power check takes its activity from the testbench's workload run (4,618 ns in functional mode) and its cells at the typical corner. The activity comes from a simulation without cell delays, so glitch power is not included.
 
-.. list-table:: Static drop, from sign-off's ir and power checks in the earlier run on the layout of commit 8021c8d (runs/07_second_signoff.rst, 97.78 mW at the workload, 53.80 mW of it in the macros)
+.. list-table:: Power at the workload, from sign-off's power check in run 11 on the signed-off layout of commit 2a11cbf (runs/11_signoff.rst)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - part
+     - power (mW)
+   * - macros
+     - 53.67
+   * - combinational logic
+     - 21.87
+   * - registers
+     - 15.47
+   * - clock network
+     - 6.51
+   * - total
+     - 97.51
+
+Sign-off's static analysis feeds each rail at the feed points of the bumps as ideal sources, and loads it with the workload's power at the typical corner. Static drop is linear in the load current, and the drop at 1.25 times that power is 1.25 times the measured drop. The specification allows 3% of the 0.70 V supply on each rail at 1.25 times the workload's power, for the block and the rest of the core's supply path together, since their drops add. Sign-off's ir check holds each rail to the same limit, taken as 2.4% at the workload's power. The block's share and what it leaves are derived in the table from sign-off's figures.
+
+.. list-table:: Static drop, from sign-off's ir and power checks in run 11 on the signed-off layout of commit 2a11cbf (runs/11_signoff.rst, 97.51 mW at the workload, 53.67 mW of it in the macros)
    :header-rows: 1
    :widths: 12 30 20 18 20
 
@@ -112,17 +131,17 @@ Sign-off's static analysis feeds each rail at these points as ideal sources, and
      - limit at 1.25 times
      - left for the core's supply path
    * - VDD
-     - 10.35 mV (1.48%) at (329.535, 81.810)
-     - 12.93 mV (1.85%)
+     - 10.21 mV (1.46%) at (29.484, 81.810)
+     - 12.77 mV (1.82%)
      - 21.0 mV (3%)
-     - 8.07 mV (1.15%)
+     - 8.23 mV (1.18%)
    * - VSS
-     - 9.32 mV (1.33%) at (375.435, 81.540)
-     - 11.65 mV (1.66%)
+     - 10.75 mV (1.54%) at (23.058, 3.780)
+     - 13.44 mV (1.92%)
      - 21.0 mV (3%)
-     - 9.35 mV (1.34%)
+     - 7.56 mV (1.08%)
 
-Both worst points lie along the north edge towards the east end. The power and the drop rest on the specification's macro power and the macros' typical-only views, and are estimates. The core grid's M6 straps have been narrowed from 0.288 to 0.160 um since that run, which raised the flow's own placed estimate from 1.06% to 1.25% on VDD and from 1.33% to 1.43% on VSS (runs/08_routing_margin.rst). The drop of the layout of commit 2ced6ef is therefore expected to lie above these figures.
+Both worst points are at the west end of the block, the VDD point on the north edge and the VSS point on the south edge, each at a leaf buffer of the ``clk`` tree. The power and the drop rest on the specification's macro power and the macros' typical-only views, and are estimates.
 
 Clocks
 ------
@@ -152,7 +171,7 @@ In the functional, capture and BIST modes the three clocks are asynchronous, and
 
 Latency is the arrival of a register's active clock edge at its clock pin, taken from the clock port, midway between the early and late arrival under the 5% derates. The port budgets count the clock in the same way. Skew is the latest latency of a group less the earliest. The port registers of an interface are the first registers behind each of its inputs and the last in front of each of its outputs, which are the ends of the paths that its budgets bind. The macros' clock pins are not counted. The one falling-edge register, the TAP's ``tdo`` flop, is measured from the falling edge of ``tck``.
 
-.. list-table:: Clock latency in ps, from flow/scripts/clock_report.tcl on the signed-off candidate layout of commit 2ced6ef (``make clock-report``, flow parasitics, functional constraints)
+.. list-table:: Clock latency in ps, from flow/scripts/clock_report.tcl (``make clock-report``, flow parasitics, functional constraints) on the signed-off layout of commit 2a11cbf (runs/11_signoff.rst)
    :header-rows: 1
    :widths: 28 10 10 10 10 10 11 11
 
@@ -245,7 +264,7 @@ Latency is the arrival of a register's active clock edge at its clock pin, taken
      - 62.9
      - 0.0
 
-The one ``tck`` scan port register is the ``tdo`` flop at the head of chain 11. At SS the port registers of ``clk`` lie within 13.2 ps of the mean latency of all ``clk`` registers, against sign-off's bound of 5% of the period (45.45 ps). The clock tree stage of this layout built the ``tck`` tree from 9 buffers in three levels (logs/5_cts.log), and the ``tck`` registers see less than half the latency that the same report gave on the layout of commit 8021c8d (216.8 ps at SS). In the earlier sign-off run on the layout of commit 8021c8d, sign-off's extraction put the mean latency at SS within 6 ps of the flow's figures of that layout (278.7 ps for ``clk``, 67.7 ps for ``reg_clk`` and 221.9 ps for ``tck``), and the port registers of ``clk`` within 15.8 ps of the mean. The neighbours' registers should be clocked at the block's mean latency of their clock, because the port budgets below count from it. The Liberty views give the block's clock tree delay as clock tree path arcs of each clock port.
+The one ``tck`` scan port register is the ``tdo`` flop at the head of chain 11. At SS the port registers of ``clk`` lie within 13.2 ps of the mean latency of all ``clk`` registers, against sign-off's bound of 5% of the period (45.45 ps). The clock tree stage of this layout built the ``tck`` tree from 9 buffers in three levels (logs/5_cts.log), and the ``tck`` registers see less than half the latency that the same report gave on the layout of commit 8021c8d (216.8 ps at SS). In sign-off run 11 on the same layout, the extraction put the mean latency at SS within 2.0 ps of these figures (272.3 ps for ``clk``, 66.4 ps for ``reg_clk`` and 102.2 ps for ``tck``), and the port registers of ``clk`` within 12.8 ps of the mean. The neighbours' registers should be clocked at the block's mean latency of their clock, because the port budgets below count from it. The Liberty views give the block's clock tree delay as clock tree path arcs of each clock port.
 
 Port budgets
 ------------
@@ -304,7 +323,81 @@ A budget is the share of the clock period that the specification gives the neigh
 
 ``scan_en`` is held by case analysis in all modes but capture, where its 181.8 ps applies. ``test_mode`` is static and has no budget. In shift the rename, load/store and reorder buffer ports carry no transfer, and their paths are only bounded to one shift period with no hold check. ``rst_n`` and ``reg_rst_n`` are asynchronous. Their paths are bounded to one core period, or to one ``reg_clk`` or ``tck`` period where they force ``reg_ack``, ``reg_rdata`` or ``tdo`` low, with no hold check.
 
-In the earlier sign-off run on the layout of commit 8021c8d (runs/07_second_signoff.rst), the budgets were met in the functional, capture and BIST modes at all three corners. The tightest were at the west and south edges. Sign-off's worst setup path at SS started at ``rob_id_0[5]`` with 20.1 ps of slack, and its worst hold path at FF at ``lsu_value_1[22]`` with 7.4 ps. Neither of these two budgets can be relaxed. The worst output, ``ren_ready``, had 146.4 ps left at SS. That run timed ``tdo`` in shift against 8 ns and found it 3.17 ns late, because it changes on the falling edge of ``tck`` as IEEE 1149.1 requires. The shift budget of 4 ns was set after that run, and the layout of commit 2ced6ef has not yet been signed off against it.
+In run 11 on the signed-off layout of commit 2a11cbf (runs/11_signoff.rst), the budgets were met in every mode at all three corners. The table gives the least slack of a path from or to a port of each interface in the functional, capture and BIST modes, from sign-off's timing reports of that run (timing/MODE/CORNER/sta.tsv). The three modes give the same figures, except in capture, where ``ren_ready`` has 191.4 ps at SS and the register port's least setup slack is at ``reg_req`` (5,710.3, 5,787.4 and 5,827.6 ps). The reports keep only the worst path into each endpoint, so a port path that ends where a worse internal path ends is not counted.
+
+.. list-table:: Least port slack in ps in the functional, capture and BIST modes, from sign-off's timing in run 11 on the signed-off layout of commit 2a11cbf (runs/11_signoff.rst)
+   :header-rows: 1
+   :widths: 22 10 22 23 23
+
+   * - neighbour, edge
+     - check
+     - SS
+     - TT
+     - FF
+   * - rename, north
+     - setup
+     - 181.4, ``ren_ready``
+     - 284.3, ``ren_ready``
+     - 336.1, ``ren_ready``
+   * - rename, north
+     - hold
+     - 41.4, ``ren_hist_1[56]``
+     - 25.9, ``ren_pc_0[9]``
+     - 16.7, ``ren_pc_0[53]``
+   * - load/store unit, south
+     - setup
+     - 41.4, ``lsu_id_0[5]``
+     - 165.8, ``lsu_id_0[5]``
+     - 231.8, ``lsu_id_0[5]``
+   * - load/store unit, south
+     - hold
+     - 13.1, ``lsu_valid[0]``
+     - 10.6, ``lsu_valid[0]``
+     - 4.6, ``lsu_valid[0]``
+   * - reorder buffer, west
+     - setup
+     - 34.5, ``rob_id_0[2]``
+     - 129.6, ``rob_id_0[2]``
+     - 176.3, ``rob_id_0[6]``
+   * - reorder buffer, west
+     - hold
+     - 46.1, ``rob_valid[0]``
+     - 30.8, ``rob_id_1[5]``
+     - 16.1, ``rob_id_1[5]``
+   * - register port, east
+     - setup
+     - 5,697.4, ``reg_rdata[31]``
+     - 5,776.3, ``reg_rdata[31]``
+     - 5,821.2, ``reg_rdata[31]``
+   * - register port, east
+     - hold
+     - 30.2, ``reg_req``
+     - 19.2, ``reg_req``
+     - 9.8, ``reg_req``
+   * - TAP, east
+     - setup
+     - 1,791.9, ``tdo``
+     - 1,852.7, ``tdo``
+     - 1,885.8, ``tdo``
+   * - TAP, east
+     - hold
+     - 34.6, ``tdi``
+     - 21.2, ``tdi``
+     - 12.3, ``tdi``
+   * - scan channels, east
+     - setup
+     - 365.4, ``scan_in[11]``
+     - 464.2, ``scan_in[11]``
+     - 518.4, ``scan_in[11]``
+   * - scan channels, east
+     - hold
+     - 44.8, ``scan_in[12]``
+     - 23.4, ``scan_in[12]``
+     - 12.4, ``scan_in[12]``
+
+The tightest are at the west and south edges. The worst setup path of the block starts at ``rob_id_0[2]`` with 34.5 ps at SS, and its worst hold path at ``lsu_valid[0]`` with 4.6 ps at FF, which is timed with a minimum input delay of zero. Neither of these two budgets can be relaxed. Flat timing at the level above can read hold inside the block a few picoseconds worse than the block alone, so the core should keep the minimum input delay of ``lsu_valid`` at or above zero and check it flat.
+
+In shift, ``tdo`` is timed against its budget of 4 ns although it changes on the falling edge of ``tck``, as IEEE 1149.1 requires. It met the budget with 791.9 ps at SS, 852.7 ps at TT and 885.8 ps at FF in run 11. The scan inputs had 2.71 ns of setup left at SS, at ``scan_in[11]`` into the ``tdo`` flop, and 12.4 ps of hold at FF, at ``scan_in[12]``.
 
 Resets
 ------
@@ -355,7 +448,7 @@ The requester lowers ``reg_req`` while ``reg_rst_n`` is asserted. A TAP reset (f
 
 ``scan_out`` follows the last flop of its chain in all modes. At the end of several chains that flop is a datapath register without reset, so ``scan_out`` can be unknown after reset in a four-state simulation. It carries no function outside test and must feed nothing but the scan channels.
 
-The four-state reset check (checks/reset_x.py, ``make check-reset-x-netlist``) passes on the netlist of the signed-off candidate layout of commit 2ced6ef. From unknown registers and from three random start states, ``ren_ready``, ``prd_valid``, ``prd_tracked``, ``prd_use``, ``lsu_squash``, ``reg_ack`` and ``tdo`` are known in all 400 cycles after the release of ``rst_n``, ``ren_ready`` rises at the 131st edge in every run, and a lookup and a register read are answered. The check follows only these control bits. The data outputs are reset to 0 in the RTL, but their values in reset are not checked on the netlist. The testbench's ``reset`` and ``registers`` runs (doc/verification.rst) apply each reset alone in mid-traffic. They passed on the RTL and on the routed netlist in sign-off's gate-level runs of the earlier run on the layout of commit 8021c8d.
+The four-state reset check (checks/reset_x.py, ``make check-reset-x-netlist``) passes on the netlist of the signed-off layout of commit 2a11cbf (runs/11_signoff.rst). From unknown registers and from three random start states, ``ren_ready``, ``prd_valid``, ``prd_tracked``, ``prd_use``, ``lsu_squash``, ``reg_ack`` and ``tdo`` are known in all 400 cycles after the release of ``rst_n``, ``ren_ready`` rises at the 131st edge in every run, and a lookup and a register read are answered. The check follows only these control bits. The data outputs are reset to 0 in the RTL, but their values in reset are not checked on the netlist. The testbench's ``reset`` and ``registers`` runs (doc/verification.rst) apply each reset alone in mid-traffic. They passed on the RTL and, in sign-off's gate-level runs of run 11, on the synthesized and the routed netlist.
 
 In test mode (``test_mode`` high) the synchronizers are bypassed and each reset pin drives the resets of its domain directly. The tester then holds ``rst_n`` low across at least two edges of ``clk`` and ``tck``, and ``reg_rst_n`` across two edges of ``reg_clk``.
 
@@ -390,7 +483,7 @@ Test
 Scan chains
 ~~~~~~~~~~~
 
-All flops except the six reset synchronizer stages are scan flops, 16,993 in all, on 24 chains. Chain 0 holds 709 flops and chains 1 to 23 hold 708 each. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and both ends are on the east edge. Chain 11 begins with the 104 flops of ``tck``, the falling-edge ``tdo`` flop first, then takes the 75 flops of ``reg_clk`` and then 529 flops of ``clk``. Each of its two changes of clock has a lockup latch (``DLLx1``) on the launching clock, ``scan_lockup_11_104`` on ``tck`` ahead of position 104 and ``scan_lockup_11_179`` on ``reg_clk`` ahead of position 179. All other chains hold flops of ``clk`` only. These figures are from the chain order file of the signed-off candidate layout of commit 2ced6ef and from checks/scan_structure.py (``make check-scan-structure``), which traces the chains through its netlist and passes. The chain that carries ``tck`` and ``reg_clk`` is chain 10 on the layout of commit 8021c8d and chain 11 on this one, because the scan stage puts them at the head of the chain whose band holds the middle of the ``reg_clk`` and ``tck`` registers, which moves with placement. Test patterns must therefore be generated from the chain order file of the layout that is taped out.
+All flops except the six reset synchronizer stages are scan flops, 16,993 in all, on 24 chains. Chain 0 holds 709 flops and chains 1 to 23 hold 708 each. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and both ends are on the east edge. Chain 11 begins with the 104 flops of ``tck``, the falling-edge ``tdo`` flop first, then takes the 75 flops of ``reg_clk`` and then 529 flops of ``clk``. Each of its two changes of clock has a lockup latch (``DLLx1``) on the launching clock, ``scan_lockup_11_104`` on ``tck`` ahead of position 104 and ``scan_lockup_11_179`` on ``reg_clk`` ahead of position 179. All other chains hold flops of ``clk`` only. These figures are from the chain order file of the signed-off layout of commit 2a11cbf (runs/11_signoff.rst) and from checks/scan_structure.py (``make check-scan-structure``), which traces the chains through its netlist and passes. The chain that carries ``tck`` and ``reg_clk`` is chain 10 on the layout of commit 8021c8d and chain 11 on this one, because the scan stage puts them at the head of the chain whose band holds the middle of the ``reg_clk`` and ``tck`` registers, which moves with placement. Test patterns must therefore be generated from the chain order file of the layout that is taped out.
 
 A scan flop passes its data on inverted, because ``SDFH`` has only ``QN``, so a chain of odd length inverts. The shift simulation (checks/scan_shift.py, ``make check-scan-shift``) on the same netlist finds chain 0 inverted and chains 1 to 23 true, and reads back all 16,993 flops.
 
@@ -420,7 +513,7 @@ Memory BIST runs March C- on all 28 macros at once, with both backgrounds, in 1,
 #. ``MBIST_STATUS`` (``4'b1001``) is loaded, and bit 0 (done) is polled with 1-bit data scans, each of which takes five ``tck`` cycles from Update-DR through Select-DR.
 #. Once done reads 1, a 30-bit scan returns done (bit 0), the fail bit (bit 1, the OR of the flags) and the fail flag of each macro (bits 29:2, macro 0 to 27, numbered as in doc/spec.rst). The flags read 0 while the run is in progress.
 
-The BIST check (checks/mbist_tap.py, ``make check-mbist``) drives this sequence at the 20 ns ``tck`` on the netlist of the signed-off candidate layout of commit 2ced6ef. It reads the IDCODE, sees done 1,406 core cycles after the Update-DR of the start bit and finds all 28 macros passing. The figure includes the crossings and up to one poll, against the specification's 2,000 cycles. The testbench's ``mbist`` run gave 1,398 cycles on the RTL in the same way, in the earlier sign-off run on the layout of commit 8021c8d. After the run, the tables are cleared in 128 cycles before ``ren_ready`` rises, and ``rst_n`` aborts a run.
+The BIST check (checks/mbist_tap.py, ``make check-mbist``) drives this sequence at the 20 ns ``tck`` on the netlist of the signed-off layout of commit 2a11cbf (runs/11_signoff.rst). It reads the IDCODE, sees done 1,406 core cycles after the Update-DR of the start bit and finds all 28 macros passing. The figure includes the crossings and up to one poll, against the specification's 2,000 cycles. The testbench's ``mbist`` run gave 1,398 cycles on the RTL in the same way, in sign-off run 11. After the run, the tables are cleared in 128 cycles before ``ren_ready`` rises, and ``rst_n`` aborts a run.
 
 Hand-off files
 --------------
@@ -456,7 +549,7 @@ Hand-off files
      - the chain order
      - ``final``, ``views``
 
-The hand-off LEF is build/coriander/views/coriander.lef. ``make check-views`` holds the abstract and the timing models to the layout that they stand for (doc/checks.rst). On the signed-off candidate layout of commit 2ced6ef, built and checked in a clean checkout, the abstract check passed on all 726 pins and 4,555,930 routed shapes, and the timing models passed at SS, FF and TT with no figure more than 1.72 ps from flat timing (runs/09_views.rst).
+The hand-off LEF is build/coriander/views/coriander.lef. ``make check-views`` holds the abstract and the timing models to the layout that they stand for (doc/checks.rst). On the signed-off layout of commit 2a11cbf (runs/11_signoff.rst), the abstract check passed on all 726 pins and 4,555,930 routed shapes, and the timing models passed at SS, FF and TT with no figure more than 1.72 ps from flat timing.
 
 The mode constraints name pins inside the block and serve flat timing with the netlist and its parasitics. They are in ps and fF, the units of the kit's Liberty. The timing views are written one corner to a session, from the functional constraints without their driving cells, and serve timing of the block as one cell. The GDS holds no layout of the macros, which must be merged from the memories' source for the chip.
 
@@ -468,7 +561,7 @@ Estimates
 The macros have one timing view, a typical one, which is used at all corners with a 10% derate on either side. The following figures rest on it and are estimates:
 
 * the setup and hold slack of the paths that start or end at a macro, at all corners, and the minimum period of the macros' clock pins,
-* the power (97.78 mW in the earlier sign-off run on the layout of commit 8021c8d) and the static drop, which also take the specification's macro power,
+* the power (97.51 mW in run 11 on the signed-off layout of commit 2a11cbf) and the static drop, which also take the specification's macro power,
 * the arcs of the timing views wherever a macro lies on them.
 
 The port budgets, the clock latencies and the scan and reset figures do not rest on the macros' timing. The macros enter them only through the capacitance of their pins.
@@ -478,4 +571,4 @@ Not checked
 
 The block has not yet been placed in a core, and the abstract, the timing views and the bump plan have not been used at a higher level. Orientations other than R0 have not been checked. The models' combinational arcs, minimum period, pulse widths, pin capacitances and transition limits are not compared with the layout.
 
-The whole sign-off run of the signed-off candidate layout of commit 2ced6ef had not finished when these figures were taken, and the sign-off figures above are those of the earlier run on the layout of commit 8021c8d (runs/07_second_signoff.rst). In that run sign-off's DRC ran on 74 of the die's 369 windows and left out 113,325 markers in 14 rules that stock blocks break too, and its LVS traced the metal to the cells' pins without extracting devices, because the kit has no LVS deck. That layout failed sign-off's reset crossing check, because synthesis had merged the test-mode bypass of each reset synchronizer with a redundant term, and ``tdo`` in shift against the budget of 8 ns then in force. The bypass cells are now kept through synthesis and repair (doc/spec.rst, Reset and table clear), the shift budget of ``tdo`` is 4 ns, and signoff/pending is empty.
+In run 11 on the signed-off layout of commit 2a11cbf (runs/11_signoff.rst), sign-off's DRC ran on 74 of the die's 369 windows and left out 112,040 markers in 17 rules that stock blocks break too. Its LVS traced the metal to the cells' pins without extracting devices, because the kit has no LVS deck. Both took the macros as black boxes with their LEF pins.
