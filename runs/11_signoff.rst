@@ -51,3 +51,15 @@ The bound on the functional crossings into scan D pins in shift closed the one c
 The own checks passed on the run's netlist and DEF: scan shift through all 24 chains (708 and 709 flops, chain 0 inverted), the four-state reset check on the RTL and on the netlist, memory BIST through the TAP in 1,406 core cycles with 28 of 28 macros passing, the cell mix (9.8% SLVT, hold buffers 5.03% of cell area) and the scan structure (2 of 2 crossings with a lockup latch). The abstract check passed with all 726 pins and every routed shape on M1 to M8 covered, and the timing models agreed with flat timing at SS, TT and FF within 1.72 ps.
 
 The thinnest figure is hold at FF, 4.6 ps at a port input with a minimum budget of zero. Flat timing at the level above can read hold inside a block a few picoseconds worse than the block alone, so the integration notes call it out. The macro timing and power rest on typical-only views and are estimates.
+
+Release run
+-----------
+
+``signoff run signoff/coriander.toml --release --out build/signoff-release`` then ran in the same checkout on the same build, with the release bars and nothing open. It took 42 minutes.
+
+::
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS coriander: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its record check compared the run's figures with runs/signoff.csv as the run above wrote it, and all 22 agreed. This run supports release 1.0.

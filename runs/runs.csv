@@ -22,3 +22,4 @@ M6 pitch 10.8 um,08_routing_margin.rst,groute,0.0,0,0.0,8,,14374,4.48,5.08,place
 reserve 10% production,08_routing_margin.rst,final,0.0,0,0.0,13,0,14422,5.05,9.92,one track over the reserve on 13 edges; detailed route 65 s
 whole sign-off 2ced6ef,10_third_signoff.rst,signoff,34.5,0,4.6,13,0,14456,5.03,9.8,SIGNOFF FAIL: constrained (shift crossings into scan D pins unbounded); all else passed
 whole sign-off 2a11cbf,11_signoff.rst,signoff,34.5,0,4.6,13,0,14456,5.03,9.8,SIGNOFF PASS: 28 checks; own checks and view checks pass
+release run 2a11cbf,11_signoff.rst,signoff,34.5,0,4.6,13,0,14456,5.03,9.8,SIGNOFF PASS with --release: 29 checks; record 22 of 22
