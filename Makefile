@@ -5,6 +5,7 @@ SHELL = /bin/bash
 
 include flow/config.mk
 include tools/tools.mk
+include eco/eco.mk
 
 STAMP_DIR = $(BUILD_DIR)/stamps
 SCRIPT_DIR = $(ROOT)/flow/scripts

@@ -278,7 +278,7 @@ The register port is a four-phase handshake on ``reg_clk``. The requester raises
      - ``CONTROL``
      - read/write
      - ``32'h0000_0081``
-     - bit 0 enable, bits 7:4 accuracy threshold; other bits read 0
+     - bit 0 enable, bits 7:4 accuracy threshold, bits 13:8 component disable (bit 7+c for component c, from release 1.1); other bits read 0
    * - 3
      - ``STATUS``
      - read
@@ -298,6 +298,8 @@ The register port is a four-phase handshake on ``reg_clk``. The requester raises
 Writes to ``STATUS`` and ``SQUASHES`` are ignored. A probability byte p means that a correct prediction raises the confidence with probability (p + 1) / 256. The reset values are 117/256, 153/256, 171/256 and 171/256 for a stride of zero and 256/256 for a nonzero stride, the static probabilities of the reference slides for loads (Context-Base Computational Value Prediction with Value Compression, slide "Optimization 1: Static Forward Probability Optimization"), with memory taking the L3-miss figure.
 
 A write takes effect in the core domain before ``reg_ack`` rises, so the next access sees it. A read returns the register as it was when the core domain performed the access.
+
+The component disable bits in ``CONTROL`` (release 1.1) make a lookup treat the components that they name as missing: such a component never hits, never provides a prediction and is never chosen for allocation, as the specification describes. A load accepted after ``reg_ack`` has risen for the write uses the new bits. A load accepted while the write is in progress, from the ``reg_clk`` edge that samples ``reg_req`` high until ``reg_ack`` rises, may use the old or the new bits, and its prediction, its squash and its training then follow the bits that it used. Loads already tracked when the bits change train as their lookup recorded. A write of the bits is accepted in every cycle, with or without lookups in flight.
 
 Resets
 ------

@@ -90,13 +90,22 @@ Hashes
 Prediction
 ----------
 
-Component c hits when its tag word is valid and its tag equals the load's tag. The provider is the hitting component with the longest history. With no hit the load has no provider, its value is 0 and it is not used. Otherwise the predicted value is the provider's last value plus its stride, sign-extended to 64 bits, modulo 2^64.
+Component c hits when it is enabled, its tag word is valid and its tag equals the load's tag. The provider is the hitting component with the longest history. With no hit the load has no provider, its value is 0 and it is not used. Otherwise the predicted value is the provider's last value plus its stride, sign-extended to 64 bits, modulo 2^64.
 
 The blacklist hits in way w when that way's entry at the load's index is valid with the load's tag; way 0 is taken when both hit. The load is blacklisted when a way hits with a counter of 8 or more. The prediction is used when all of these hold: the load is tracked, the provider's confidence is 7, the accuracy counter at the load's accuracy index is at or above ``CONTROL`` bits 7:4, the load is not blacklisted, the enable bit ``CONTROL`` bit 0 is set, and neither memory BIST nor the table clear after it is running.
 
-The lookup also chooses the allocation target for training: the lowest-numbered component above the provider (above 0 when there is none) whose entry at the load's index has usefulness 0. When every component above the provider has nonzero usefulness, the target is the component just above the provider, marked for decay. When the provider is component 6 there is no target. The blacklist victim is the hitting way, or else the first way whose entry is invalid, or else the way with the smaller counter (way 0 on a tie).
+The lookup also chooses the allocation target for training: the lowest-numbered enabled component above the provider (above 0 when there is none) whose entry at the load's index has usefulness 0. When every enabled component above the provider has nonzero usefulness, the target is the lowest-numbered enabled component above the provider, marked for decay. When no enabled component lies above the provider there is no target. The blacklist victim is the hitting way, or else the first way whose entry is invalid, or else the way with the smaller counter (way 0 on a tie).
 
 The tracking buffer keeps, for each tracked load, the predicted value and a snapshot of what the lookup read: provider component, bank and index, stride, confidence and usefulness, the allocation target's component, index, tag and usefulness and its decay mark, the blacklist way, index, tag, counter and hit, the accuracy index, and whether the prediction was used.
+
+Component disable
+~~~~~~~~~~~~~~~~~
+
+Component c is disabled while ``CONTROL`` bit 7+c is set (bits 13:8, release 1.1), and enabled otherwise. The bits reset to 0, and with all six at 0 the block behaves exactly as release 1.0. A disabled component never hits, so it is never the provider, and it is never an allocation target. Its macros are still read, written by training and cleared, and memory BIST tests them as before.
+
+A lookup applies the bits at its tag compare, as the ``CONTROL`` register holds them in lookup cycle 2. A write to ``CONTROL`` that the core side performs at edge n applies to every lookup whose cycle 2 ends at edge n+1 or later. These are the loads accepted at edge n-1 or later, and the younger of a pair of one bank accepted at edge n-2. A lookup whose cycle 2 ends at edge n, the edge of the write, uses the old bits. The bits add no cycle to a lookup and no logic level after the provider select.
+
+A load that is already tracked when a bit changes trains as its lookup recorded: its provider and its allocation target are those in its snapshot, even where the component has been disabled since, and a mismatch clears the recorded provider's confidence. With all six components disabled a lookup finds no provider and no target, so its prediction is 0 and not used, and its retire writes nothing to the tables.
 
 Verification
 ------------
