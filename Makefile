@@ -5,7 +5,6 @@ SHELL = /bin/bash
 
 include flow/config.mk
 include tools/tools.mk
-include eco/eco.mk
 
 STAMP_DIR = $(BUILD_DIR)/stamps
 SCRIPT_DIR = $(ROOT)/flow/scripts
@@ -24,7 +23,6 @@ ECO_DB = $(BUILD_DIR)/5_3_eco.odb
 FINAL_DB = $(BUILD_DIR)/6_final.odb
 FINAL_OUTPUTS = $(addprefix $(BUILD_DIR)/6_final.,def v spef)
 FINAL_GDS = $(BUILD_DIR)/6_final.gds
-VIEW_DIR = $(BUILD_DIR)/views
 MODES = func shift capture mbist
 VIEW_CORNERS = slow fast typical
 MODE_SDCS = $(foreach mode,$(MODES),$(VIEW_DIR)/$(DESIGN_NAME)_$(mode).sdc)
@@ -33,6 +31,8 @@ TIMING_MODELS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_NAME)_$(co
 LAYOUT_PICTURE = $(ROOT)/runs/layout.png
 STAGE_SCRIPTS = $(SCRIPT_DIR)/chains.tcl $(SCRIPT_DIR)/timing.tcl
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
+
+include eco/eco.mk
 
 .PHONY: all synth floorplan pdn place scan cts groute route eco final gds views layout-picture picture model bench early early-netlist equivalence macro-views clean FORCE
 
@@ -205,23 +205,28 @@ $(FINAL_GDS): $(BUILD_DIR)/6_final.def $(SCRIPT_DIR)/gds.py
 	mv $(@:.gds=.part.gds) $@
 
 # hand-off views
-# Each mode's constraints are written with the tree's reference pins, and
-# each corner's timing model in a session of its own. The abstract and the
-# chain order come from the finished layout.
+# They come from the layout of the newest release, the ECO's. Each mode's
+# constraints are written with the tree's reference pins, and each corner's
+# timing model in a session of its own. The abstract and the chain order
+# come from the finished layout.
+HANDOFF_DIR = $(ECO_DIR)
+HANDOFF_DB = $(HANDOFF_DIR)/6_final.odb
+HANDOFF_SPEF = $(HANDOFF_DIR)/6_final.spef
+VIEW_DIR = $(HANDOFF_DIR)/views
 VIEW_LEF = $(VIEW_DIR)/$(DESIGN_NAME).lef
 
-views: $(MODE_SDCS) $(TIMING_MODELS) $(VIEW_LEF) $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef $(FINAL_GDS) $(SCAN_CHAINS)
+views: $(MODE_SDCS) $(TIMING_MODELS) $(VIEW_LEF) $(HANDOFF_DIR)/6_final.v $(HANDOFF_SPEF) $(HANDOFF_DIR)/6_final.gds $(HANDOFF_DIR)/scan_chains.txt
 
-$(VIEW_LEF): $(FINAL_DB) $(SCRIPT_DIR)/abstract.tcl
-	mkdir -p $(@D)
-	INPUT_DB=$(FINAL_DB) OUTPUT_LEF=$@ \
-	  $(route) $(SCRIPT_DIR)/abstract.tcl 2>&1 | tee $(LOG_DIR)/views_abstract.log
+$(VIEW_LEF): $(HANDOFF_DB) $(SCRIPT_DIR)/abstract.tcl
+	mkdir -p $(@D) $(HANDOFF_DIR)/logs
+	INPUT_DB=$(HANDOFF_DB) OUTPUT_LEF=$@ \
+	  $(route) $(SCRIPT_DIR)/abstract.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/views_abstract.log
 
-$(VIEW_DIR)/$(DESIGN_NAME)_%.sdc: $(FINAL_DB) $(BUILD_DIR)/6_final.spef $(ROOT)/constraints/$(DESIGN_NAME)_%.sdc $(SDC_SOURCES) $(SCRIPT_DIR)/mode_sdc.tcl
+$(VIEW_DIR)/$(DESIGN_NAME)_%.sdc: $(HANDOFF_DB) $(HANDOFF_SPEF) $(ROOT)/constraints/$(DESIGN_NAME)_%.sdc $(SDC_SOURCES) $(SCRIPT_DIR)/mode_sdc.tcl
 	mkdir -p $(@D)
-	INPUT_DB=$(FINAL_DB) INPUT_SPEF=$(BUILD_DIR)/6_final.spef MODE_SDC=constraints/$(DESIGN_NAME)_$*.sdc OUTPUT_SDC=$@ \
+	INPUT_DB=$(HANDOFF_DB) INPUT_SPEF=$(HANDOFF_SPEF) MODE_SDC=constraints/$(DESIGN_NAME)_$*.sdc OUTPUT_SDC=$@ \
 	  $(if $(filter func,$*),OUTPUT_MODEL_SDC=$(MODEL_SDC)) \
-	  $(route) $(SCRIPT_DIR)/mode_sdc.tcl 2>&1 | tee $(LOG_DIR)/views_$*.log
+	  $(route) $(SCRIPT_DIR)/mode_sdc.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/views_$*.log
 
 $(MODEL_SDC): $(VIEW_DIR)/$(DESIGN_NAME)_func.sdc
 	test -f $@
@@ -230,42 +235,43 @@ model_libs_slow = $(SLOW_LIB_FILES)
 model_libs_fast = $(FAST_LIB_FILES)
 model_libs_typical = $(TYPICAL_LIB_FILES)
 
-$(VIEW_DIR)/$(DESIGN_NAME)_%.lib: $(FINAL_DB) $(BUILD_DIR)/6_final.spef $(MODEL_SDC) $(SCRIPT_DIR)/timing_model.tcl \
+$(VIEW_DIR)/$(DESIGN_NAME)_%.lib: $(HANDOFF_DB) $(HANDOFF_SPEF) $(MODEL_SDC) $(SCRIPT_DIR)/timing_model.tcl \
   $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(TYPICAL_LIB_FILES)
-	INPUT_DB=$(FINAL_DB) INPUT_SPEF=$(BUILD_DIR)/6_final.spef MODEL_SDC=$(MODEL_SDC) MODEL_CORNER=$* \
+	INPUT_DB=$(HANDOFF_DB) INPUT_SPEF=$(HANDOFF_SPEF) MODEL_SDC=$(MODEL_SDC) MODEL_CORNER=$* \
 	  MODEL_LIB_FILES="$(model_libs_$*)" OUTPUT_LIB=$@ \
-	  $(route) $(SCRIPT_DIR)/timing_model.tcl 2>&1 | tee $(LOG_DIR)/views_$*.log
+	  $(route) $(SCRIPT_DIR)/timing_model.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/views_$*.log
 
 # integration figures
-# The pin table in doc/ is generated from the final DEF, and utilization and
-# clock latency are measured on the final layout, one corner a session.
+# The pin table in doc/ is generated from the hand-off DEF, and utilization
+# and clock latency are measured on the hand-off layout, one corner a session.
 .PHONY: pins utilization clock-report
 
-pins: $(BUILD_DIR)/6_final.def $(ROOT)/flow/pin_table.py
-	python3 $(ROOT)/flow/pin_table.py $(BUILD_DIR)/6_final.def -o doc/pins.rst
+pins: $(HANDOFF_DIR)/6_final.def $(ROOT)/flow/pin_table.py
+	python3 $(ROOT)/flow/pin_table.py $(HANDOFF_DIR)/6_final.def -o doc/pins.rst
 
-utilization: $(BUILD_DIR)/6_final.def $(ROOT)/flow/utilization.py
-	mkdir -p $(REPORT_DIR)
-	python3 $(ROOT)/flow/utilization.py --def $(BUILD_DIR)/6_final.def --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) \
-	  | tee $(REPORT_DIR)/utilization.txt
+utilization: $(HANDOFF_DIR)/6_final.def $(ROOT)/flow/utilization.py
+	mkdir -p $(HANDOFF_DIR)/reports
+	python3 $(ROOT)/flow/utilization.py --def $(HANDOFF_DIR)/6_final.def --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) \
+	  | tee $(HANDOFF_DIR)/reports/utilization.txt
 
-CLOCK_REPORTS = $(foreach corner,$(VIEW_CORNERS),$(REPORT_DIR)/clock_report_$(corner).txt)
+CLOCK_REPORTS = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/reports/clock_report_$(corner).txt)
 clock-report: $(CLOCK_REPORTS)
 
-$(REPORT_DIR)/clock_report_%.txt: $(FINAL_DB) $(BUILD_DIR)/6_final.spef $(SDC_SOURCES) $(SCRIPT_DIR)/clock_report.tcl \
+$(HANDOFF_DIR)/reports/clock_report_%.txt: $(HANDOFF_DB) $(HANDOFF_SPEF) $(SDC_SOURCES) $(SCRIPT_DIR)/clock_report.tcl \
   $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(TYPICAL_LIB_FILES)
-	mkdir -p $(@D) $(LOG_DIR)
-	INPUT_DB=$(FINAL_DB) INPUT_SPEF=$(BUILD_DIR)/6_final.spef MODE_SDC=constraints/$(DESIGN_NAME)_func.sdc \
+	mkdir -p $(@D) $(HANDOFF_DIR)/logs
+	INPUT_DB=$(HANDOFF_DB) INPUT_SPEF=$(HANDOFF_SPEF) MODE_SDC=constraints/$(DESIGN_NAME)_func.sdc \
 	  CLOCK_CORNER=$* CLOCK_LIB_FILES="$(model_libs_$*)" \
-	  $(route) $(SCRIPT_DIR)/clock_report.tcl 2>&1 | tee $(LOG_DIR)/clock_report_$*.log
-	sed -n '/^clock report:/,$$p' $(LOG_DIR)/clock_report_$*.log > $@
+	  $(route) $(SCRIPT_DIR)/clock_report.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/clock_report_$*.log
+	sed -n '/^clock report:/,$$p' $(HANDOFF_DIR)/logs/clock_report_$*.log > $@
 
 # picture of the finished block for the README
 layout-picture: $(LAYOUT_PICTURE)
 
-$(LAYOUT_PICTURE): $(BUILD_DIR)/6_final.def $(SCRIPT_DIR)/picture.tcl
+$(LAYOUT_PICTURE): $(HANDOFF_DIR)/6_final.def $(SCRIPT_DIR)/picture.tcl
+	mkdir -p $(HANDOFF_DIR)/logs
 	INPUT_DEF=$< OUTPUT_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit $(SCRIPT_DIR)/picture.tcl 2>&1 | tee $(LOG_DIR)/layout_picture.log
+	  openroad -no_init -exit $(SCRIPT_DIR)/picture.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/layout_picture.log
 
 # picture of the placed block
 picture: $(BUILD_DIR)/layout.png
@@ -356,9 +362,9 @@ check-faults:
 	$(MAKE) check-views-faults
 
 # hand-off views against the layout
-# The timing model check times the routed block flat at each corner first.
+# The timing model check times the hand-off layout flat at each corner first.
 # The output load is the neighbours' load of constraints/coriander_interfaces.sdc.
-FINAL_SPEF ?= $(BUILD_DIR)/6_final.spef
+HANDOFF_CHECK_DIR = $(HANDOFF_DIR)/checks
 SUPPLY_PIN_LAYER = M9
 PORT_LOAD = 10
 
@@ -367,22 +373,22 @@ PORT_LOAD = 10
 check-views: check-abstract-lef check-timing-model
 
 check-abstract-lef:
-	python3 $(CHECKS)/abstract_lef.py --lef $(VIEW_DIR)/$(DESIGN_NAME).lef --def $(FINAL_DEF) --tech-lef $(TECH_LEF) \
+	python3 $(CHECKS)/abstract_lef.py --lef $(VIEW_DIR)/$(DESIGN_NAME).lef --def $(HANDOFF_DIR)/6_final.def --tech-lef $(TECH_LEF) \
 	  --cell-lef $(SC_LEF) $(MACRO_LEF) --supply-layer $(SUPPLY_PIN_LAYER)
 
 check-timing-model: $(addprefix check-timing-model-,$(VIEW_CORNERS))
 
 check-timing-model-%:
-	mkdir -p $(CHECK_DIR)
-	rm -f $(CHECK_DIR)/port_timing_$*.tsv
-	INPUT_DB=$(FINAL_DB) INPUT_SPEF=$(FINAL_SPEF) MODEL_SDC=$(VIEW_DIR)/$(DESIGN_NAME)_model.sdc MODEL_CORNER=$* \
-	  MODEL_LIB_FILES="$(model_libs_$*)" PORT_LOAD=$(PORT_LOAD) OUTPUT_TABLE=$(CHECK_DIR)/port_timing_$*.tsv \
-	  $(route) $(SCRIPT_DIR)/port_timing.tcl > $(CHECK_DIR)/port_timing_$*.log 2>&1 || tail -n 5 $(CHECK_DIR)/port_timing_$*.log
-	python3 $(CHECKS)/timing_model.py --lib $(VIEW_DIR)/$(DESIGN_NAME)_$*.lib --flat $(CHECK_DIR)/port_timing_$*.tsv --corner $*
+	mkdir -p $(HANDOFF_CHECK_DIR)
+	rm -f $(HANDOFF_CHECK_DIR)/port_timing_$*.tsv
+	INPUT_DB=$(HANDOFF_DB) INPUT_SPEF=$(HANDOFF_SPEF) MODEL_SDC=$(VIEW_DIR)/$(DESIGN_NAME)_model.sdc MODEL_CORNER=$* \
+	  MODEL_LIB_FILES="$(model_libs_$*)" PORT_LOAD=$(PORT_LOAD) OUTPUT_TABLE=$(HANDOFF_CHECK_DIR)/port_timing_$*.tsv \
+	  $(route) $(SCRIPT_DIR)/port_timing.tcl > $(HANDOFF_CHECK_DIR)/port_timing_$*.log 2>&1 || tail -n 5 $(HANDOFF_CHECK_DIR)/port_timing_$*.log
+	python3 $(CHECKS)/timing_model.py --lib $(VIEW_DIR)/$(DESIGN_NAME)_$*.lib --flat $(HANDOFF_CHECK_DIR)/port_timing_$*.tsv --corner $*
 
 check-views-faults:
-	FINAL_DEF=$(FINAL_DEF) VIEW_DIR=$(VIEW_DIR) sh tests/cases/abstract_lef_faults.sh
-	VIEW_DIR=$(VIEW_DIR) CHECK_DIR=$(CHECK_DIR) sh tests/cases/timing_model_faults.sh
+	FINAL_DEF=$(HANDOFF_DIR)/6_final.def VIEW_DIR=$(VIEW_DIR) sh tests/cases/abstract_lef_faults.sh
+	VIEW_DIR=$(VIEW_DIR) CHECK_DIR=$(HANDOFF_CHECK_DIR) sh tests/cases/timing_model_faults.sh
 
 # equivalence of the final netlist and the RTL
 equivalence-final: $(FINAL_NETLIST)
@@ -419,15 +425,18 @@ bumps: $(PDN_DB)
 	  cat $(BUILD_DIR)/bumps.toml; } > signoff/bumps.toml
 
 # whole sign-off
-# Every level is rebuilt from the checkout to GDS, then the sign-off command
-# and the own checks run on it, and the hand-off views are built and checked
-# against the layout. SIGNOFF_FLAGS passes --record or --release. Outside CI:
-# it needs over an hour and up to 36 GB.
+# Release 1.0 is rebuilt from the checkout to GDS and the ECO of release 1.1
+# is applied to it. The sign-off command and the own checks run on each, and
+# the hand-off views are built from the ECO's layout and checked against it.
+# SIGNOFF_FLAGS passes --record or --release. Outside CI: it needs about two
+# hours and up to 36 GB.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
-signoff: final gds $(MACRO_POWER_LIB_FILES)
+signoff: final gds eco-build $(MACRO_POWER_LIB_FILES)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) eco-checks
 	$(MAKE) views
 	$(MAKE) check-views

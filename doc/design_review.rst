@@ -84,3 +84,48 @@ Before design work the plan was reviewed by engineers who had no part in it and 
      - bench run ``hazards``, confidence clears while lookups of the same provider are in lookup cycles 2 to 4 and updates are in flight, on both lanes, with a lookup after every update. Pipeline model runs ``no_mark_lookups``, ``no_mark_lookup_read``, ``no_mark_fill``, ``no_mark_update_read`` and ``no_mark_update_write``.
 
 Findings 1, 2, 3, 5 and 8 changed the pipeline, the buffer contents, the reset scheme and the outline. None of the fixes eased a requirement. The model runs are described in doc/protocol_model.rst.
+
+Release 1.1
+-----------
+
+The component disable bits of release 1.1 changed the specification, so the change was reviewed the same way, by a reviewer who had no part in it and was given the requirements, doc/spec.rst and doc/interface.rst. The reviewer worked mid-traffic writes, a disabled provider of a tracked load, all six components disabled, the decay rule with disabled components in every position, resets during a write, throughput and latency. The rules of the disable bits held in those cases. The findings were about what the documents left unstated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 15
+     - The interface opened the window of a ``CONTROL`` write at the ``reg_clk`` edge that samples ``reg_req``, but the core can perform the write about 11 core cycles earlier, so a load accepted in between could use the new bits while the interface promised nothing about it.
+     - medium
+     - The window opens when ``reg_req`` rises. Loads accepted before that use the old bits.
+     - BENCH_WINDOW
+   * - 16
+     - A load in the window "may use the old or the new bits", read as a free choice per load, allows 2^k table states after k loads, which no testbench can check.
+     - medium
+     - The interface states one cut point per field in request order, the younger of a one-bank pair being allowed to take the new value while the older takes the old.
+     - BENCH_WINDOW
+   * - 17
+     - The specification applied the bits at the tag compare but did not say which value the allocation target and its decay mark use. A target chosen a cycle later from newer bits gives an allocation that matches neither the old nor the new bits.
+     - medium
+     - The provider, the target and the decay mark come from the one value held in lookup cycle 2, and the RTL computes all three in that cycle.
+     - BENCH_SINGLE
+   * - 18
+     - A write that turns off the enable bit and disables all components at once reaches one lookup's compare (cycle 2) and its gating (cycle 3) on different sides, giving a value with ``prd_use`` low, which neither the old nor the new register value gives.
+     - medium
+     - The specification gives each field's sample cycle (release 1.0 timing for bit 0 and bits 7:4), and the interface's single cut point is per field.
+     - BENCH_FIELDS
+   * - 19
+     - A core reset during a write whose ``reg_ack`` has not risen leaves the disable bits undefined: the write may be undone by the reset or performed again. A ``reg_rst_n`` during a write leaves open whether it is performed.
+     - medium
+     - The reset table states both outcomes and that a read after the acknowledge shows which. This is release 1.0 behaviour, now written down.
+     - BENCH_RESET
+   * - 20
+     - Wording: with every component disabled a mismatch has no provider, so nothing is cleared, while the interface said a mismatch always clears the confidence. Re-enabling a component was not said to bring back its entries as they stand. "A write of the bits is accepted in every cycle" contradicted the rule that accesses wait out a core reset.
+     - low
+     - The clear is stated for a load with a provider, the kept entries are stated, and the write is said to be performed without waiting for lookups in flight.
+     - BENCH_ALL

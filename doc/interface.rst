@@ -224,11 +224,11 @@ Results and squashes
 
 The load/store unit returns up to two results a cycle and cannot be stalled. A result for a live, tracked ID is compared with the value that was predicted for it. When the values differ:
 
-* the prediction's provider confidence is cleared,
+* the prediction's provider confidence is cleared, when the load has a provider,
 * ``lsu_squash[k]`` pulses with ``lsu_squash_id_k`` equal to the result's ID, if ``prd_use`` was high for that load,
 * the actual value replaces the prediction in the entry, for training.
 
-A result accepted at edge n gives its squash in the cycle that ends at edge n+3, on the same lane. The squash latency is 3 cycles, within the specification's limit of 4. A result that matches gives no squash. A mismatch of a load that was not used gives no squash but still clears the confidence.
+A result accepted at edge n gives its squash in the cycle that ends at edge n+3, on the same lane. The squash latency is 3 cycles, within the specification's limit of 4. A result that matches gives no squash. A mismatch of a load that was not used gives no squash but still clears its provider's confidence.
 
 A squash can name a load that was retired or flushed after its result was accepted, and the reorder buffer ignores it. Because the squash latency is shorter than the prediction latency, such an ID cannot have been answered to a new load before the squash.
 
@@ -299,7 +299,7 @@ Writes to ``STATUS`` and ``SQUASHES`` are ignored. A probability byte p means th
 
 A write takes effect in the core domain before ``reg_ack`` rises, so the next access sees it. A read returns the register as it was when the core domain performed the access.
 
-The component disable bits in ``CONTROL`` (release 1.1) make a lookup treat the components that they name as missing: such a component never hits, never provides a prediction and is never chosen for allocation, as the specification describes. A load accepted after ``reg_ack`` has risen for the write uses the new bits. A load accepted while the write is in progress, from the ``reg_clk`` edge that samples ``reg_req`` high until ``reg_ack`` rises, may use the old or the new bits, and its prediction, its squash and its training then follow the bits that it used. Loads already tracked when the bits change train as their lookup recorded. A write of the bits is accepted in every cycle, with or without lookups in flight.
+The component disable bits in ``CONTROL`` (release 1.1) make a lookup treat the components that they name as missing: such a component never hits, never provides a prediction and is never chosen for allocation, as the specification describes. A load accepted before ``reg_req`` rises for the write uses the old bits, and a load accepted after ``reg_ack`` has risen uses the new bits. In between, the order is free with one restriction: for each field of ``CONTROL`` there is one load, in request order, from which every load uses the new value. The younger of a pair of loads of one bank can be that load while the older uses the old value. The prediction, squash and training of each load follow the values that it used. Loads already tracked when the bits change train as their lookup recorded. A write of the bits is performed without waiting for lookups in flight.
 
 Resets
 ------
@@ -313,9 +313,9 @@ Each domain has its own reset, and a reset of one domain alone does the followin
    * - reset
      - effect
    * - ``rst_n``
-     - ``ren_ready`` falls at once and rises at the 131st edge after the release, the first edge after the release counting as the first (two for the synchronizer, 128 for the table clear, one for the ready register). Every ID is freed and the first ID after the reset is 0. Lookups, results and retires in flight are dropped, no output pulses, and the core-side registers return to their reset values. After release every macro word is written to 0. The TAP goes to Test-Logic-Reset with IDCODE selected, the BIST start bit is cleared, and any memory BIST is aborted, after which ``MBIST_STATUS`` reads 0. A register access that is waiting for the core is held, and completes once the core has left reset (its write then lands in the reset values).
+     - ``ren_ready`` falls at once and rises at the 131st edge after the release, the first edge after the release counting as the first (two for the synchronizer, 128 for the table clear, one for the ready register). Every ID is freed and the first ID after the reset is 0. Lookups, results and retires in flight are dropped, no output pulses, and the core-side registers return to their reset values. After release every macro word is written to 0. The TAP goes to Test-Logic-Reset with IDCODE selected, the BIST start bit is cleared, and any memory BIST is aborted, after which ``MBIST_STATUS`` reads 0. A register access that is waiting for the core is held, and completes once the core has left reset (its write then lands in the reset values). A write that the core side performed before the reset, while ``reg_ack`` had not yet risen, is either acknowledged with its effect undone by the reset, or performed again after the release and before ``ren_ready`` rises. A read after the acknowledge shows which.
    * - ``reg_rst_n``
-     - ``reg_ack`` falls at once and the register port's own state is cleared. The core-side registers keep their values. An access in progress is abandoned; the requester must lower ``reg_req`` while ``reg_rst_n`` is asserted, and the core side completes its half of the handshake by itself. The first request after release is served normally.
+     - ``reg_ack`` falls at once and the register port's own state is cleared. The core-side registers keep their values. An access in progress is abandoned; the requester must lower ``reg_req`` while ``reg_rst_n`` is asserted, and the core side completes its half of the handshake by itself. An abandoned write is performed at most once, before the first access after the release is acknowledged, and a read shows whether it was. The first request after release is served normally.
    * - TAP reset (``tms`` high for five ``tck`` edges)
      - The TAP goes to Test-Logic-Reset with IDCODE selected. The memory BIST start bit is cleared; a BIST already running finishes.
 

@@ -101,9 +101,11 @@ The tracking buffer keeps, for each tracked load, the predicted value and a snap
 Component disable
 ~~~~~~~~~~~~~~~~~
 
-Component c is disabled while ``CONTROL`` bit 7+c is set (bits 13:8, release 1.1), and enabled otherwise. The bits reset to 0, and with all six at 0 the block behaves exactly as release 1.0. A disabled component never hits, so it is never the provider, and it is never an allocation target. Its macros are still read, written by training and cleared, and memory BIST tests them as before.
+Component c is disabled while ``CONTROL`` bit 7+c is set (bits 13:8, release 1.1), and enabled otherwise. The bits reset to 0 with the core reset, and with all six at 0 the block behaves exactly as release 1.0. A disabled component never hits, so it is never the provider, and it is never an allocation target. Its macros are still read, written by the training of loads tracked before the disable, cleared by confidence clears and by the table clear, and tested by memory BIST as before. Its entries are kept, so a component that is enabled again hits on them as they stand.
 
-A lookup applies the bits at its tag compare, as the ``CONTROL`` register holds them in lookup cycle 2. A write to ``CONTROL`` that the core side performs at edge n applies to every lookup whose cycle 2 ends at edge n+1 or later. These are the loads accepted at edge n-1 or later, and the younger of a pair of one bank accepted at edge n-2. A lookup whose cycle 2 ends at edge n, the edge of the write, uses the old bits. The bits add no cycle to a lookup and no logic level after the provider select.
+Each bank keeps a copy of the bits, loaded from ``CONTROL`` at every edge and cleared by the core reset, so that the compare reads them nearby. A lookup applies its bank's copy at the tag compare, as the copy holds it in lookup cycle 2. The provider, the allocation target and its decay mark all come from that one value. A write to ``CONTROL`` that the core side performs at edge n reaches the copies at edge n+1 and applies to every lookup whose cycle 2 ends at edge n+2 or later. These are the loads accepted at edge n or later, and the younger of a pair of loads of one bank accepted at edge n-1. A lookup whose cycle 2 ends at edge n+1 or earlier uses the old bits. A read of ``CONTROL`` returns the register itself. The bits add no cycle to a lookup. The allocation target is chosen for every possible provider from the usefulness and the bits alone, so that only the provider select follows the tag compare.
+
+The other ``CONTROL`` fields keep their release 1.0 timing: the enable bit and the accuracy threshold gate the prediction as held in lookup cycle 3, and the threshold scales the forward probability as held in update cycle 2. A write that changes several fields can therefore reach one lookup's compare and its gating on different sides.
 
 A load that is already tracked when a bit changes trains as its lookup recorded: its provider and its allocation target are those in its snapshot, even where the component has been disabled since, and a mismatch clears the recorded provider's confidence. With all six components disabled a lookup finds no provider and no target, so its prediction is 0 and not used, and its retire writes nothing to the tables.
 
