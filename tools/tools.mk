@@ -10,6 +10,11 @@ route = $(ROUTER) -no_init -no_splash -exit -threads $(NUM_CORES)
 # The tree builder bounds skew and sink slew by options of its own.
 export CTS_ARGS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
 
+# The ECO's repair of release cells rebuilds no logic cone, and its hold
+# repair pads only the ends that miss the margin, by options of the router's own.
+export ECO_KEEP_LOGIC_ARGS = -skip_remap
+export ECO_HOLD_MISSED_ARGS = -hold_missed_only
+
 # simulation
 SIMULATOR = poppy
 simulate = $(SIMULATOR) sim
