@@ -103,29 +103,29 @@ The component disable bits of release 1.1 changed the specification, so the chan
      - The interface opened the window of a ``CONTROL`` write at the ``reg_clk`` edge that samples ``reg_req``, but the core can perform the write about 11 core cycles earlier, so a load accepted in between could use the new bits while the interface promised nothing about it.
      - medium
      - The window opens when ``reg_req`` rises. Loads accepted before that use the old bits.
-     - BENCH_WINDOW
+     - bench run ``disable``, case ``disable_write_in_traffic``: a load every cycle through a write, the window opened at the ``reg_clk`` edge that raises ``reg_req``
    * - 16
      - A load in the window "may use the old or the new bits", read as a free choice per load, allows 2^k table states after k loads, which no testbench can check.
      - medium
      - The interface states one cut point per field in request order, the younger of a one-bank pair being allowed to take the new value while the older takes the old.
-     - BENCH_WINDOW
+     - bench run ``disable``, case ``disable_write_in_traffic``: the loads must switch from the old bits to the new once, and every load accepted after ``reg_ack`` rises must use the new bits
    * - 17
      - The specification applied the bits at the tag compare but did not say which value the allocation target and its decay mark use. A target chosen a cycle later from newer bits gives an allocation that matches neither the old nor the new bits.
      - medium
      - The provider, the target and the decay mark come from the one value held in lookup cycle 2, and the RTL computes all three in that cycle.
-     - BENCH_SINGLE
+     - bench run ``disable``, cases ``component_c_disabled_bank_b`` (target and decay with each component disabled on each bank). That one value serves all three follows from the RTL, which computes them from one register; the ports do not show it.
    * - 18
      - A write that turns off the enable bit and disables all components at once reaches one lookup's compare (cycle 2) and its gating (cycle 3) on different sides, giving a value with ``prd_use`` low, which neither the old nor the new register value gives.
      - medium
      - The specification gives each field's sample cycle (release 1.0 timing for bit 0 and bits 7:4), and the interface's single cut point is per field.
-     - BENCH_FIELDS
+     - not tested: no bench case changes several fields in traffic
    * - 19
      - A core reset during a write whose ``reg_ack`` has not risen leaves the disable bits undefined: the write may be undone by the reset or performed again. A ``reg_rst_n`` during a write leaves open whether it is performed.
      - medium
      - The reset table states both outcomes and that a read after the acknowledge shows which. This is release 1.0 behaviour, now written down.
-     - BENCH_RESET
+     - bench run ``disable``, case ``disable_bits_reset``: ``reg_rst_n`` keeps the bits and the core reset clears them. A reset during a write is not tested.
    * - 20
      - Wording: with every component disabled a mismatch has no provider, so nothing is cleared, while the interface said a mismatch always clears the confidence. Re-enabling a component was not said to bring back its entries as they stand. "A write of the bits is accepted in every cycle" contradicted the rule that accesses wait out a core reset.
      - low
      - The clear is stated for a load with a provider, the kept entries are stated, and the write is said to be performed without waiting for lookups in flight.
-     - BENCH_ALL
+     - bench run ``disable``, cases ``all_components_disabled`` (no squash, no clear, no table write) and ``component_c_disabled_bank_b`` (a re-enabled component hits its kept entry)

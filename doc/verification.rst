@@ -1,7 +1,7 @@
 Coriander-VP verification
 =========================
 
-The testbench ``coriander_tb`` (tb/coriander_tb.sv) drives every port of ``coriander`` and compares every output, in every core cycle, with a cycle-level reference model (tb/cvp_ref_model.sv). It is one bench with eleven runs, selected by ``+test`` and ``+seed``, and it passes in Verilator, which sign-off uses, and in the project's simulator (tools/README.rst). The documents it checks against are doc/spec.rst and doc/interface.rst.
+The testbench ``coriander_tb`` (tb/coriander_tb.sv) drives every port of ``coriander`` and compares every output, in every core cycle, with a cycle-level reference model (tb/cvp_ref_model.sv). It is one bench with eleven runs (twelve for release 1.1), selected by ``+test`` and ``+seed``, and it passes in Verilator, which sign-off uses, and in the project's simulator (tools/README.rst). The documents it checks against are doc/spec.rst and doc/interface.rst.
 
 Bench
 -----
@@ -198,6 +198,38 @@ No run takes more than about one second of wall time in either simulator, which 
    * - ``+test=reset``
      - 1.00
      - 0.9
+
+Release 1.1
+-----------
+
+Release 1.1 is tested by the same bench with eco/tb.patch applied to a copy (``make eco-sources``), against the RTL with eco/rtl.patch. The reference model applies the disable bits in effect for each lookup. A load accepted while a ``CONTROL`` write is in progress is looked up under both the old and the new bits, and the model follows the outcome that the design's answer shows: the choice may switch once, from old to new, every load accepted after ``reg_ack`` rises must use the new bits, and a result or retire that arrives before the choice is known fails the run. Loads whose answers fit both take the choice of a load that read at the same edge. The random runs hold new loads back during a write. A twelfth run, ``+test=disable``, holds these cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - what it checks
+   * - ``control_disable_field``
+     - Bits 13:8 read 0 after reset and read back every single bit, all ones (``32'h3FF1``) and mixed values. Writing them leaves the enable and threshold alone, and writes to the other addresses leave ``CONTROL`` alone.
+   * - ``component_c_disabled_bank_b``
+     - Twelve cases, each component disabled alone on each bank. Its matching entry is never seen, the next shorter component provides, a used mismatch squashes, the decay skips it and allocation passes it, and component 6 disabled leaves no target. Re-enabling shows its entry unchanged.
+   * - ``component_c_disabled_with_loads_tracked``
+     - Six cases. Loads looked up with the component enabled train it after it is disabled: the provider is updated, a used mismatch squashes and clears its confidence, and an allocation into it lands as the lookup recorded.
+   * - ``all_components_disabled``
+     - Pairs in both banks find no provider and no target, answer 0 and unused, raise no squash and write no table. Re-enabling shows the tables and the accuracy counters untouched.
+   * - ``disable_write_in_traffic``
+     - A load every cycle through a write of the bits, in both directions, with the outcome followed as above and the load at the first edge after ``reg_ack`` checked for the new bits.
+   * - ``disable_bits_in_random_traffic``
+     - Eight phases of random traffic with random bit values written between them, one with all six disabled.
+   * - ``mbist_with_components_disabled``
+     - Memory BIST with all six disabled still flags stuck bits in macros 4 and 21, and the table clear after it zeroes every component.
+   * - ``disable_bits_reset``
+     - ``reg_rst_n`` keeps the bits, and the core reset clears them, in the read-back and in behaviour.
+
+The bench passes with twelve runs in 5.1 s of Verilator (sign-off's ``bench`` check of ``signoff/coriander_eco.toml``), and the workload run still gives two predictions, verifications and updates a cycle, prediction latency 5, squash latency 3 and memory BIST in 1,398 cycles. Sign-off's mutants of the patched RTL caught 30 of 30 and 20 of 20 in control logic, and coverage reached 903 of 905 lines and 377 of 379 branches, the two misses being release 1.0's. Three further draws (seeds 2 to 4) were run on the bench before its last edits to messages and comments. One of their mutants touched the new logic, an address compare that let a write to ``PROB_ZERO`` set the bits, and ``control_disable_field`` now catches it. Their other survivors are in release 1.0 logic and are not answered here.
+
+The bench cannot see the core edge at which a write lands, so it checks only that the bits switch once, inside the window, and that loads after ``reg_ack`` use them. A design that applied the bits one or two cycles later would pass. The younger of a pair of one bank at the switch is not reached, because the window case uses pairs in different banks. No case changes several ``CONTROL`` fields with loads in flight, and no case resets the core or the register port during a write of the bits.
 
 Not checked
 -----------

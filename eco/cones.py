@@ -629,6 +629,7 @@ def main():
     parser.add_argument('--inserted-outputs', nargs='*', default=[],
                         help='outputs that the layout drives and the RTL ties low (scan)')
     parser.add_argument('-o', '--output', required=True, help='edit list (Tcl dict)')
+    parser.add_argument('--removed', help='names of the release cells that the patch removes, one a line')
     arguments = parser.parse_args()
     sys.setrecursionlimit(100000)
 
@@ -669,6 +670,9 @@ def main():
              'remove': patch.remove}
     with open(arguments.output, 'w') as output:
         output.write(tcl_value(edits) + '\n')
+    if arguments.removed:
+        with open(arguments.removed, 'w') as output:
+            output.write(''.join(name.replace('\\', '') + '\n' for name in sorted(patch.remove)))
 
 
 def tcl_value(value):

@@ -76,7 +76,8 @@
       "+test=flush",
       "+test=registers",
       "+test=mbist",
-      "+test=reset"
+      "+test=reset",
+      "+test=disable"
     ]
   },
   "spec": "doc/spec.rst",

@@ -310,16 +310,23 @@ proc clock_branch {net} {
       set driver [$term getInst]
     }
   }
+  set top $net
   while {$driver ne "" && [string match clkbuf* [$driver getName]]} {
-    set input [[$driver findITerm A] getNet]
+    set top [[$driver findITerm A] getNet]
     set driver ""
-    foreach term [$input getITerms] {
+    foreach term [$top getITerms] {
       if {[$term isOutputSignal]} {
         set driver [$term getInst]
       }
     }
   }
-  set branch [expr {$driver eq "" ? "port" : [$driver getName]}]
+  if {$driver ne ""} {
+    set branch [$driver getName]
+  } elseif {[llength [$top getBTerms]]} {
+    set branch [[lindex [$top getBTerms] 0] getName]
+  } else {
+    error "eco: the clock net [$net getName] leads to neither a gate nor a port"
+  }
   dict set branches $net $branch
   return $branch
 }
@@ -415,8 +422,8 @@ proc repair {stage before} {
     lassign $pair inst status dont_touch
     $inst setDoNotTouch $dont_touch
   }
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -match_cell_footprint -skip_remap {*}$repair_options
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -match_cell_footprint {*}$repair_options
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -match_cell_footprint {*}$::env(ECO_KEEP_LOGIC_ARGS) {*}$repair_options
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint {*}$::env(ECO_HOLD_MISSED_ARGS) {*}$repair_options
   report_figures ${stage}_repaired
 
   detailed_placement

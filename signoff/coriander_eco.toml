@@ -1,4 +1,4 @@
-include = ["signoff/coriander.limits.toml", "signoff/bumps.toml"]
+include = ["signoff/coriander.limits.toml", "signoff/bumps.toml", "signoff/coriander_eco_frozen.toml"]
 name = "coriander-eco"
 design = "eco/design.json"
 
@@ -8,15 +8,6 @@ design = "eco/design.json"
 synth = "build/coriander_eco/1_synth.v"
 def = "build/coriander_eco/6_final.def"
 gds = "build/coriander_eco/6_final.gds"
-
-# release 1.0 held
-# The ECO keeps every port, pin, the outline and every placed release cell,
-# and adds no clock buffer.
-[frozen]
-start = "build/coriander/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["reg_port.component_disable*", "g_bank*.bank.disabled*"]
-reason = "new registers of the disable bits"
 
 [[goal]]
 figure = "cells_added"
