@@ -227,7 +227,7 @@ Release 1.1 is tested by the same bench with eco/tb.patch applied to a copy (``m
    * - ``disable_bits_reset``
      - ``reg_rst_n`` keeps the bits, and the core reset clears them, in the read-back and in behaviour.
 
-The bench passes with twelve runs in 5.1 s of Verilator (sign-off's ``bench`` check of ``signoff/coriander_eco.toml``), and the workload run still gives two predictions, verifications and updates a cycle, prediction latency 5, squash latency 3 and memory BIST in 1,398 cycles. Sign-off's mutants of the patched RTL caught 30 of 30 and 20 of 20 in control logic, and coverage reached 903 of 905 lines and 377 of 379 branches, the two misses being release 1.0's. Three further draws (seeds 2 to 4) were run on the bench before its last edits to messages and comments. One of their mutants touched the new logic, an address compare that let a write to ``PROB_ZERO`` set the bits, and ``control_disable_field`` now catches it. Their other survivors are in release 1.0 logic and are not answered here.
+The bench passes with twelve runs in 5.1 s of Verilator (sign-off's ``bench`` check of ``signoff/coriander_eco.toml``), and the workload run still gives two predictions, verifications and updates a cycle, prediction latency 5, squash latency 3 and memory BIST in 1,398 cycles. Sign-off's mutants of the patched RTL (``signoff run signoff/coriander_eco.toml --only coverage,mutants``) caught 30 of 30 and 20 of 20 in control logic, and coverage reached 912 of 914 lines and 379 of 381 branches, the two misses being release 1.0's. That draw holds no mutant of the new logic, so further draws were taken with ``--seed``. In the draw of seed 2, the new logic's two mutants (the ``CONTROL`` address decode of the disable bits, and the no-provider term of the target choice) were caught, by ``+test=disable`` and ``+test=pairs``. An earlier form of the bench had let the first of these survive, a write to ``PROB_ZERO`` that also set the bits, and ``control_disable_field`` was added for it. The draw of seed 2 left five survivors in release 1.0 logic (a reset synchronizer stage without reset, a constant of the trainer's select, the bank compare of one entry's clear marking, the BIST finish flag and a trainer valid held at 1), which are not answered here.
 
 The bench cannot see the core edge at which a write lands, so it checks only that the bits switch once, inside the window, and that loads after ``reg_ack`` use them. A design that applied the bits one or two cycles later would pass. The younger of a pair of one bank at the switch is not reached, because the window case uses pairs in different banks. No case changes several ``CONTROL`` fields with loads in flight, and no case resets the core or the register port during a write of the bits.
 

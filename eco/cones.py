@@ -676,17 +676,18 @@ def main():
 
 
 def tcl_value(value):
-    """A Tcl dict or list literal, so that the router reads the edits without a JSON package."""
+    """A Tcl dict or list literal, so that the router reads the edits without a JSON package.
+
+    Every name is braced, which keeps the backslashes of escaped names.
+    """
     if isinstance(value, dict):
         return '{' + ' '.join(f'{tcl_value(key)} {tcl_value(item)}' for key, item in value.items()) + '}'
     if isinstance(value, list):
         return '{' + ' '.join(tcl_value(item) for item in value) + '}'
     text = str(value)
-    if not text or re.search(r'[{}\s"]', text):
-        if '{' in text or '}' in text:
-            raise ValueError(f'name with a brace: {text}')
-        return '{' + text + '}'
-    return text
+    if '{' in text or '}' in text:
+        raise ValueError(f'name with a brace: {text}')
+    return '{' + text + '}'
 
 if __name__ == '__main__':
     main()
