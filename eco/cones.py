@@ -255,13 +255,31 @@ def endpoints(netlist):
 # patterns
 
 class Sources:
-    """Random values of every source, with the tag compares made to hit half the time."""
+    """Random values of every source, with the tag compares made to hit or nearly hit.
+
+    A third of the patterns stores the lookup's tag in each tag macro, a
+    third stores it with one bit flipped and a third stores random bits.
+    The near misses keep a partial compare from passing for a whole one.
+    The other sources are drawn at densities of one half, one eighth and
+    seven eighths, a third of the patterns each, so that rare conjunctions
+    are reached too.
+    """
 
     def __init__(self, seed, new, tag_fields):
         self.random = random.Random(seed)
         self.values = {}
         self.new = new
         self.tag_fields = tag_fields
+        third = PATTERNS // 3
+        self.sparse = ((1 << third) - 1) << third
+        self.dense = FULL >> (2 * third) << (2 * third)
+
+    def draw(self):
+        first, second, third = (self.random.getrandbits(PATTERNS) for _ in range(3))
+        value = first & ~(self.sparse | self.dense)
+        value |= first & second & third & self.sparse
+        value |= (first | second | third) & self.dense
+        return value & FULL
 
     def __call__(self, key):
         if key not in self.values:
@@ -269,18 +287,19 @@ class Sources:
             if kind == 'port' and name in ('scan_en', 'test_mode'):
                 self.values[key] = 0
             elif key in self.tag_fields and self.tag_fields[key][0] is None:
-                self.values[key] = self.random.getrandbits(PATTERNS) & ~self.tag_fields[key][1] & FULL
+                self.values[key] = self.draw() & ~self.tag_fields[key][1] & FULL
             elif key in self.tag_fields:
-                register, hit_mask = self.tag_fields[key]
+                register, (equal, flipped), near = self.tag_fields[key]
                 stored = self(('reg', register))
-                self.values[key] = (stored & hit_mask) | (self.random.getrandbits(PATTERNS) & ~hit_mask & FULL)
+                drawn = self.random.getrandbits(PATTERNS) & ~(equal | near) & FULL
+                self.values[key] = (stored & equal) | ((stored ^ flipped) & near) | drawn
             else:
-                self.values[key] = self.random.getrandbits(PATTERNS)
+                self.values[key] = self.draw()
         return self.values[key]
 
 
 def tag_fields(netlist, seed):
-    """Tag bits of every tag macro tied to the lookup's tag register on a shared random mask."""
+    """Tag bits of every tag macro tied to the lookup's tag register: equal, one bit off, or random."""
     generator = random.Random(seed)
     fields = {}
     for name in netlist.instances:
@@ -288,17 +307,25 @@ def tag_fields(netlist, seed):
         if not match:
             continue
         component = int(match.group(2))
-        hit_mask = generator.getrandbits(PATTERNS)
+        equal = 0
+        near = 0
+        flips = [0] * 34
+        for pattern in range(PATTERNS):
+            kind = generator.randrange(3)
+            if kind == 0:
+                equal |= 1 << pattern
+            elif kind == 1:
+                near |= 1 << pattern
+                flips[generator.randrange(34)] |= 1 << pattern
         useless_mask = generator.getrandbits(PATTERNS)
         for bit in range(34):
             register = f'g_bank[{match.group(1)}].bank.tag[{component * 34 + bit}]$_DFF_P_'
             if register not in netlist.instances:
                 raise ValueError(f'no tag register {register}')
-            fields[('macro', f'{name}/rdata_out[{29 + bit}]')] = (register, hit_mask)
+            fields[('macro', f'{name}/rdata_out[{29 + bit}]')] = (register, (equal, flips[bit]), near)
         for bit in (24, 25):
             fields[('macro', f'{name}/rdata_out[{bit}]')] = (None, useless_mask)
     return fields
-
 
 
 # edits on the release netlist
@@ -655,7 +682,7 @@ def main():
     sweep(patch)
 
     # the patched release netlist must now agree everywhere, on fresh patterns
-    for seed in (arguments.seed + 1, arguments.seed + 2):
+    for seed in range(arguments.seed + 1, arguments.seed + 7):
         old_simulation, new_simulation, sources = simulate(old, new, seed)
         left = compare(old, new, old_simulation, new_simulation, arguments.inserted_outputs)
         if left:
