@@ -398,13 +398,12 @@ equivalence-final: $(FINAL_NETLIST)
 # The function checks (with coverage and mutants), the flow at full size through detailed routing, the
 # early sign-off of the placed design, equivalence of the final netlist, the
 # floorplan and scan targets, and the gate on slack and router violations.
-# Release 1.1 adds the function checks of the ECO's configuration. Its
-# layout stage runs in make signoff alone, since it would take CI past 30
-# minutes.
+# Release 1.1 adds the function checks of the ECO's configuration and the
+# ECO stage on the routed release, with the same gate.
 CI_SIGNOFF_DIR = build/signoff-ci
 
 .PHONY: ci ci-function ci-flow equivalence-final
-ci: ci-function eco-function ci-flow
+ci: ci-function eco-function ci-flow eco-ci-flow
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_DIR)
