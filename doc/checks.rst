@@ -29,6 +29,8 @@ The checks read the routed design. Before routing they are pointed at an earlier
 
 Netlists are simulated with models of the standard cells that ``checks/cell_models.py`` writes from the kit's Liberty at run time, and with empty models for the cells without signal pins (taps, fillers, decaps). The macros are simulated with ``macros/*.sv``. The RTL is simulated with the clock gate model in ``tb/cells/``. The simulator's command line and options come from ``tools/tools.mk``.
 
+For release 1.1, ``make eco-checks`` runs the same checks on the ECO's netlist, DEF and chain order in build/coriander_eco, and the four-state reset check on the patched RTL. ``make eco-equivalence`` compares the ECO's final netlist with the patched RTL in the equivalence checker, with the settings of ``equivalence-final``. On the ECO's layout of commit f714c4f that check gave no answer: it found no relation between the registers without a named reset. Sign-off's equiv and rtl checks of the ECO's configuration passed on the same netlist (runs/13_signoff_1_1.rst).
+
 Checks
 ------
 

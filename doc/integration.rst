@@ -3,14 +3,16 @@ Coriander-VP integration
 
 Coriander-VP is delivered to the core as one hard block, ``coriander``, a 5:1 strip placed between rename on its north edge and the load/store unit on its south edge. The reorder buffer meets its west edge, and the register port, the TAP, the scan channels and ``test_mode`` enter on its east edge. What is seen at the ports and through the registers is specified in doc/interface.rst.
 
-The figures below were measured on the signed-off layout of commit 2a11cbf (runs/11_signoff.rst), each by the script or sign-off check named with it. The synthesized netlist, the final DEF and the final netlist of that layout are byte for byte those of commit 2ced6ef, on which the pin table, the areas and the clock latencies were taken in a clean checkout. The scripts are run again on each new layout (``make pins``, ``make utilization``, ``make clock-report``, ``make views``, ``make check-views`` and ``make checks``).
+This document describes release 1.1, the ECO layout of commit f714c4f. Release 1.1 adds the component disable bits to the ``CONTROL`` register (bits 13:8, reset value 0), which are specified in doc/spec.rst (Component disable) and doc/interface.rst. With the six bits at 0 the block behaves as release 1.0. The bits are added as a functional ECO on the routed database of release 1.0, the signed-off layout of commit 2a11cbf (runs/11_signoff.rst), and the ECO is recorded in runs/12_eco_disable_bits.rst.
+
+Sign-off's frozen check of the ECO configuration (signoff/coriander_eco.toml) held the ports, the pins, their order and the outline to the final DEF of release 1.0 and found no change. The outline, the pin table, the supply pins and the bump plan therefore hold for both releases. The other figures were measured on the ECO layout in build/coriander_eco, each by the script or sign-off check named with it. A figure that has not yet been taken on the ECO layout is given for release 1.0 and names the layout of commit 2a11cbf. The scripts are run again on each new layout (``make pins``, ``make utilization``, ``make clock-report``, ``make views``, ``make check-views`` and ``make checks``).
 
 Outline
 -------
 
 The block is placed unrotated (R0). Its outline is the die of the layout, and the core is inset from it by 2.16 um (eight rows) on all four sides. That margin holds the signal pins and no cells. The 28 macros stand in two rows inside the core, with the logic that all lanes share in the centre between the two bank groups (doc/floorplan.rst).
 
-.. list-table:: Areas of the signed-off layout of commit 2a11cbf (runs/11_signoff.rst), from flow/utilization.py on the final DEF (``make utilization``)
+.. list-table:: Areas of the ECO layout of commit f714c4f (release 1.1), from flow/utilization.py on its final DEF (``make utilization``, build/coriander_eco/reports/utilization.txt)
    :header-rows: 1
    :widths: 30 70
 
@@ -21,24 +23,24 @@ The block is placed unrotated (R0). Its outline is the die of the layout, and th
    * - core
      - 400.950 by 80.190 um at (2.160, 2.160), 32,152.18 um2
    * - standard cells
-     - 91,516 instances, 14,455.90 um2
+     - 92,110 instances, 14,501.85 um2
    * - taps
      - 6,414 instances, 187.03 um2
    * - macros
      - 28 instances, 7,677.82 um2
    * - fillers and decaps
-     - 73,624 instances, 8,244.86 um2, not counted
+     - 73,591 instances, 8,198.90 um2, not counted
    * - utilization
-     - 69.42% (45.54% cells and taps, 23.88% macros)
+     - 69.57% (45.69% cells and taps, 23.88% macros)
 
-Utilization is counted as standard cells, taps and macros over the core, as the floorplan counts it against the specification's 63%. That target holds for the synthesized netlist, and the clock trees, port buffers and repairs add cells after it. In sign-off run 11 on the same layout, the placement check reported the same 69.42% as flow/utilization.py.
+Utilization is counted as standard cells, taps and macros over the core, as the floorplan counts it against the specification's 63%. That target holds for the synthesized netlist, and the clock trees, port buffers and repairs add cells after it. Release 1.0 had 91,516 standard cells and a utilization of 69.42%. Sign-off's placement check counts utilization in the same way, and in run 11 it reported the same 69.42% as flow/utilization.py on the layout of commit 2a11cbf.
 
 Abstract and keep-outs
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The hand-off abstract is build/coriander/views/coriander.lef, which ``make views`` writes from the final database with flow/scripts/abstract.tcl. It gives the outline as a block of 405.27 by 84.51 um with its origin at the lower left corner, the 724 signal pins on M4 and M5, and the M9 straps of VDD and VSS as the supply pins.
+The hand-off abstract is build/coriander_eco/views/coriander.lef, which ``make views`` writes from the final database of the ECO layout with flow/scripts/abstract.tcl. It gives the outline as a block of 405.27 by 84.51 um with its origin at the lower left corner, the 724 signal pins on M4 and M5, and the M9 straps of VDD and VSS as the supply pins.
 
-.. list-table:: Layers of the abstract views/coriander.lef of the signed-off layout of commit 2a11cbf (runs/11_signoff.rst)
+.. list-table:: Layers of the abstract views/coriander.lef of release 1.0, from the signed-off layout of commit 2a11cbf (runs/11_signoff.rst)
    :header-rows: 1
    :widths: 14 34 52
 
@@ -64,9 +66,9 @@ The hand-off abstract is build/coriander/views/coriander.lef, which ``make views
      - 74 VDD and 75 VSS straps, 1.6 um wide, across the core
      - none
 
-Each signal pin is a 0.024 by 0.084 um rectangle that ends at the outline. Its cut-out is as deep as the pin and wider than it by the layer's minimum spacing (0.024 um) on either side, so the core reaches the pin from outside the outline on the layer of the pin. The abstract carries no implant layer.
+The ECO changed none of the signal pins, the outline or the supply pins that the table describes. Each signal pin is a 0.024 by 0.084 um rectangle that ends at the outline. Its cut-out is as deep as the pin and wider than it by the layer's minimum spacing (0.024 um) on either side, so the core reaches the pin from outside the outline on the layer of the pin. The abstract carries no implant layer.
 
-Inside the block, signals are routed on M2 to M7 and the supply uses M1, M2 and M5 to M9. Global routing keeps 10% of the capacity of M2 to M7 in reserve, for metal ECOs inside the block (runs/08_routing_margin.rst). The final DEF of this layout holds no signal wire above M7. The core places no cell inside the outline. The abstract leaves M8 open between the block's straps and M9 open between its supply pins. A route of the core over the block on these two layers is therefore legal by the abstract, but none has been tried and its coupling into the block has not been analysed. The block needs no keep-out outside its outline, and the bump landings (16 um) on the M9 straps are its only connection from above (Supply).
+Inside the block, signals are routed on M2 to M7 and the supply uses M1, M2 and M5 to M9. Global routing keeps 10% of the capacity of M2 to M7 in reserve, for metal ECOs inside the block (runs/08_routing_margin.rst). The final DEF of the ECO layout, like that of release 1.0, holds no signal wire above M7. The core places no cell inside the outline. The abstract leaves M8 open between the block's straps and M9 open between its supply pins. A route of the core over the block on these two layers is therefore legal by the abstract, but none has been tried and its coupling into the block has not been analysed. The block needs no keep-out outside its outline, and the bump landings (16 um) on the M9 straps are its only connection from above (Supply).
 
 The final stage wrote an abstract of its own (build/coriander/coriander.lef) up to the layout of commit 8021c8d. It blocks every layer over the whole outline, the pins and the M9 straps included, and must not be used (runs/09_views.rst).
 
@@ -75,16 +77,16 @@ The pins face their neighbours only in R0. Rename and the predictions are on the
 Pins
 ----
 
-The tables are generated from the final DEF by flow/pin_table.py (``make pins``), here from the signed-off layout of commit 2a11cbf (runs/11_signoff.rst). Each row is one port, a bus taking one row. Positions are the pin centres in um from the die origin, along the edge. The pin placer orders the pins of all ports within each region. The buses of one edge therefore interleave, and a row gives the span of a bus rather than a contiguous group.
+The tables are generated from the final DEF by flow/pin_table.py (``make pins``), here from the final DEF of release 1.0, the signed-off layout of commit 2a11cbf (runs/11_signoff.rst). That DEF is byte for byte the one of commit 2ced6ef, on which the table was taken in a clean checkout. The tables hold for release 1.1 as well, since sign-off's frozen check found its ports, pins and pin order unchanged. Each row is one port, a bus taking one row. Positions are the pin centres in um from the die origin, along the edge. The pin placer orders the pins of all ports within each region. The buses of one edge therefore interleave, and a row gives the span of a bus rather than a contiguous group.
 
 .. include:: pins.rst
 
 Supply
 ------
 
-The block's supply pins are its M9 straps (the table above), 1.6 um wide and a VDD and VSS pair every 5.4 um, across the full height of the core. The core's supply is expected to reach them from bumps at a 50 um pitch that alternate VDD and VSS along both axes. flow/scripts/bumps.tcl (``make bumps``) centres that array on the die and writes the feed points into signoff/bumps.toml. On the layout of commit 8021c8d it reported 8 columns by 2 rows from (27.635, 17.255) um, with 72 feed points for each supply. The signed-off layout of commit 2a11cbf (runs/11_signoff.rst) has the same die and the same 149 M9 straps in its final DEF, and sign-off's ir check in that run fed each rail at the 72 points of the committed signoff/bumps.toml.
+The block's supply pins are its M9 straps (the table above), 1.6 um wide and a VDD and VSS pair every 5.4 um, across the full height of the core. The core's supply is expected to reach them from bumps at a 50 um pitch that alternate VDD and VSS along both axes. flow/scripts/bumps.tcl (``make bumps``) centres that array on the die and writes the feed points into signoff/bumps.toml. On the layout of commit 8021c8d it reported 8 columns by 2 rows from (27.635, 17.255) um, with 72 feed points for each supply. The signed-off layout of commit 2a11cbf (runs/11_signoff.rst) has the same die and the same 149 M9 straps in its final DEF, and sign-off's ir check in that run fed each rail at the 72 points of the committed signoff/bumps.toml. The ECO layout of commit f714c4f keeps the die and the supply pins, and its sign-off configuration (signoff/coriander_eco.toml) takes the same signoff/bumps.toml.
 
-.. list-table:: Bump centres in block coordinates, from flow/scripts/bumps.tcl on the layout of commit 8021c8d, unchanged on the signed-off layout of commit 2a11cbf (runs/11_signoff.rst)
+.. list-table:: Bump centres in block coordinates, from flow/scripts/bumps.tcl on the layout of commit 8021c8d, unchanged on the signed-off layout of commit 2a11cbf (runs/11_signoff.rst) and on the ECO layout of commit f714c4f
    :header-rows: 1
    :widths: 16 42 42
 
@@ -102,7 +104,9 @@ Each bump feeds the straps of its net under its 16 um landing, at the centre of 
 
 Sign-off's power check takes its activity from the testbench's workload run (4,618 ns in functional mode) and its cells at the typical corner. The activity comes from a simulation without cell delays, so glitch power is not included.
 
-.. list-table:: Power at the workload, from sign-off's power check in run 11 on the signed-off layout of commit 2a11cbf (runs/11_signoff.rst)
+The power and drop tables below are those of release 1.1, from the whole sign-off run of commit f714c4f (runs/13_signoff_1_1.rst). The ECO's patch adds 287 cells (runs/12_eco_disable_bits.rst), and the standard cells of the layout rise from 91,516 to 92,110 in all (Outline). The power rises by 0.14 mW over release 1.0, and the drop is unchanged to 0.01 mV.
+
+.. list-table:: Power at the workload of release 1.1, from sign-off's power check in the whole run of commit f714c4f (runs/13_signoff_1_1.rst)
    :header-rows: 1
    :widths: 60 40
 
@@ -111,17 +115,17 @@ Sign-off's power check takes its activity from the testbench's workload run (4,6
    * - macros
      - 53.67
    * - combinational logic
-     - 21.87
+     - 22.04
    * - registers
-     - 15.47
+     - 15.42
    * - clock network
-     - 6.51
+     - 6.52
    * - total
-     - 97.51
+     - 97.65
 
 Sign-off's static analysis feeds each rail at the feed points of the bumps as ideal sources, and loads it with the workload's power at the typical corner. Static drop is linear in the load current, and the drop at 1.25 times that power is 1.25 times the measured drop. The specification allows 3% of the 0.70 V supply on each rail at 1.25 times the workload's power, for the block and the rest of the core's supply path together, since their drops add. Sign-off's ir check holds each rail to the same limit, taken as 2.4% at the workload's power. The block's share and what it leaves are derived in the table from sign-off's figures.
 
-.. list-table:: Static drop, from sign-off's ir and power checks in run 11 on the signed-off layout of commit 2a11cbf (runs/11_signoff.rst, 97.51 mW at the workload, 53.67 mW of it in the macros)
+.. list-table:: Static drop of release 1.1, from sign-off's ir and power checks in the whole run of commit f714c4f (runs/13_signoff_1_1.rst, 97.65 mW at the workload, 53.67 mW of it in the macros)
    :header-rows: 1
    :widths: 12 30 20 18 20
 
@@ -171,7 +175,7 @@ In the functional, capture and BIST modes the three clocks are asynchronous, and
 
 Latency is the arrival of a register's active clock edge at its clock pin, taken from the clock port, midway between the early and late arrival under the 5% derates. The port budgets count the clock in the same way. Skew is the latest latency of a group less the earliest. The port registers of an interface are the first registers behind each of its inputs and the last in front of each of its outputs, which are the ends of the paths that its budgets bind. The macros' clock pins are not counted. The one falling-edge register, the TAP's ``tdo`` flop, is measured from the falling edge of ``tck``.
 
-.. list-table:: Clock latency in ps, from flow/scripts/clock_report.tcl (``make clock-report``, flow parasitics, functional constraints) on the signed-off layout of commit 2a11cbf (runs/11_signoff.rst)
+.. list-table:: Clock latency in ps, from flow/scripts/clock_report.tcl (``make clock-report``, flow parasitics, functional constraints) on the ECO layout of commit f714c4f (build/coriander_eco/reports/clock_report_slow.txt, _typical.txt and _fast.txt)
    :header-rows: 1
    :widths: 28 10 10 10 10 10 11 11
 
@@ -184,13 +188,13 @@ Latency is the arrival of a register's active clock edge at its clock pin, taken
      - FF mean
      - FF skew
    * - all of ``clk``
-     - 16,816
-     - 274.3
-     - 32.0
-     - 201.4
-     - 21.5
-     - 161.4
-     - 23.6
+     - 16,834
+     - 274.4
+     - 131.6
+     - 201.5
+     - 96.7
+     - 161.5
+     - 80.1
    * - all of ``reg_clk``
      - 77
      - 66.6
@@ -201,43 +205,43 @@ Latency is the arrival of a register's active clock edge at its clock pin, taken
      - 1.2
    * - all of ``tck``
      - 106
-     - 103.0
+     - 103.1
      - 8.3
-     - 77.6
+     - 77.7
      - 6.9
-     - 63.2
+     - 63.3
      - 6.1
    * - rename ports (``clk``)
      - 409
      - 277.3
-     - 13.3
+     - 13.5
      - 202.9
-     - 6.6
+     - 6.7
      - 162.1
-     - 6.6
+     - 7.0
    * - load/store ports (``clk``)
      - 261
-     - 279.7
+     - 279.8
      - 17.3
-     - 205.1
+     - 205.2
      - 9.8
      - 164.4
-     - 6.1
+     - 6.2
    * - reorder buffer ports (``clk``)
      - 172
      - 276.4
-     - 17.6
-     - 203.1
-     - 9.1
-     - 163.1
+     - 17.7
+     - 203.2
+     - 9.2
+     - 163.2
      - 6.3
    * - scan ports (``clk``)
      - 47
-     - 268.8
-     - 23.6
-     - 199.7
-     - 13.1
-     - 161.8
+     - 269.4
+     - 23.5
+     - 200.2
+     - 13.0
+     - 162.2
      - 9.3
    * - register port (``reg_clk``)
      - 74
@@ -249,22 +253,26 @@ Latency is the arrival of a register's active clock edge at its clock pin, taken
      - 1.2
    * - TAP ports (``tck``)
      - 10
-     - 103.5
-     - 6.3
-     - 77.7
+     - 103.6
+     - 6.4
+     - 77.8
      - 5.6
-     - 63.2
+     - 63.3
      - 5.1
    * - scan ports (``tck``)
      - 1
-     - 106.6
+     - 106.7
      - 0.0
-     - 78.0
+     - 78.1
      - 0.0
-     - 62.9
+     - 63.0
      - 0.0
 
-The one ``tck`` scan port register is the ``tdo`` flop at the head of chain 11. At SS the port registers of ``clk`` lie within 13.2 ps of the mean latency of all ``clk`` registers, against sign-off's bound of 5% of the period (45.45 ps). The clock tree stage of this layout built the ``tck`` tree from 9 buffers in three levels (logs/5_cts.log), and the ``tck`` registers see less than half the latency that the same report gave on the layout of commit 8021c8d (216.8 ps at SS). In sign-off run 11 on the same layout, the extraction put the mean latency at SS within 2.0 ps of these figures (272.3 ps for ``clk``, 66.4 ps for ``reg_clk`` and 102.2 ps for ``tck``), and the port registers of ``clk`` within 12.8 ps of the mean. The neighbours' registers should be clocked at the block's mean latency of their clock, because the port budgets below count from it. The Liberty views give the block's clock tree delay as clock tree path arcs of each clock port.
+The one ``tck`` scan port register is the ``tdo`` flop at the head of chain 11. At SS the port registers of ``clk`` lie within 13.0 ps of the mean latency of all ``clk`` registers, against sign-off's bound of 5% of the period (45.45 ps).
+
+The skew of all ``clk`` registers is 131.6 ps at SS, against 32.0 ps in release 1.0. Three of the registers that the ECO adds, bank 0's copies ``g_bank[0].bank.disabled[0]``, ``[1]`` and ``[5]`` of the disable bits, take their clock earlier than every other register. Sign-off's timing of the ECO layout (runs/12_eco_disable_bits.rst, parasitics and slack checks) puts them at 154.6 to 154.7 ps at SS in the functional mode, and the next register at 257.1 ps. They are not port registers, and their paths met setup and hold in every mode at all three corners in that run.
+
+The clock tree stage of release 1.0 built the ``tck`` tree from 9 buffers in three levels (logs/5_cts.log of commit 2a11cbf), and the ECO applied its edits with the cells of release 1.0 locked. The ``tck`` registers see less than half the latency that the same report gave on the layout of commit 8021c8d (216.8 ps at SS). In sign-off's timing of the ECO layout, the extraction put the mean latency at SS within 2.1 ps of the figures above (272.3 ps for ``clk``, 66.4 ps for ``reg_clk`` and 102.3 ps for ``tck``). The neighbours' registers should be clocked at the block's mean latency of their clock, because the port budgets below count from it. The Liberty views give the block's clock tree delay as clock tree path arcs of each clock port.
 
 Port budgets
 ------------
@@ -323,9 +331,9 @@ A budget is the share of the clock period that the specification gives the neigh
 
 ``scan_en`` is held by case analysis in all modes but capture, where its 181.8 ps applies. ``test_mode`` is static and has no budget. In shift the rename, load/store and reorder buffer ports carry no transfer, and their paths are only bounded to one shift period with no hold check. ``rst_n`` and ``reg_rst_n`` are asynchronous. Their paths are bounded to one core period, or to one ``reg_clk`` or ``tck`` period where they force ``reg_ack``, ``reg_rdata`` or ``tdo`` low, with no hold check.
 
-In run 11 on the signed-off layout of commit 2a11cbf (runs/11_signoff.rst), the budgets were met in every mode at all three corners. The table gives the least slack of a path from or to a port of each interface in the functional, capture and BIST modes, from sign-off's timing reports of that run (timing/MODE/CORNER/sta.tsv). The three modes give the same figures, except in capture, where ``ren_ready`` has 191.4 ps at SS and the register port's least setup slack is at ``reg_req`` (5,710.3, 5,787.4 and 5,827.6 ps). The reports keep only the worst path into each endpoint, so a port path that ends where a worse internal path ends is not counted.
+On the ECO layout of commit f714c4f, the budgets were met in every mode at all three corners in sign-off's timing (runs/12_eco_disable_bits.rst, ``signoff run signoff/coriander_eco.toml --only parasitics,slack``). The table gives the least slack of a path from or to a port of each interface in the functional, capture and BIST modes, from the timing reports of that run (timing/MODE/CORNER/sta.tsv). The three modes give the same figures, except in capture, where ``ren_ready`` has 189.5 ps at SS and 283.6 ps at TT, and the register port's least setup slack is at ``reg_req`` (5,710.3, 5,787.4 and 5,827.6 ps). The reports keep only the worst path into each endpoint, so a port path that ends where a worse internal path ends is not counted.
 
-.. list-table:: Least port slack in ps in the functional, capture and BIST modes, from sign-off's timing in run 11 on the signed-off layout of commit 2a11cbf (runs/11_signoff.rst)
+.. list-table:: Least port slack in ps in the functional, capture and BIST modes, from sign-off's parasitics and slack checks on the ECO layout of commit f714c4f (runs/12_eco_disable_bits.rst)
    :header-rows: 1
    :widths: 22 10 22 23 23
 
@@ -336,34 +344,34 @@ In run 11 on the signed-off layout of commit 2a11cbf (runs/11_signoff.rst), the 
      - FF
    * - rename, north
      - setup
-     - 181.4, ``ren_ready``
-     - 284.3, ``ren_ready``
-     - 336.1, ``ren_ready``
+     - 175.1, ``ren_ready``
+     - 282.8, ``ren_ready``
+     - 335.2, ``ren_ready``
    * - rename, north
      - hold
-     - 41.4, ``ren_hist_1[56]``
-     - 25.9, ``ren_pc_0[9]``
-     - 16.7, ``ren_pc_0[53]``
+     - 42.2, ``ren_hist_1[56]``
+     - 26.0, ``ren_pc_0[9]``
+     - 17.2, ``ren_pc_0[53]``
    * - load/store unit, south
      - setup
-     - 41.4, ``lsu_id_0[5]``
-     - 165.8, ``lsu_id_0[5]``
-     - 231.8, ``lsu_id_0[5]``
+     - 42.0, ``lsu_id_0[5]``
+     - 165.9, ``lsu_id_0[5]``
+     - 232.2, ``lsu_id_0[5]``
    * - load/store unit, south
      - hold
-     - 13.1, ``lsu_valid[0]``
-     - 10.6, ``lsu_valid[0]``
-     - 4.6, ``lsu_valid[0]``
+     - 13.9, ``lsu_valid[0]``
+     - 10.8, ``lsu_valid[0]``
+     - 5.1, ``lsu_valid[0]``
    * - reorder buffer, west
      - setup
-     - 34.5, ``rob_id_0[2]``
+     - 35.0, ``rob_id_0[2]``
      - 129.6, ``rob_id_0[2]``
-     - 176.3, ``rob_id_0[6]``
+     - 176.6, ``rob_id_0[6]``
    * - reorder buffer, west
      - hold
-     - 46.1, ``rob_valid[0]``
-     - 30.8, ``rob_id_1[5]``
-     - 16.1, ``rob_id_1[5]``
+     - 46.9, ``rob_valid[0]``
+     - 31.0, ``rob_id_1[5]``
+     - 16.6, ``rob_id_1[5]``
    * - register port, east
      - setup
      - 5,697.4, ``reg_rdata[31]``
@@ -376,9 +384,9 @@ In run 11 on the signed-off layout of commit 2a11cbf (runs/11_signoff.rst), the 
      - 9.8, ``reg_req``
    * - TAP, east
      - setup
-     - 1,791.9, ``tdo``
-     - 1,852.7, ``tdo``
-     - 1,885.8, ``tdo``
+     - 1,792.3, ``tdo``
+     - 1,853.0, ``tdo``
+     - 1,885.9, ``tdo``
    * - TAP, east
      - hold
      - 34.6, ``tdi``
@@ -386,18 +394,18 @@ In run 11 on the signed-off layout of commit 2a11cbf (runs/11_signoff.rst), the 
      - 12.3, ``tdi``
    * - scan channels, east
      - setup
-     - 365.4, ``scan_in[11]``
-     - 464.2, ``scan_in[11]``
-     - 518.4, ``scan_in[11]``
+     - 366.0, ``scan_in[11]``
+     - 464.3, ``scan_in[11]``
+     - 518.8, ``scan_in[11]``
    * - scan channels, east
      - hold
-     - 44.8, ``scan_in[12]``
-     - 23.4, ``scan_in[12]``
-     - 12.4, ``scan_in[12]``
+     - 44.9, ``scan_in[5]``
+     - 23.0, ``scan_in[8]``
+     - 12.2, ``scan_in[5]``
 
-The tightest are at the west and south edges. The worst setup path of the block starts at ``rob_id_0[2]`` with 34.5 ps at SS, and its worst hold path at ``lsu_valid[0]`` with 4.6 ps at FF, which is timed with a minimum input delay of zero. Neither of these two budgets can be relaxed. Flat timing at the level above can read hold inside the block a few picoseconds worse than the block alone, so the core should keep the minimum input delay of ``lsu_valid`` at or above zero and check it flat.
+The tightest are at the west and south edges. The worst setup path from a port starts at ``rob_id_0[2]`` with 35.0 ps at SS, and the block's worst hold path at ``lsu_valid[0]`` with 5.1 ps at FF, which is timed with a minimum input delay of zero. Neither of these two budgets can be relaxed. Flat timing at the level above can read hold inside the block a few picoseconds worse than the block alone, so the core should keep the minimum input delay of ``lsu_valid`` at or above zero and check it flat. The block's worst setup path at SS lies inside it, from a tag macro of bank 1 to ``g_bank[1].bank.result_snap[80]`` with 18.4 ps, and rests on the macros' timing (Estimates).
 
-In shift, ``tdo`` is timed against its budget of 4 ns although it changes on the falling edge of ``tck``, as IEEE 1149.1 requires. It met the budget with 791.9 ps at SS, 852.7 ps at TT and 885.8 ps at FF in run 11. The scan inputs had 2.71 ns of setup left at SS, at ``scan_in[11]`` into the ``tdo`` flop, and 12.4 ps of hold at FF, at ``scan_in[12]``.
+In shift, ``tdo`` is timed against its budget of 4 ns although it changes on the falling edge of ``tck``, as IEEE 1149.1 requires. It met the budget with 792.3 ps at SS, 853.0 ps at TT and 885.9 ps at FF in sign-off's timing of the ECO layout. The scan inputs had 2.71 ns of setup left at SS, at ``scan_in[11]`` into the ``tdo`` flop, and 12.2 ps of hold at FF, at ``scan_in[5]``.
 
 Resets
 ------
@@ -448,7 +456,7 @@ The requester lowers ``reg_req`` while ``reg_rst_n`` is asserted. A TAP reset (f
 
 ``scan_out`` follows the last flop of its chain in all modes. At the end of several chains that flop is a datapath register without reset, so ``scan_out`` can be unknown after reset in a four-state simulation. It carries no function outside test and must feed nothing but the scan channels.
 
-The four-state reset check (checks/reset_x.py, ``make check-reset-x-netlist``) passes on the netlist of the signed-off layout of commit 2a11cbf (runs/11_signoff.rst). From unknown registers and from three random start states, ``ren_ready``, ``prd_valid``, ``prd_tracked``, ``prd_use``, ``lsu_squash``, ``reg_ack`` and ``tdo`` are known in all 400 cycles after the release of ``rst_n``, ``ren_ready`` rises at the 131st edge in every run, and a lookup and a register read are answered. The check follows only these control bits. The data outputs are reset to 0 in the RTL, but their values in reset are not checked on the netlist. The testbench's ``reset`` and ``registers`` runs (doc/verification.rst) apply each reset alone in mid-traffic. They passed on the RTL and, in sign-off's gate-level runs of run 11, on the synthesized and the routed netlist.
+The four-state reset check (checks/reset_x.py, ``make check-reset-x-netlist``) passes on the netlist of release 1.1 in the whole run of commit f714c4f (runs/13_signoff_1_1.rst), as it did on release 1.0. From unknown registers and from three random start states, ``ren_ready``, ``prd_valid``, ``prd_tracked``, ``prd_use``, ``lsu_squash``, ``reg_ack`` and ``tdo`` are known in all 400 cycles after the release of ``rst_n``, ``ren_ready`` rises at the 131st edge in every run, and a lookup and a register read are answered. The check follows only these control bits. The data outputs are reset to 0 in the RTL, but their values in reset are not checked on the netlist. The testbench's ``reset`` and ``registers`` runs (doc/verification.rst) apply each reset alone in mid-traffic. They passed on the RTL and, in sign-off's gate-level runs of the whole run of commit f714c4f, on the synthesized and the routed netlist of both releases, with the twelfth run (``disable``) for release 1.1.
 
 In test mode (``test_mode`` high) the synchronizers are bypassed and each reset pin drives the resets of its domain directly. The tester then holds ``rst_n`` low across at least two edges of ``clk`` and ``tck``, and ``reg_rst_n`` across two edges of ``reg_clk``.
 
@@ -483,9 +491,30 @@ Test
 Scan chains
 ~~~~~~~~~~~
 
-All flops except the six reset synchronizer stages are scan flops, 16,993 in all, on 24 chains. Chain 0 holds 709 flops and chains 1 to 23 hold 708 each. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and both ends are on the east edge. Chain 11 begins with the 104 flops of ``tck``, the falling-edge ``tdo`` flop first, then takes the 75 flops of ``reg_clk`` and then 529 flops of ``clk``. Each of its two changes of clock has a lockup latch (``DLLx1``) on the launching clock, ``scan_lockup_11_104`` on ``tck`` ahead of position 104 and ``scan_lockup_11_179`` on ``reg_clk`` ahead of position 179. All other chains hold flops of ``clk`` only. These figures are from the chain order file of the signed-off layout of commit 2a11cbf (runs/11_signoff.rst) and from checks/scan_structure.py (``make check-scan-structure``), which traces the chains through its netlist and passes. The chain that carries ``tck`` and ``reg_clk`` is chain 10 on the layout of commit 8021c8d and chain 11 on this one, because the scan stage puts them at the head of the chain whose band holds the middle of the ``reg_clk`` and ``tck`` registers, which moves with placement. Test patterns must therefore be generated from the chain order file of the layout that is taped out.
+All flops except the six reset synchronizer stages are scan flops, 17,011 in all, on 24 chains of 708 to 714 flops. The 18 registers that the ECO adds joined the chains of their nearest neighbours on the same clock branch.
 
-A scan flop passes its data on inverted, because ``SDFH`` has only ``QN``, so a chain of odd length inverts. The shift simulation (checks/scan_shift.py, ``make check-scan-shift``) on the same netlist finds chain 0 inverted and chains 1 to 23 true, and reads back all 16,993 flops.
+.. list-table:: Chain lengths of the ECO layout of commit f714c4f, from its chain order file (build/coriander_eco/scan_chains.txt)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - chains
+     - flops each
+   * - 1 to 6, 10, 11 and 15 to 23
+     - 708
+   * - 0, 9 and 14
+     - 709
+   * - 7
+     - 710
+   * - 8
+     - 711
+   * - 12
+     - 713
+   * - 13
+     - 714
+
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and both ends are on the east edge. Chain 11 begins with the 104 flops of ``tck``, the falling-edge ``tdo`` flop first, then takes the 75 flops of ``reg_clk`` and then 529 flops of ``clk``. Each of its two changes of clock has a lockup latch (``DLLx1``) on the launching clock, ``scan_lockup_11_104`` on ``tck`` ahead of position 104 and ``scan_lockup_11_179`` on ``reg_clk`` ahead of position 179. All other chains hold flops of ``clk`` only. These figures are from the chain order file of the ECO layout of commit f714c4f and from checks/scan_structure.py (``make check-scan-structure``), which traces the chains through its netlist and passes with 17,011 flops on 24 chains and a spread of 0.84%. The chain that carries ``tck`` and ``reg_clk`` is chain 10 on the layout of commit 8021c8d and chain 11 in releases 1.0 and 1.1, because the scan stage puts them at the head of the chain whose band holds the middle of the ``reg_clk`` and ``tck`` registers, which moves with placement. Test patterns must therefore be generated from the chain order file of the layout that is taped out.
+
+A scan flop passes its data on inverted, because ``SDFH`` has only ``QN``, so a chain of odd length inverts. In release 1.1, chains 0, 8, 9, 12 and 14 have odd length and invert, and the other chains are true. In the whole run of commit f714c4f (runs/13_signoff_1_1.rst), the shift simulation (checks/scan_shift.py, ``make check-scan-shift``) on the netlist of release 1.1 found exactly these chains inverted and read back all 17,011 flops in 746 shift cycles.
 
 The chain order file (scan_chains.txt) lists each chain from the flop fed by ``scan_in`` to the flop that drives ``scan_out``, with the lockup latches as comment lines. Its fields are given in doc/layout.rst. It is written with the final netlist and matches it only.
 
@@ -495,7 +524,7 @@ Shift and capture
 A test pattern is applied as follows.
 
 #. ``test_mode`` is raised and held for the whole test, and the resets are applied as described under Resets.
-#. ``scan_en`` is raised, and ``clk``, ``reg_clk`` and ``tck`` are driven together at 10 ns. Each ``scan_in[k]`` must be stable within 2 ns of the rising edge, and each ``scan_out[k]`` is valid from 2 ns before the next rising edge until that edge. ``scan_in[11]`` is taken by the falling-edge ``tdo`` flop in the middle of the cycle, the other inputs at the rising edge. 709 shift cycles load the longest chain.
+#. ``scan_en`` is raised, and ``clk``, ``reg_clk`` and ``tck`` are driven together at 10 ns. Each ``scan_in[k]`` must be stable within 2 ns of the rising edge, and each ``scan_out[k]`` is valid from 2 ns before the next rising edge until that edge. ``scan_in[11]`` is taken by the falling-edge ``tdo`` flop in the middle of the cycle, the other inputs at the rising edge. 714 shift cycles load the longest chain.
 #. ``scan_en`` is lowered, and ``clk`` gives its capture edges at 0.909 ns while ``reg_clk`` and ``tck`` run as in the functional mode. While ``clk`` runs at that period, ``scan_en`` is timed with its capture budget of 181.8 ps.
 #. ``scan_en`` is raised again and the response is shifted out while the next pattern is shifted in.
 
@@ -513,12 +542,12 @@ Memory BIST runs March C- on all 28 macros at once, with both backgrounds, in 1,
 #. ``MBIST_STATUS`` (``4'b1001``) is loaded, and bit 0 (done) is polled with 1-bit data scans, each of which takes five ``tck`` cycles from Update-DR through Select-DR.
 #. Once done reads 1, a 30-bit scan returns done (bit 0), the fail bit (bit 1, the OR of the flags) and the fail flag of each macro (bits 29:2, macro 0 to 27, numbered as in doc/spec.rst). The flags read 0 while the run is in progress.
 
-The BIST check (checks/mbist_tap.py, ``make check-mbist``) drives this sequence at the 20 ns ``tck`` on the netlist of the signed-off layout of commit 2a11cbf (runs/11_signoff.rst). It reads the IDCODE, sees done 1,406 core cycles after the Update-DR of the start bit and finds all 28 macros passing. The figure includes the crossings and up to one poll, against the specification's 2,000 cycles. The testbench's ``mbist`` run gave 1,398 cycles on the RTL in the same way, in sign-off run 11. After the run, the tables are cleared in 128 cycles before ``ren_ready`` rises, and ``rst_n`` aborts a run.
+The BIST check (checks/mbist_tap.py, ``make check-mbist``) drives this sequence at the 20 ns ``tck`` on the netlist of the ECO layout of commit f714c4f. It reads the IDCODE, sees done 1,406 core cycles after the Update-DR of the start bit and finds all 28 macros passing. The figure includes the crossings and up to one poll, against the specification's 2,000 cycles. The testbench's ``mbist`` run gave 1,398 cycles on the RTL of release 1.0 in the same way, in sign-off run 11. After the run, the tables are cleared in 128 cycles before ``ren_ready`` rises, and ``rst_n`` aborts a run.
 
 Hand-off files
 --------------
 
-``make views`` builds all the hand-off files of the layout into build/coriander, through the final stage and the GDS merge.
+``make views`` builds all the hand-off files of the ECO layout into build/coriander_eco, through the ECO stage, the final stage and the GDS merge.
 
 .. list-table::
    :header-rows: 1
@@ -549,7 +578,7 @@ Hand-off files
      - the chain order
      - ``final``, ``views``
 
-The hand-off LEF is build/coriander/views/coriander.lef. ``make check-views`` holds the abstract and the timing models to the layout that they stand for (doc/checks.rst). On the signed-off layout of commit 2a11cbf (runs/11_signoff.rst), the abstract check passed on all 726 pins and 4,555,930 routed shapes, and the timing models passed at SS, FF and TT with no figure more than 1.72 ps from flat timing.
+The hand-off LEF is build/coriander_eco/views/coriander.lef. ``make check-views`` holds the abstract and the timing models to the layout that they stand for (doc/checks.rst). In the whole run of commit f714c4f (runs/13_signoff_1_1.rst), the abstract check passed on all 726 pins and 4,598,299 routed shapes, and the timing models passed at SS, FF and TT with no figure more than 1.71 ps from flat timing.
 
 The mode constraints name pins inside the block and serve flat timing with the netlist and its parasitics. They are in ps and fF, the units of the kit's Liberty. The timing views are written one corner to a session, from the functional constraints without their driving cells, and serve timing of the block as one cell. The GDS holds no layout of the macros, which must be merged from the memories' source for the chip.
 
@@ -561,7 +590,7 @@ Estimates
 The macros have one timing view, a typical one, which is used at all corners with a 10% derate on either side. The following figures rest on it and are estimates:
 
 * the setup and hold slack of the paths that start or end at a macro, at all corners, and the minimum period of the macros' clock pins,
-* the power (97.51 mW in run 11 on the signed-off layout of commit 2a11cbf) and the static drop, which also take the specification's macro power,
+* the power (97.65 mW in the whole run of commit f714c4f) and the static drop, which also take the specification's macro power,
 * the arcs of the timing views wherever a macro lies on them.
 
 The port budgets, the clock latencies and the scan and reset figures do not rest on the macros' timing. The macros enter them only through the capacitance of their pins.
@@ -571,4 +600,4 @@ Not checked
 
 The block has not yet been placed in a core, and the abstract, the timing views and the bump plan have not been used at a higher level. Orientations other than R0 have not been checked. The models' combinational arcs, minimum period, pulse widths, pin capacitances and transition limits are not compared with the layout.
 
-In run 11 on the signed-off layout of commit 2a11cbf (runs/11_signoff.rst), sign-off's DRC ran on 74 of the die's 369 windows and left out 112,040 markers in 17 rules that stock blocks break too. Its LVS traced the metal to the cells' pins without extracting devices, because the kit has no LVS deck. Both took the macros as black boxes with their LEF pins.
+In the whole run of commit f714c4f (runs/13_signoff_1_1.rst), sign-off's DRC of release 1.1 ran its 258 rules and left out 111,971 markers of the rules that stock blocks break too (112,040 for release 1.0 in run 11). Its LVS traced the metal to the cells' pins without extracting devices, because the kit has no LVS deck. Both took the macros as black boxes with their LEF pins.

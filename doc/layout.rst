@@ -115,6 +115,13 @@ Signals are routed on M2 to M7 and the clock trunks on M5 to M7. M8 and M9 carry
 
 The routed repair (eco.tcl) reads the extracted parasitics, or sign-off's own (SS.spef and FF.spef) from a folder named by ``ECO_PARASITICS``. It repairs setup and hold at both corners, reroutes only the nets whose pins were added, moved or resized, and fills again.
 
+Functional ECO
+--------------
+
+Release 1.1 is made on the final database of release 1.0 and leaves every release stage as it is. The ECO's files stand in build/coriander_eco. make copies rtl/ and tb/ there and applies eco/*.patch to the copies, synthesizes the patched RTL with the release synthesis script, and derives the edits with eco/cones.py from the release netlist and the patched one. Both are simulated from the same random state, registers, macros and ports paired by name, on patterns in which each tag macro holds the lookup's tag, the tag with one bit off, or random bits, and the other sources are drawn at three densities. The edits gate each tag macro's valid bit with the bank's copy of its disable bit, drive the release netlist's allocation target nets from the patched target logic, bring in the fan-in cones of the registers that still differ, cut where a patched net has the value of a release net, and sweep the release cells that feed nothing after. The patched release netlist must then agree with the patched one at every register, clock gate, macro input and output on six further seeds.
+
+eco/eco.tcl applies the edits to the release database. Every release cell is locked. A new cell starts at the mean of the pins it connects to (a new endpoint driver where the old one stood), and the router's incremental timing-driven placement and the detailed placer place it among the locked cells. Each new register takes the nearest last-level clock leaf of its neighbour's branch and joins the scan chain of its nearest release register on that branch. Two repair rounds follow, first on estimates and then on the extracted wires of the first route. In each, the new cells are sized and buffered first, then the release cells may change only within their footprint, no buffer is removed and the tree is not touched, and hold repair pads only the ends that miss the margin. The nets whose pins changed are routed again incrementally, and the block is filled. The release's final stage and GDS merge then write the ECO's final files. The frozen table of the ECO's sign-off configuration (signoff/coriander_eco_frozen.toml) is generated from the edit list by ``make eco-frozen``.
+
 Hand-off files
 --------------
 

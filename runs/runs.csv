@@ -23,3 +23,8 @@ reserve 10% production,08_routing_margin.rst,final,0.0,0,0.0,13,0,14422,5.05,9.9
 whole sign-off 2ced6ef,10_third_signoff.rst,signoff,34.5,0,4.6,13,0,14456,5.03,9.8,SIGNOFF FAIL: constrained (shift crossings into scan D pins unbounded); all else passed
 whole sign-off 2a11cbf,11_signoff.rst,signoff,34.5,0,4.6,13,0,14456,5.03,9.8,SIGNOFF PASS: 28 checks; own checks and view checks pass
 release run 2a11cbf,11_signoff.rst,signoff,34.5,0,4.6,13,0,14456,5.03,9.8,SIGNOFF PASS with --release: 29 checks; record 22 of 22
+ECO endpoint cones,12_eco_disable_bits.rst,eco,-136.7,-5587,0.0,,0,,,,release cells locked; 428 patch cells; new allocation logic deep and spread over bank 0
+ECO bank copies of the bits,12_eco_disable_bits.rst,eco,-310.4,-20626,0.0,,0,,,,545 patch cells; placed by connection only
+ECO target nets driven anew,12_eco_disable_bits.rst,eco,-30.9,-331,0.0,,0,,,,287 patch cells; incremental placement; miss from wires that the estimates missed
+ECO second repair round,12_eco_disable_bits.rst,eco,0.0,0,0.0,,0,14498.3,5.24,9.95,flow timing met; 439 hold buffers padding release ends that met the margin
+ECO final form,12_eco_disable_bits.rst,eco,0.0,0,0.0,,0,14467.8,5.05,9.98,hold repair of missing ends alone; sign-off equiv and rtl pass after the patterns were mended

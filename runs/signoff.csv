@@ -19,3 +19,23 @@ coriander,setup_slack_ns,0.034504
 coriander,synth_cells,70135
 coriander,timed_endpoints,150470
 coriander,wire_length_um,1.11055e+06
+coriander-eco,bench_cycles,4800
+coriander-eco,bench_mbist_cycles,1398
+coriander-eco,bench_prediction_latency_cycles,5
+coriander-eco,bench_predictions_per_cycle,2
+coriander-eco,bench_squash_latency_cycles,3
+coriander-eco,bench_updates_per_cycle,2
+coriander-eco,bench_verifications_per_cycle,2
+coriander-eco,cell_area_um2,14501.9
+coriander-eco,core_area_um2,32152.2
+coriander-eco,die_area_um2,34249.4
+coriander-eco,excepted_endpoints,9482
+coriander-eco,exceptions,23
+coriander-eco,hold_slack_ns,0.005131
+coriander-eco,max_delays_ns,30.909
+coriander-eco,period_ns,0.909
+coriander-eco,power_mw,97.6481
+coriander-eco,setup_slack_ns,0.018362
+coriander-eco,synth_cells,71166
+coriander-eco,timed_endpoints,150614
+coriander-eco,wire_length_um,1.11589e+06
