@@ -28,3 +28,5 @@ ECO bank copies of the bits,12_eco_disable_bits.rst,eco,-310.4,-20626,0.0,,0,,,,
 ECO target nets driven anew,12_eco_disable_bits.rst,eco,-30.9,-331,0.0,,0,,,,287 patch cells; incremental placement; miss from wires that the estimates missed
 ECO second repair round,12_eco_disable_bits.rst,eco,0.0,0,0.0,,0,14498.3,5.24,9.95,flow timing met; 439 hold buffers padding release ends that met the margin
 ECO final form,12_eco_disable_bits.rst,eco,0.0,0,0.0,,0,14467.8,5.05,9.98,hold repair of missing ends alone; sign-off equiv and rtl pass after the patterns were mended
+whole sign-off f714c4f,13_signoff_1_1.rst,signoff,18.4,0,5.1,,0,14502,5.03,9.9,release 1.1 (coriander-eco) SIGNOFF PASS: 29 checks; coriander SIGNOFF PASS: 28 checks; own checks and view checks pass
+release run f714c4f,13_signoff_1_1.rst,signoff,18.4,0,5.1,,0,14502,5.03,9.9,SIGNOFF PASS with --release: 30 checks; record 22 of 22
