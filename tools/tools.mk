@@ -99,3 +99,16 @@ endef
 # tool names for make's command line
 .PHONY: eqcheck
 eqcheck: equivalence
+
+# equivalence of two final netlists of one function, register by register
+# (release 1.2 against 1.1): $(1) golden, $(2) candidate, $(3) folder.
+# All modes are compared, since both netlists hold the same scan.
+define check_swap_equivalence
+	rm -rf $(3)
+	mkdir -p $(3)/in
+	cp $(1) $(3)/in/golden.v
+	cp $(2) $(3)/in/candidate.v
+	cd $(3) && $(EQUIVALENCE) in/golden.v in/candidate.v --top $(DESIGN_NAME) $(foreach lib,$(SWAP_SLOW_LIB_FILES),--lib $(lib)) \
+	  --paired $(foreach clock,clk reg_clk tck,--clock $(clock)) --threads $(NUM_CORES) --wall $(EQUIVALENCE_WALL) \
+	  --report report.json --log equivalence.log
+endef
