@@ -33,6 +33,7 @@ STAGE_SCRIPTS = $(SCRIPT_DIR)/chains.tcl $(SCRIPT_DIR)/timing.tcl
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
 
 include eco/eco.mk
+include eco/vt_swap.mk
 
 .PHONY: all synth floorplan pdn place scan cts groute route eco final gds views layout-picture picture model bench early early-netlist equivalence macro-views clean FORCE
 
@@ -205,11 +206,12 @@ $(FINAL_GDS): $(BUILD_DIR)/6_final.def $(SCRIPT_DIR)/gds.py
 	mv $(@:.gds=.part.gds) $@
 
 # hand-off views
-# They come from the layout of the newest release, the ECO's. Each mode's
+# They come from the layout of the newest release, 1.2's threshold-voltage
+# swap, and read the libraries of all three flavours. Each mode's
 # constraints are written with the tree's reference pins, and each corner's
 # timing model in a session of its own. The abstract and the chain order
 # come from the finished layout.
-HANDOFF_DIR = $(ECO_DIR)
+HANDOFF_DIR = $(SWAP_DIR)
 HANDOFF_DB = $(HANDOFF_DIR)/6_final.odb
 HANDOFF_SPEF = $(HANDOFF_DIR)/6_final.spef
 VIEW_DIR = $(HANDOFF_DIR)/views
@@ -231,12 +233,12 @@ $(VIEW_DIR)/$(DESIGN_NAME)_%.sdc: $(HANDOFF_DB) $(HANDOFF_SPEF) $(ROOT)/constrai
 $(MODEL_SDC): $(VIEW_DIR)/$(DESIGN_NAME)_func.sdc
 	test -f $@
 
-model_libs_slow = $(SLOW_LIB_FILES)
-model_libs_fast = $(FAST_LIB_FILES)
-model_libs_typical = $(TYPICAL_LIB_FILES)
+model_libs_slow = $(SWAP_SLOW_LIB_FILES)
+model_libs_fast = $(SWAP_FAST_LIB_FILES)
+model_libs_typical = $(SWAP_TYPICAL_LIB_FILES)
 
 $(VIEW_DIR)/$(DESIGN_NAME)_%.lib: $(HANDOFF_DB) $(HANDOFF_SPEF) $(MODEL_SDC) $(SCRIPT_DIR)/timing_model.tcl \
-  $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(TYPICAL_LIB_FILES)
+  $(SWAP_SLOW_LIB_FILES) $(SWAP_FAST_LIB_FILES) $(SWAP_TYPICAL_LIB_FILES)
 	INPUT_DB=$(HANDOFF_DB) INPUT_SPEF=$(HANDOFF_SPEF) MODEL_SDC=$(MODEL_SDC) MODEL_CORNER=$* \
 	  MODEL_LIB_FILES="$(model_libs_$*)" OUTPUT_LIB=$@ \
 	  $(route) $(SCRIPT_DIR)/timing_model.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/views_$*.log
@@ -258,7 +260,7 @@ CLOCK_REPORTS = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/reports/clock_re
 clock-report: $(CLOCK_REPORTS)
 
 $(HANDOFF_DIR)/reports/clock_report_%.txt: $(HANDOFF_DB) $(HANDOFF_SPEF) $(SDC_SOURCES) $(SCRIPT_DIR)/clock_report.tcl \
-  $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(TYPICAL_LIB_FILES)
+  $(SWAP_SLOW_LIB_FILES) $(SWAP_FAST_LIB_FILES) $(SWAP_TYPICAL_LIB_FILES)
 	mkdir -p $(@D) $(HANDOFF_DIR)/logs
 	INPUT_DB=$(HANDOFF_DB) INPUT_SPEF=$(HANDOFF_SPEF) MODE_SDC=constraints/$(DESIGN_NAME)_func.sdc \
 	  CLOCK_CORNER=$* CLOCK_LIB_FILES="$(model_libs_$*)" \
@@ -360,6 +362,8 @@ check-faults:
 	FINAL_DEF=$(FINAL_DEF) sh tests/cases/cell_mix_faults.sh
 	FINAL_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) sh tests/cases/scan_structure_faults.sh
 	$(MAKE) check-views-faults
+	sh tests/cases/leakage_faults.sh $(SWAP_DIR)/reports
+	sh tests/cases/swap_equivalence_faults.sh build
 
 # hand-off views against the layout
 # The timing model check times the hand-off layout flat at each corner first.
@@ -399,11 +403,14 @@ equivalence-final: $(FINAL_NETLIST)
 # early sign-off of the placed design, equivalence of the final netlist, the
 # floorplan and scan targets, and the gate on slack and router violations.
 # Release 1.1 adds the function checks of the ECO's configuration and the
-# ECO stage on the routed release, with the same gate.
+# ECO stage on the routed release, with the same gate. Release 1.2 adds its
+# configuration's lock and design checks (its design and bench are 1.1's,
+# which eco-function runs), the swap stage with the same gate and the
+# equivalence of its netlist with 1.1's.
 CI_SIGNOFF_DIR = build/signoff-ci
 
 .PHONY: ci ci-function ci-flow equivalence-final
-ci: ci-function eco-function ci-flow eco-ci-flow
+ci: ci-function eco-function leakage-function ci-flow eco-ci-flow leakage-ci-flow
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_DIR)
@@ -427,18 +434,24 @@ bumps: $(PDN_DB)
 	  cat $(BUILD_DIR)/bumps.toml; } > signoff/bumps.toml
 
 # whole sign-off
-# Release 1.0 is rebuilt from the checkout to GDS and the ECO of release 1.1
-# is applied to it. The sign-off command and the own checks run on each, and
-# the hand-off views are built from the ECO's layout and checked against it.
+# Release 1.0 is rebuilt from the checkout to GDS, the ECO of release 1.1 is
+# applied to it and the threshold-voltage swap of release 1.2 to that. The
+# sign-off command and the own checks run on each; release 1.2 adds its
+# leakage against 1.1 and the equivalence of the two final netlists. The
+# hand-off views are built from 1.2's layout and checked against it.
 # SIGNOFF_FLAGS passes --record or --release. Outside CI: it needs about two
-# hours and up to 36 GB.
+# and a half hours and up to 36 GB.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
-signoff: final gds eco-build $(MACRO_POWER_LIB_FILES)
+signoff: final gds eco-build leakage-build $(MACRO_POWER_LIB_FILES)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) eco-checks
+	signoff run $(SWAP_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) leakage-checks
+	$(MAKE) leakage-report
+	$(MAKE) leakage-equivalence
 	$(MAKE) views
 	$(MAKE) check-views
