@@ -338,6 +338,14 @@ def main():
     derated = ", ".join(header["derates"]) or "none"
     print(f"flat figures with the derates of the constraints: {derated}; the others without them")
 
+    # Since release 1.2 the model carries the standard cells' leakage at its corner.
+    try:
+        leakage = re.search(r"^\s*cell_leakage_power\s*:\s*([-0-9.eE+]+)\s*;", Path(arguments.lib).read_text(), re.M)
+    except OSError as error:
+        fail(NAME, f"missing input {arguments.lib} ({error.strerror})")
+    check(leakage is not None and float(leakage[1]) > 0, "leakage",
+          f"cell_leakage_power {leakage[1] if leakage else 'missing'} in the model")
+
     for port in sorted(ports):
         if port not in directions:
             check(False, "pins", f"port {port} is no pin of the model")

@@ -151,3 +151,18 @@ leakage-ci-flow: leakage-final
 leakage-equivalence-of:
 	test -f "$(CANDIDATE)" && test -n "$(EQUIVALENCE_FOLDER)"
 	$(call check_swap_equivalence,$(ECO_DIR)/6_final.v,$(CANDIDATE),$(EQUIVALENCE_FOLDER))
+
+# The guard band's measurement: the stage's own setup slack on release 1.1's
+# final layout against sign-off's, endpoint by endpoint. GAP_SIGNOFF names
+# the timing folder of a sign-off run of the ECO's configuration.
+GAP_SIGNOFF ?= build/signoff/coriander-eco/timing
+
+.PHONY: leakage-guard
+leakage-guard: $(ECO_FINAL_DB) $(ECO_DIR)/6_final.spef
+	mkdir -p $(SWAP_DIR)/reports $(SWAP_DIR)/logs
+	python3 $(ROOT)/flow/slack_gap.py --signoff $(GAP_SIGNOFF) --endpoints $(SWAP_DIR)/reports/gap_endpoints.txt
+	INPUT_DB=$(ECO_FINAL_DB) INPUT_SPEF=$(ECO_DIR)/6_final.spef ENDPOINTS=$(SWAP_DIR)/reports/gap_endpoints.txt \
+	  OUTPUT_TABLE=$(SWAP_DIR)/reports/gap_stage.tsv SLOW_LIB_FILES="$(SWAP_SLOW_LIB_FILES)" \
+	  $(route) $(SCRIPT_DIR)/endpoint_slack.tcl > $(SWAP_DIR)/logs/gap.log 2>&1 || { tail -n 5 $(SWAP_DIR)/logs/gap.log; exit 1; }
+	python3 $(ROOT)/flow/slack_gap.py --signoff $(GAP_SIGNOFF) --stage $(SWAP_DIR)/reports/gap_stage.tsv \
+	  | tee $(SWAP_DIR)/reports/gap.txt

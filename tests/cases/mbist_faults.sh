@@ -5,6 +5,8 @@ set -eu
 netlist=${FINAL_NETLIST:-build/coriander/6_final.v}
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
+# The macro models include ../tb/cvp_macro_fault_pkg.sv from their folder.
+ln -s "$(pwd)/tb" "$work/tb"
 check() {
   ${MAKE:-make} -s --no-print-directory check-mbist FINAL_NETLIST="$1" MACRO_MODELS="$2" CHECK_DIR="$work/run" \
     > "$work/out.txt" 2>&1 || true
@@ -17,7 +19,7 @@ check() {
   fi
 }
 stuck() {
-  sed "s/rdata_out <= memory\[raddr_in\];/rdata_out <= memory[raddr_in] | 64'h10;/" "$1" > "$2"
+  sed "s/\(rdata_out <= .*memory\[raddr_in\])\);/\1 | 64'h10;/" "$1" > "$2"
   grep -q "64'h10" "$2"
 }
 

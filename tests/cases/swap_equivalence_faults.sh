@@ -16,5 +16,11 @@ if make -s leakage-equivalence-of CANDIDATE="$work/candidate.v" EQUIVALENCE_FOLD
   tail -n 5 "$work/out.txt"
   exit 1
 fi
-echo "caught: $(grep -m1 -i 'not equivalent\|NON-EQUIVALENT\|NOT EQUIVALENT' "$work/out.txt" || tail -n 1 "$work/out.txt")"
+# It must fail by a proof of difference, not by a run that gives no answer.
+if ! grep -q '^NOT-EQUIVALENT' "$work/out.txt"; then
+  echo "missed: the run failed without finding the difference"
+  tail -n 5 "$work/out.txt"
+  exit 1
+fi
+echo "caught: $(grep -m1 'first difference' "$work/out.txt" | sed 's/^ *//')"
 echo "swap equivalence faults: 1 caught"

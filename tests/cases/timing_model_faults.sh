@@ -63,6 +63,11 @@ check typical "$work/cut" ".*coriander_typical.lib: ends inside" ""
 # no routed database to time
 copy nodb
 cp "$views/coriander_fast.lib" "$work/nodb/"
-check fast "$work/nodb" "missing input .*port_timing_fast.tsv" "FINAL_DB=$work/missing.odb"
+check fast "$work/nodb" "missing input .*port_timing_fast.tsv" "HANDOFF_DB=$work/missing.odb"
 
-echo "timing model check faults: 5 caught"
+# a model without its leakage
+copy leak
+grep -v 'cell_leakage_power' "$views/coriander_slow.lib" > "$work/leak/coriander_slow.lib"
+check slow "$work/leak" "leakage: cell_leakage_power missing" ""
+
+echo "timing model check faults: 6 caught"
