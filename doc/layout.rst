@@ -122,6 +122,33 @@ Release 1.1 is made on the final database of release 1.0 and leaves every releas
 
 eco/eco.tcl applies the edits to the release database. Every release cell is locked. A new cell starts at the mean of the pins it connects to (a new endpoint driver where the old one stood), and the router's incremental timing-driven placement and the detailed placer place it among the locked cells. Each new register takes the nearest last-level clock leaf of its neighbour's branch and joins the scan chain of its nearest release register on that branch. Two repair rounds follow, first on estimates and then on the extracted wires of the first route. In each, the new cells are sized and buffered first, then the release cells may change only within their footprint, no buffer is removed and the tree is not touched, and hold repair pads only the ends that miss the margin. The nets whose pins changed are routed again incrementally, and the block is filled. The release's final stage and GDS merge then write the ECO's final files. The frozen table of the ECO's sign-off configuration (signoff/coriander_eco_frozen.toml) is generated from the edit list by ``make eco-frozen``.
 
+Leakage recovery (release 1.2)
+------------------------------
+
+Release 1.2 is release 1.1 with standard cells swapped to the twin one step higher in threshold voltage: SLVT to LVT and LVT to RVT. In the kit each twin has the same size, site and pins, and its LEF differs only in the Vt implant layers of its obstructions, so a swap changes the cell's master and nothing else: no cell is added, removed or moved, no net changes, and no wire, via or fill shape on M1 to M9. The stage is eco/vt_swap.tcl, on release 1.1's final database; its settings are in eco/vt_swap.mk, and its files stand in build/coriander_leakage. The release's final stage and GDS merge (which reads the layouts of all three flavours) then write 1.2's final files. The swap stage, its finish, the views and the leakage report read the libraries of all three flavours in every cell group at each corner (SS, FF, TT); releases 1.0 and 1.1 keep their own lists, so that they rebuild as they were.
+
+Candidates. Every standard cell with a higher-Vt twin, except:
+
+- the clock network: every cell on the way from a clock port to the registers' and macros' clock pins (buffers, inverters, clock gates), found by tracing from the clocks' source ports through every cell that is not a register or a macro (1,158 cells);
+- the cells of the synchronizers and reset synchronizers, the reset bypass cells and the lockup latches (names ``*_sync.*`` and ``scan_lockup_*``), so that their resolution time and the crossings that sign-off checks stay as they are;
+- every cell that the flow keeps with dont-touch (the reset bypass cells and the scan ports' buffers).
+
+Registers are candidates. A register's clock pin loads its clock leaf a little differently in another flavour (0.448 fF in RVT against 0.462 fF in LVT for ``SDFHx1``), which moves that leaf's arrival by a fraction of a picosecond. The tree's cells and places are kept (sign-off's frozen check, clock_tree), and the stage times the leaf as it is.
+
+Guard band. The slack that the stage reads already holds the period, the OCV and the uncertainty, as the flow's constraints give them. What the band has to cover is the gap between the stage's timing (the flow's constraints and its own extraction, read from 1.1's final SPEF, since the wires do not change) and sign-off's. ``make leakage-guard`` measures it endpoint by endpoint (flow/slack_gap.py with flow/scripts/endpoint_slack.tcl) against a sign-off run's timing tables. On release 1.1, over the 1,335 endpoints within 150 ps of zero at sign-off, the stage's setup slack at SS lay above sign-off's by 2.75 ps at most (99th percentile 2.21 ps, median 15.9 ps below). The band is 5 ps: the measured 2.75 ps and room for the swapped cells' weaker drive. Every setup endpoint at SS must then keep 1.1's sign-off slack, +18.4 ps, plus the band, a floor of 23.4 ps in the stage's terms; an endpoint that had less at the start (six did) must keep what it had. Hold at FF keeps 3 ps, the routed repair's margin, or what it had. Swaps only slow the data paths and never touch the tree, so they take nothing from hold, except where a swapped register's own hold time grows.
+
+Order. Each candidate is scored by the leakage that its swap saves at SS divided by the delay that it costs, both from the Liberty of the slow corner (eco/vt_table.py: the state-independent leakage, and the mean of ``cell_rise`` and ``cell_fall`` over the cell's arcs at the middle of each table). Swaps go in order of that score.
+
+Rounds and checks. The stage times both corners in one session, with 1.1's extraction on all nets.
+
+1. A bulk round swaps every candidate whose worst setup slack over its signal pins clears the floor by 200 ps. The timer is updated, and every endpoint below its floor has swaps reverted: first this round's swaps on its worst path, lowest score first, until their estimated delays cover twice its deficit; where the path holds none, every swap near the path (cells that load its nets, cells that drive its cells' other inputs, whose slew the timer carries to the output, and registers on the clock leaf of its start or end register); where there are none, earlier swaps on the path. This repeats until no endpoint is below its floor, then the same at FF for hold. A reverted cell is locked for the bulk round.
+2. Two greedy rounds take the candidates left whose slack clears the floor by at least their own cost, in score order, one at a time: the cell is swapped, the timer updates, and the swap is kept only if the cell's own pins, the outputs of the cells that drive it and the outputs of the cells that it drives all keep the floor, or what they had where they had less. Each round ends with the same check and reverts as the bulk round, at SS and FF. The second round reaches cells that the first moved from SLVT to LVT.
+3. A new slew or capacitance violator reverts its driver, and the stage stops with an error if any endpoint is below its floor, or if there are more slew or capacitance violators than at the start, before it writes the database.
+
+The stage writes the list of swapped cells (build/coriander_leakage/swapped.tsv) and counts them by flavour and by unit in its log. Its run and figures are in runs/14_leakage_swap.rst.
+
+Leakage is measured by ``make leakage-report`` (flow/scripts/leakage.tcl and checks/leakage.py): the leakage column of the timer's instance power report on each final layout and its extracted wires, at SS and at TT, with the timer's default switching activity, summed by flavour over the standard cells (cells without a signal pin, and the macros, whose power the specification gives apart, are left out). It fails where 1.2's leakage at SS exceeds half of 1.1's. ``make leakage-equivalence`` proves the 1.2 final netlist equal to 1.1's, register by register, with every mode's inputs free.
+
 Hand-off files
 --------------
 
@@ -145,4 +172,4 @@ Hand-off files
    * - scan_chains.txt
      - the chain order
 
-Each timing model is written in a session with only its corner's libraries, from the functional constraints without their driving cells, which would otherwise add the drive of the clock port to every arc.
+Each timing model is written in a session with only its corner's libraries, from the functional constraints without their driving cells, which would otherwise add the drive of the clock port to every arc. Since release 1.2 each model carries the standard cells' leakage at its corner (``cell_leakage_power``), from the timer's power report in the same session: the total less the macros.
