@@ -214,6 +214,7 @@ $(FINAL_GDS): $(BUILD_DIR)/6_final.def $(SCRIPT_DIR)/gds.py
 HANDOFF_DIR = $(SWAP_DIR)
 HANDOFF_DB = $(HANDOFF_DIR)/6_final.odb
 HANDOFF_SPEF = $(HANDOFF_DIR)/6_final.spef
+HANDOFF_DEF = $(HANDOFF_DIR)/6_final.def
 VIEW_DIR = $(HANDOFF_DIR)/views
 VIEW_LEF = $(VIEW_DIR)/$(DESIGN_NAME).lef
 
@@ -377,7 +378,7 @@ PORT_LOAD = 10
 check-views: check-abstract-lef check-timing-model
 
 check-abstract-lef:
-	python3 $(CHECKS)/abstract_lef.py --lef $(VIEW_DIR)/$(DESIGN_NAME).lef --def $(HANDOFF_DIR)/6_final.def --tech-lef $(TECH_LEF) \
+	python3 $(CHECKS)/abstract_lef.py --lef $(VIEW_DIR)/$(DESIGN_NAME).lef --def $(HANDOFF_DEF) --tech-lef $(TECH_LEF) \
 	  --cell-lef $(SC_LEF) $(MACRO_LEF) --supply-layer $(SUPPLY_PIN_LAYER)
 
 check-timing-model: $(addprefix check-timing-model-,$(VIEW_CORNERS))
@@ -391,7 +392,7 @@ check-timing-model-%:
 	python3 $(CHECKS)/timing_model.py --lib $(VIEW_DIR)/$(DESIGN_NAME)_$*.lib --flat $(HANDOFF_CHECK_DIR)/port_timing_$*.tsv --corner $*
 
 check-views-faults:
-	FINAL_DEF=$(HANDOFF_DIR)/6_final.def VIEW_DIR=$(VIEW_DIR) sh tests/cases/abstract_lef_faults.sh
+	HANDOFF_DEF=$(HANDOFF_DEF) VIEW_DIR=$(VIEW_DIR) sh tests/cases/abstract_lef_faults.sh
 	VIEW_DIR=$(VIEW_DIR) CHECK_DIR=$(HANDOFF_CHECK_DIR) sh tests/cases/timing_model_faults.sh
 
 # equivalence of the final netlist and the RTL

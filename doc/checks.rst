@@ -82,9 +82,30 @@ Two further checks hold the hand-off views, which ``make views`` builds from the
    * - ``check-timing-model``
      - ``port_timing.tcl`` times the routed block flat at one corner (the final database, its SPEF, the corner's Liberty and the model constraints), and ``timing_model.py`` compares the corner's timing model with it
      - setup and hold at every input against its clock, clock to output at every output, rise and fall, largest difference
-     - every figure of the model within 5 ps or 2% of the flat figure, whichever is larger, at SS (late), FF (early) and TT (both)
+     - every figure of the model within 5 ps or 2% of the flat figure, whichever is larger, at SS (late), FF (early) and TT (both), and the model carries a positive ``cell_leakage_power`` (since release 1.2)
 
 The timing model keeps the constraints' 5% derates in its setup and hold figures but not in its delay arcs, and the flat timing follows the same split. The level above must apply its own derate to the model's delay arcs. Constraints are compared at zero input slew, a point of the table, and output delays at the neighbours' load of 10 fF, which the table interpolates to within 1.4 ps. The setup figures of ``rst_n`` and ``reg_rst_n`` are not compared, because they are bounded by ``set_max_delay -ignore_clock_latency``, which no timing model carries. Neither are combinational arcs, the minimum period, pulse widths, pin capacitances or transition limits.
+
+Release 1.2 adds two checks of its own, which ``make signoff`` runs after the 1.2 sign-off run, and runs the five checks above on the 1.2 netlist, DEF and chain order in build/coriander_leakage (``make leakage-checks``, with the cell models of all three flavours).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 22 34
+
+   * - make target
+     - what it runs
+     - figure
+     - pass rule
+   * - ``leakage-report``
+     - ``flow/scripts/leakage.tcl`` writes the leakage column of the timer's instance power report on a final layout and its SPEF at one corner, for release 1.1 and 1.2 at SS and TT; ``checks/leakage.py`` sums it by flavour over the standard cells (cells without a signal pin and the macros left out)
+     - standard-cell leakage by flavour and in all, before and after, at SS and TT
+     - the same instances in both releases, every line read, and 1.2's standard-cell leakage at SS at most half of 1.1's
+   * - ``leakage-equivalence``
+     - the equivalence checker on the 1.1 and 1.2 final netlists, registers paired one to one, every input free
+     - equivalent or not
+     - equivalent; no answer or a time-out fails
+
+tests/cases/leakage_faults.sh plants leakage above the bound, a line that does not parse, an empty table, a missing table and an instance that one release lacks, and tests/cases/swap_equivalence_faults.sh turns one NAND2 of the 1.2 netlist into an AND2; each is caught. tests/cases/timing_model_faults.sh also takes the leakage out of a model.
 
 Counting rules
 --------------

@@ -2,13 +2,13 @@
 # Plants one fault at a time in copies of the abstract and the routed DEF and
 # expects the abstract check to name it.
 set -eu
-def=${FINAL_DEF:-build/coriander/6_final.def}
-views=${VIEW_DIR:-build/coriander/views}
+def=${HANDOFF_DEF:-build/coriander_leakage/6_final.def}
+views=${VIEW_DIR:-build/coriander_leakage/views}
 lef=$views/coriander.lef
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 check() {
-  ${MAKE:-make} -s --no-print-directory check-abstract-lef VIEW_DIR="$1" FINAL_DEF="$2" > "$work/out.txt" 2>&1 || true
+  ${MAKE:-make} -s --no-print-directory check-abstract-lef VIEW_DIR="$1" HANDOFF_DEF="$2" > "$work/out.txt" 2>&1 || true
   if grep -q "^FAIL $3" "$work/out.txt"; then
     echo "caught: $3"
   else

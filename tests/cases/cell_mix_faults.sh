@@ -16,10 +16,11 @@ check() {
   fi
 }
 
-# 12,000 LVT logic cells turned into their SLVT twins
+# every LVT and RVT logic cell turned into its SLVT twin (a fixed count
+# stopped reaching the bound once the layouts held fewer SLVT cells)
 awk '/^COMPONENTS/ {inside = 1} /^END COMPONENTS/ {inside = 0}
-  inside && $1 == "-" && $3 ~ /^[A-Z].*_ASAP7_75t_L$/ && $3 !~ /^(TAPCELL|FILLER|DECAP)/ && turned < 12000 {
-    sub(/_ASAP7_75t_L$/, "_ASAP7_75t_SL", $3); turned++
+  inside && $1 == "-" && $3 ~ /^[A-Z].*_ASAP7_75t_(L|R)$/ && $3 !~ /^(TAPCELL|FILLER|DECAP)/ {
+    sub(/_ASAP7_75t_(L|R)$/, "_ASAP7_75t_SL", $3)
   } {print}' "$def" > "$work/slvt.def"
 check "$work/slvt.def" cells/slvt
 
