@@ -166,3 +166,10 @@ leakage-guard: $(ECO_FINAL_DB) $(ECO_DIR)/6_final.spef
 	  $(route) $(SCRIPT_DIR)/endpoint_slack.tcl > $(SWAP_DIR)/logs/gap.log 2>&1 || { tail -n 5 $(SWAP_DIR)/logs/gap.log; exit 1; }
 	python3 $(ROOT)/flow/slack_gap.py --signoff $(GAP_SIGNOFF) --stage $(SWAP_DIR)/reports/gap_stage.tsv \
 	  | tee $(SWAP_DIR)/reports/gap.txt
+
+# maps of the cells' flavours on the 1.1 and 1.2 final layouts, for the
+# README (generated, committed with their generator flow/vt_map.py)
+.PHONY: vt-map
+vt-map: $(ECO_DIR)/6_final.def $(SWAP_DIR)/6_final.def $(ROOT)/flow/vt_map.py
+	python3 $(ROOT)/flow/vt_map.py --def $(ECO_DIR)/6_final.def --lef $(SC_LEF) $(MACRO_LEF) -o $(ROOT)/runs/vt_map_1_1.png
+	python3 $(ROOT)/flow/vt_map.py --def $(SWAP_DIR)/6_final.def --lef $(SC_LEF) $(MACRO_LEF) -o $(ROOT)/runs/vt_map_1_2.png
