@@ -89,7 +89,9 @@ leakage-build: leakage-final leakage-gds
 
 # leakage of the standard cells at the slow and typical corners, release 1.1
 # against 1.2, from the timer's power report on each final layout; the bound
-# is half of release 1.1's at the slow corner
+# is half of release 1.1's at the slow corner. The tables need the kit's
+# Liberty of both corners, which nothing else builds before them in a clean
+# build.
 LEAKAGE_CORNERS = slow typical
 leakage_libs_slow = $(SWAP_SLOW_LIB_FILES)
 leakage_libs_typical = $(SWAP_TYPICAL_LIB_FILES)
@@ -104,13 +106,15 @@ leakage-report: $(LEAKAGE_TABLES_BEFORE) $(LEAKAGE_TABLES_AFTER)
 	  --after $(foreach corner,$(LEAKAGE_CORNERS),$(corner)=$(SWAP_DIR)/reports/leakage_after_$(corner).tsv) \
 	  | tee $(SWAP_DIR)/reports/leakage.txt
 
-$(SWAP_DIR)/reports/leakage_before_%.tsv: $(ECO_FINAL_DB) $(ECO_DIR)/6_final.spef $(SCRIPT_DIR)/leakage.tcl
+$(SWAP_DIR)/reports/leakage_before_%.tsv: $(ECO_FINAL_DB) $(ECO_DIR)/6_final.spef $(SCRIPT_DIR)/leakage.tcl \
+  $(SWAP_SLOW_LIB_FILES) $(SWAP_TYPICAL_LIB_FILES)
 	mkdir -p $(@D) $(SWAP_DIR)/logs
 	INPUT_DB=$(ECO_FINAL_DB) INPUT_SPEF=$(ECO_DIR)/6_final.spef LEAKAGE_LIB_FILES="$(leakage_libs_$*)" LEAKAGE_CORNER=$* \
 	  OUTPUT_TABLE=$@ $(route) $(SCRIPT_DIR)/leakage.tcl > $(SWAP_DIR)/logs/leakage_before_$*.log 2>&1 || \
 	  { tail -n 5 $(SWAP_DIR)/logs/leakage_before_$*.log; exit 1; }
 
-$(SWAP_DIR)/reports/leakage_after_%.tsv: $(SWAP_FINAL_DB) $(SWAP_DIR)/6_final.spef $(SCRIPT_DIR)/leakage.tcl
+$(SWAP_DIR)/reports/leakage_after_%.tsv: $(SWAP_FINAL_DB) $(SWAP_DIR)/6_final.spef $(SCRIPT_DIR)/leakage.tcl \
+  $(SWAP_SLOW_LIB_FILES) $(SWAP_TYPICAL_LIB_FILES)
 	mkdir -p $(@D) $(SWAP_DIR)/logs
 	INPUT_DB=$(SWAP_FINAL_DB) INPUT_SPEF=$(SWAP_DIR)/6_final.spef LEAKAGE_LIB_FILES="$(leakage_libs_$*)" LEAKAGE_CORNER=$* \
 	  OUTPUT_TABLE=$@ $(route) $(SCRIPT_DIR)/leakage.tcl > $(SWAP_DIR)/logs/leakage_after_$*.log 2>&1 || \
