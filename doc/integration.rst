@@ -3,9 +3,9 @@ Coriander-VP integration
 
 Coriander-VP is delivered to the core as one hard block, ``coriander``, a 5:1 strip placed between rename on its north edge and the load/store unit on its south edge. The reorder buffer meets its west edge, and the register port, the TAP, the scan channels and ``test_mode`` enter on its east edge. What is seen at the ports and through the registers is specified in doc/interface.rst.
 
-This document describes release 1.1, the ECO layout of commit f714c4f. Release 1.1 adds the component disable bits to the ``CONTROL`` register (bits 13:8, reset value 0), which are specified in doc/spec.rst (Component disable) and doc/interface.rst. With the six bits at 0 the block behaves as release 1.0. The bits are added as a functional ECO on the routed database of release 1.0, the signed-off layout of commit 2a11cbf (runs/11_signoff.rst), and the ECO is recorded in runs/12_eco_disable_bits.rst.
+This document describes release 1.2, the layout of commit f941479. Release 1.2 is release 1.1 with standard cells swapped to a higher threshold voltage (SLVT to LVT, LVT to RVT) on 1.1's final database, to cut leakage; no cell, net, wire or via changes, and the function is 1.1's (doc/layout.rst, Leakage recovery, and runs/14_leakage_swap.rst). Release 1.1, the ECO layout of commit f714c4f, added the component disable bits to the ``CONTROL`` register (bits 13:8, reset value 0), which are specified in doc/spec.rst (Component disable) and doc/interface.rst. With the six bits at 0 the block behaves as release 1.0. The bits were added as a functional ECO on the routed database of release 1.0, the signed-off layout of commit 2a11cbf (runs/11_signoff.rst), and the ECO is recorded in runs/12_eco_disable_bits.rst.
 
-Sign-off's frozen check of the ECO configuration (signoff/coriander_eco.toml) held the ports, the pins, their order and the outline to the final DEF of release 1.0 and found no change. The outline, the pin table, the supply pins and the bump plan therefore hold for both releases. The other figures were measured on the ECO layout in build/coriander_eco, each by the script or sign-off check named with it. A figure that has not yet been taken on the ECO layout is given for release 1.0 and names the layout of commit 2a11cbf. The scripts are run again on each new layout (``make pins``, ``make utilization``, ``make clock-report``, ``make views``, ``make check-views`` and ``make checks``).
+Sign-off's frozen check of the ECO configuration (signoff/coriander_eco.toml) held the ports, the pins, their order and the outline to the final DEF of release 1.0 and found no change, and that of release 1.2 (signoff/coriander_leakage.toml) held them, the placement, the clock tree, the logic and every routing and via layer to the final DEF of release 1.1. The outline, the pin table, the supply pins, the bump plan, the clock tree and the scan chains therefore hold for all three releases. The power, drop, leakage and timing figures below were measured on the 1.2 layout in build/coriander_leakage, each by the script or sign-off check named with it; other figures name the layout they were taken on. The scripts are run again on each new layout (``make pins``, ``make utilization``, ``make clock-report``, ``make views``, ``make check-views``, ``make checks`` and, for 1.2, ``make leakage-checks`` and ``make leakage-report``).
 
 Outline
 -------
@@ -104,28 +104,28 @@ Each bump feeds the straps of its net under its 16 um landing, at the centre of 
 
 Sign-off's power check takes its activity from the testbench's workload run (4,618 ns in functional mode) and its cells at the typical corner. The activity comes from a simulation without cell delays, so glitch power is not included.
 
-The power and drop tables below are those of release 1.1, from the whole sign-off run of commit f714c4f (runs/13_signoff_1_1.rst). The ECO's patch adds 287 cells (runs/12_eco_disable_bits.rst), and the standard cells of the layout rise from 91,516 to 92,110 in all (Outline). The power rises by 0.14 mW over release 1.0, and the drop is unchanged to 0.01 mV.
+The power and drop tables below are those of release 1.2, from the whole sign-off run of commit f941479 (runs/15_signoff_1_2.rst). The swap changes no cell's place or wire, so the drop moves only with the power: 2.40 mW less than release 1.1, most of it internal power of the slower RVT cells' gentler edges and 0.2 mW of leakage.
 
-.. list-table:: Power at the workload of release 1.1, from sign-off's power check in the whole run of commit f714c4f (runs/13_signoff_1_1.rst)
+.. list-table:: Power at the workload of release 1.2, from sign-off's power check in the whole run of commit f941479 (runs/15_signoff_1_2.rst)
    :header-rows: 1
    :widths: 60 40
 
    * - part
      - power (mW)
    * - macros
-     - 53.67
+     - 53.66
    * - combinational logic
-     - 22.04
+     - 20.40
    * - registers
-     - 15.42
+     - 14.71
    * - clock network
-     - 6.52
+     - 6.47
    * - total
-     - 97.65
+     - 95.25
 
 Sign-off's static analysis feeds each rail at the feed points of the bumps as ideal sources, and loads it with the workload's power at the typical corner. Static drop is linear in the load current, and the drop at 1.25 times that power is 1.25 times the measured drop. The specification allows 3% of the 0.70 V supply on each rail at 1.25 times the workload's power, for the block and the rest of the core's supply path together, since their drops add. Sign-off's ir check holds each rail to the same limit, taken as 2.4% at the workload's power. The block's share and what it leaves are derived in the table from sign-off's figures.
 
-.. list-table:: Static drop of release 1.1, from sign-off's ir and power checks in the whole run of commit f714c4f (runs/13_signoff_1_1.rst, 97.65 mW at the workload, 53.67 mW of it in the macros)
+.. list-table:: Static drop of release 1.2, from sign-off's ir and power checks in the whole run of commit f941479 (runs/15_signoff_1_2.rst, 95.25 mW at the workload, 53.66 mW of it in the macros)
    :header-rows: 1
    :widths: 12 30 20 18 20
 
@@ -135,17 +135,32 @@ Sign-off's static analysis feeds each rail at the feed points of the bumps as id
      - limit at 1.25 times
      - left for the core's supply path
    * - VDD
-     - 10.21 mV (1.46%) at (29.484, 81.810)
-     - 12.77 mV (1.82%)
+     - 10.2 mV (1.45%) at (29.484, 81.810)
+     - 12.7 mV (1.81%)
      - 21.0 mV (3%)
-     - 8.23 mV (1.18%)
+     - 8.3 mV (1.19%)
    * - VSS
-     - 10.75 mV (1.54%) at (23.058, 3.780)
-     - 13.44 mV (1.92%)
+     - 10.7 mV (1.53%) at (23.058, 3.780)
+     - 13.4 mV (1.91%)
      - 21.0 mV (3%)
-     - 7.56 mV (1.08%)
+     - 7.6 mV (1.09%)
 
 Both worst points are at the west end of the block, the VDD point on the north edge and the VSS point on the south edge, each at a leaf buffer of the ``clk`` tree. The power and the drop rest on the specification's macro power and the macros' typical-only views, and are estimates.
+
+The die's leakage budget is set at the hot corner. The block's standard cells leak as below, from the leakage column of the timer's power report on each final layout and its extracted wires, with the timer's default activity (``make leakage-report``, in the run of commit f941479). The macros' leakage is part of the specification's macro power (2.0 mW for each 128 x 64 and 1.2 mW for each 64 x 64 macro) and is not in these figures. Each timing model of the hand-off views carries the standard cells' leakage at its corner as ``cell_leakage_power``: 0.4236 mW at SS, 0.0439 mW at TT and 0.0262 mW at FF.
+
+.. list-table:: Standard-cell leakage, releases 1.1 and 1.2 (runs/15_signoff_1_2.rst)
+   :header-rows: 1
+
+   * - corner
+     - release 1.1
+     - release 1.2
+   * - SS (0.63 V, 100 C)
+     - 1.6534 mW (SLVT 0.6005, LVT 1.0524, RVT 0.0006)
+     - 0.4236 mW (SLVT 0.0889, LVT 0.1972, RVT 0.1375), 25.6%
+   * - TT
+     - 0.2054 mW
+     - 0.0439 mW, 21.4%
 
 Clocks
 ------
@@ -578,7 +593,7 @@ Hand-off files
      - the chain order
      - ``final``, ``views``
 
-The hand-off LEF is build/coriander_eco/views/coriander.lef. ``make check-views`` holds the abstract and the timing models to the layout that they stand for (doc/checks.rst). In the whole run of commit f714c4f (runs/13_signoff_1_1.rst), the abstract check passed on all 726 pins and 4,598,299 routed shapes, and the timing models passed at SS, FF and TT with no figure more than 1.71 ps from flat timing.
+The hand-off files of release 1.2 are in build/coriander_leakage (the LEF is build/coriander_leakage/views/coriander.lef), built from the 1.2 layout with the Liberty of all three flavours. ``make check-views`` holds the abstract and the timing models to the layout that they stand for (doc/checks.rst). In the whole run of commit f941479 (runs/15_signoff_1_2.rst), the abstract check passed on all 726 pins and 4,598,299 routed shapes, and the timing models passed at SS, FF and TT against flat timing, each carrying its standard-cell leakage. The abstract is the same as release 1.1's, since no wire or pin changed.
 
 The mode constraints name pins inside the block and serve flat timing with the netlist and its parasitics. They are in ps and fF, the units of the kit's Liberty. The timing views are written one corner to a session, from the functional constraints without their driving cells, and serve timing of the block as one cell. The GDS holds no layout of the macros, which must be merged from the memories' source for the chip.
 
@@ -590,7 +605,7 @@ Estimates
 The macros have one timing view, a typical one, which is used at all corners with a 10% derate on either side. The following figures rest on it and are estimates:
 
 * the setup and hold slack of the paths that start or end at a macro, at all corners, and the minimum period of the macros' clock pins,
-* the power (97.65 mW in the whole run of commit f714c4f) and the static drop, which also take the specification's macro power,
+* the power (95.25 mW in the whole run of commit f941479) and the static drop, which also take the specification's macro power,
 * the arcs of the timing views wherever a macro lies on them.
 
 The port budgets, the clock latencies and the scan and reset figures do not rest on the macros' timing. The macros enter them only through the capacitance of their pins.
@@ -600,4 +615,4 @@ Not checked
 
 The block has not yet been placed in a core, and the abstract, the timing views and the bump plan have not been used at a higher level. Orientations other than R0 have not been checked. The models' combinational arcs, minimum period, pulse widths, pin capacitances and transition limits are not compared with the layout.
 
-In the whole run of commit f714c4f (runs/13_signoff_1_1.rst), sign-off's DRC of release 1.1 ran its 258 rules and left out 111,971 markers of the rules that stock blocks break too (112,040 for release 1.0 in run 11). Its LVS traced the metal to the cells' pins without extracting devices, because the kit has no LVS deck. Both took the macros as black boxes with their LEF pins.
+In the whole run of commit f941479 (runs/15_signoff_1_2.rst), sign-off's DRC of release 1.2, on the GDS merged with the layouts of all three flavours, ran its 258 rules and left out 111,971 markers of the rules that stock blocks break too, as for release 1.1 (112,040 for release 1.0). Its LVS traced the metal to the cells' pins without extracting devices, because the kit has no LVS deck. Both took the macros as black boxes with their LEF pins.

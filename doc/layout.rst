@@ -125,7 +125,7 @@ eco/eco.tcl applies the edits to the release database. Every release cell is loc
 Leakage recovery (release 1.2)
 ------------------------------
 
-Release 1.2 is release 1.1 with standard cells swapped to the twin one step higher in threshold voltage: SLVT to LVT and LVT to RVT. In the kit each twin has the same size, site and pins, and its LEF differs only in the Vt implant layers of its obstructions, so a swap changes the cell's master and nothing else: no cell is added, removed or moved, no net changes, and no wire, via or fill shape on M1 to M9. The stage is eco/vt_swap.tcl, on release 1.1's final database; its settings are in eco/vt_swap.mk, and its files stand in build/coriander_leakage. The release's final stage and GDS merge (which reads the layouts of all three flavours) then write 1.2's final files. The swap stage, its finish, the views and the leakage report read the libraries of all three flavours in every cell group at each corner (SS, FF, TT); releases 1.0 and 1.1 keep their own lists, so that they rebuild as they were.
+Release 1.2 is release 1.1 with standard cells swapped to the twin one step higher in threshold voltage: SLVT to LVT and LVT to RVT. In the kit each twin has the same size, site and pins, and its LEF differs only in the Vt implant layers of its obstructions, so a swap changes the cell's master and nothing else: no cell is added, removed or moved, no net changes, and no wire, via or fill shape on M1 to M9. The stage is eco/vt_swap.tcl, on release 1.1's final database; its settings are in eco/vt_swap.mk, and its files stand in build/coriander_leakage. The release's final stage and GDS merge (which reads the layouts of all three flavours) then write 1.2's final files. The swap stage, its finish, the views and the leakage report read the libraries of all three flavours in every cell group at each corner (SS, FF, TT); releases 1.0 and 1.1 keep their own lists, so that they rebuild as they were. Sign-off reads the kit's Liberty of all three flavours in every cell group at each corner by itself, so its configuration of release 1.2 (signoff/coriander_leakage.toml) names none.
 
 Candidates. Every standard cell with a higher-Vt twin, except:
 

@@ -30,3 +30,6 @@ ECO second repair round,12_eco_disable_bits.rst,eco,0.0,0,0.0,,0,14498.3,5.24,9.
 ECO final form,12_eco_disable_bits.rst,eco,0.0,0,0.0,,0,14467.8,5.05,9.98,hold repair of missing ends alone; sign-off equiv and rtl pass after the patterns were mended
 whole sign-off f714c4f,13_signoff_1_1.rst,signoff,18.4,0,5.1,,0,14502,5.03,9.9,release 1.1 (coriander-eco) SIGNOFF PASS: 29 checks; coriander SIGNOFF PASS: 28 checks; own checks and view checks pass
 release run f714c4f,13_signoff_1_1.rst,signoff,18.4,0,5.1,,0,14502,5.03,9.9,SIGNOFF PASS with --release: 30 checks; record 22 of 22
+swap trial 1 bulk rounds,14_leakage_swap.rst,swap,,,,,0,14467.8,5.05,7.50,seven bulk rounds with reverts: 47963 cells swapped; SS standard-cell leakage 67% of 1.1's (target 50%) missed
+swap trial 2 bulk and greedy,14_leakage_swap.rst,swap,,,,,0,14467.8,5.05,1.72,one bulk round and two greedy rounds: 82711 cells swapped; SS leakage 25.6% of 1.1's; partial sign-off setup +20.1 ps hold +7.9 ps
+whole sign-off f941479,15_signoff_1_2.rst,signoff,20.1,0,7.9,,0,14502,5.03,1.7,release 1.2 (coriander-leakage) SIGNOFF PASS: 29 checks; coriander 28 and coriander-eco 29 SIGNOFF PASS; own checks and view checks pass; leakage report after the prerequisite fix 1aa242d

@@ -39,3 +39,23 @@ coriander-eco,setup_slack_ns,0.018362
 coriander-eco,synth_cells,71166
 coriander-eco,timed_endpoints,150614
 coriander-eco,wire_length_um,1.11589e+06
+coriander-leakage,bench_cycles,4800
+coriander-leakage,bench_mbist_cycles,1398
+coriander-leakage,bench_prediction_latency_cycles,5
+coriander-leakage,bench_predictions_per_cycle,2
+coriander-leakage,bench_squash_latency_cycles,3
+coriander-leakage,bench_updates_per_cycle,2
+coriander-leakage,bench_verifications_per_cycle,2
+coriander-leakage,cell_area_um2,14501.9
+coriander-leakage,core_area_um2,32152.2
+coriander-leakage,die_area_um2,34249.4
+coriander-leakage,excepted_endpoints,9482
+coriander-leakage,exceptions,23
+coriander-leakage,hold_slack_ns,0.007937
+coriander-leakage,max_delays_ns,30.909
+coriander-leakage,period_ns,0.909
+coriander-leakage,power_mw,95.2494
+coriander-leakage,setup_slack_ns,0.020069
+coriander-leakage,synth_cells,71166
+coriander-leakage,timed_endpoints,150614
+coriander-leakage,wire_length_um,1.11589e+06
