@@ -177,3 +177,4 @@ What failed or went unchecked
 - The order by leakage saved per picosecond lost uses each cell's delay at the middle of its Liberty tables, not at its own slew and load; the timer decides each swap.
 - The leakage figures use the timer's default activity for the state-dependent leakage, not the workload's.
 - The swap did not look for cells whose slower output could break a hold check at SS or TT; sign-off's slack check covers every corner.
+- In the stage's session of both corners, the timer reports that the kit's FF Liberty of the RVT ``XOR2`` and ``XNOR2`` cells lacks one arc group of A to Y that the SS view has, and passes it by (4 warnings at load). 549 such cells are in the 1.2 netlist, so the stage's own hold timing at FF through them may be incomplete. Sign-off times each corner in a session of its own, where no such linking arises, and its hold check at FF passed (+7.9 ps).

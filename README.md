@@ -1,43 +1,63 @@
 # Coriander-VP
 
-Coriander-VP is the load value and stride predictor of one core of a wide out-of-order server. Rename sends it up to two loads a cycle with their PCs and path histories. It looks each load up in six tagged components of last values and strides (a context-based computational VTAGE after Ishii, 2018, without value compression), answers with a tracking buffer ID and, when confident, a predicted value, checks the load/store unit's results against the predictions, raises squashes on mispredictions, and trains on retirement. It is one flat level, `coriander`, in SystemVerilog, built for ASAP7 at 1.1 GHz with 28 SRAM macros, full scan, memory BIST and a TAP. Release 1.1 adds component disable bits (`CONTROL` bits 13:8), made as a functional ECO on the routed database of release 1.0.
+Coriander-VP is the load value and stride predictor of one core of a wide out-of-order server. Rename sends it up to two loads a cycle with their PCs and path histories. It looks each load up in six tagged components of last values and strides (a context-based computational VTAGE after Ishii, 2018, without value compression), answers with a tracking buffer ID and, when confident, a predicted value, checks the load/store unit's results against the predictions, raises squashes on mispredictions, and trains on retirement. It is one flat level, `coriander`, in SystemVerilog, built for ASAP7 at 1.1 GHz with 28 SRAM macros, full scan, memory BIST and a TAP. Release 1.1 adds component disable bits (`CONTROL` bits 13:8), made as a functional ECO on the routed database of release 1.0. Release 1.2 cuts the standard cells' leakage at SS to a quarter by swapping cells to a higher threshold voltage on 1.1's routed database, with no cell, net or wire changed.
 
-![routed layout of release 1.1, commit f714c4f](runs/layout.png)
+![routed layout of release 1.2, commit f941479](runs/layout.png)
 
-The specification is doc/spec.rst (algorithm, pipelines, clocks, test), doc/interface.rst (ports, registers, resets and ordering rules) and doc/floorplan.rst (outline, macros, power grid). doc/integration.rst is the reference for the core's integration team (outline, pins, supply, clocks, budgets, resets, test and the hand-off files). doc/layout.rst describes the layout stages, doc/verification.rst the testbench and its results, doc/checks.rst the project's own checks, doc/protocol_model.rst the protocol models, and doc/design_review.rst the reviews of the plan and of the release 1.1 change. eco/ holds the ECO of release 1.1: the RTL and testbench patches, which make applies to copies of rtl/ and tb/ (both left as release 1.0 has them), the derivation of the netlist edits (eco/cones.py) and the ECO stage on the 1.0 final database (eco/eco.tcl). runs/ keeps the table of runs (runs/runs.csv) and a record of each run that decided something. The tools and their versions are listed in tools/README.rst.
+Threshold voltage of each cell, release 1.1 (above) and release 1.2 (below): SLVT red, LVT amber, RVT blue, macros grey, taps, fillers and decaps dark grey (`make vt-map`, from the final DEFs of the run of commit f941479).
+
+![threshold voltages of release 1.1](runs/vt_map_1_1.png)
+![threshold voltages of release 1.2](runs/vt_map_1_2.png)
+
+The specification is doc/spec.rst (algorithm, pipelines, clocks, test), doc/interface.rst (ports, registers, resets and ordering rules) and doc/floorplan.rst (outline, macros, power grid). doc/integration.rst is the reference for the core's integration team (outline, pins, supply, clocks, budgets, resets, test and the hand-off files). doc/layout.rst describes the layout stages, doc/verification.rst the testbench and its results, doc/checks.rst the project's own checks, doc/protocol_model.rst the protocol models, and doc/design_review.rst the reviews of the plan and of the release 1.1 change. eco/ holds the ECO of release 1.1: the RTL and testbench patches, which make applies to copies of rtl/ and tb/ (both left as release 1.0 has them), the derivation of the netlist edits (eco/cones.py) and the ECO stage on the 1.0 final database (eco/eco.tcl); and the threshold-voltage swap of release 1.2 (eco/vt_swap.tcl, its settings in eco/vt_swap.mk, its policy in doc/layout.rst, Leakage recovery). runs/ keeps the table of runs (runs/runs.csv) and a record of each run that decided something. The tools and their versions are listed in tools/README.rst.
 
 ## Status
 
-Signed off, release 1.1. The whole sign-off run of commit f714c4f, made by `make signoff SIGNOFF_FLAGS=--record` from a clean checkout with build/ linked to an empty cache folder, rebuilt release 1.0 to GDS, applied the ECO and ended in SIGNOFF PASS for both configurations, `signoff/coriander.toml` (28 checks) and `signoff/coriander_eco.toml` (29 checks), with the own checks passing on both netlists and DEFs and both view checks passing on the views of the ECO's layout (runs/13_signoff_1_1.rst). The release run of the ECO's configuration, `signoff run signoff/coriander_eco.toml --release` in the same checkout on the same build, ended in SIGNOFF PASS with 30 checks passed and nothing open, its record check finding the recorded figures again. signoff/pending is empty. runs/signoff.csv holds the recorded figures of both configurations. The table, the picture and the figures below come from that run and that commit.
+Signed off, release 1.2. The whole sign-off run of commit f941479, made by `make signoff SIGNOFF_FLAGS=--record` from a clean checkout with build/ linked to an empty cache folder, rebuilt release 1.0 to GDS, applied the ECO of release 1.1 and the swap of release 1.2, and ended in SIGNOFF PASS for all three configurations: `signoff/coriander.toml` (28 checks), `signoff/coriander_eco.toml` (29) and `signoff/coriander_leakage.toml` (29), with the own checks passing on the three netlists and DEFs (runs/15_signoff_1_2.rst). The target then stopped at the leakage report, whose typical-corner libraries nothing had yet built in a clean build; with that prerequisite added (commit 1aa242d, a make rule only), its remaining steps ran in the same checkout on the same build: the leakage report (1.2's standard cells leak 25.6% of 1.1's at SS), the equivalence of the 1.2 and 1.1 final netlists, the views of the 1.2 layout and both view checks, all passing. The release run of the 1.2 configuration, `signoff run signoff/coriander_leakage.toml --release` in the same checkout on the same build, ended in SIGNOFF PASS with 30 checks passed and nothing open, its record check finding the recorded figures again. signoff/pending is empty. runs/signoff.csv holds the recorded figures of all three configurations. The table, the pictures and the figures below come from that run and that commit.
 
-CI (.ci/run, which calls `make ci`) runs the function checks of both configurations, the 1.0 flow through detailed routing with its gates, and the ECO stage on that routed database with the same gate on slack and router violations. It passed from a fresh clone of fd76d5a (the release commit's design and flow, with this CI) with an empty HOME in 13.6 minutes.
+CI (.ci/run, which calls `make ci`) runs the function checks of all three configurations (release 1.2's lock and design checks; its design and bench are release 1.1's, which run once), the 1.0 flow through detailed routing with its gates, the ECO stage on that routed database and the swap stage on the ECO's, each with the gate on slack and router violations, and the equivalence of the 1.2 and 1.1 final netlists. It passed from a fresh clone of ddd64fc (the release commit's design, flow and CI, with the prerequisite fix of 1aa242d) with an empty HOME in 21.6 minutes, so the swap stage runs in CI as well as in `make signoff`.
 
-Open, and listed with release 1.1 below: the routing margin aim of release 1.0 (2 to 13 gcell edges one track over the 10% reserve, runs/08_routing_margin.rst), and three of the ECO's new registers clocked about 100 ps early (runs/13_signoff_1_1.rst).
+Open, and listed with the releases below: the routing margin aim of release 1.0 (2 to 13 gcell edges one track over the 10% reserve, runs/08_routing_margin.rst), three of the 1.1 ECO's registers clocked about 100 ps early (runs/13_signoff_1_1.rst), which the swap leaves as they are, and the project's own equivalence run on the 1.1 netlist against the patched RTL, which ends with no answer.
 
-| target (specification) | release 1.1 (ECO), measured | release 1.0 | run, commit |
-|---|---|---|---|
-| core clock 1.1 GHz at SS, 5% OCV, 27 ps setup and 8 ps hold uncertainty | setup +18.4 ps (func, capture, mbist at SS), hold +5.1 ps (at FF) | +34.5 ps, +4.6 ps | runs/13_signoff_1_1.rst, f714c4f |
-| every mode closes: func, shift at 10 ns, capture, mbist | all four at SS and FF; shift setup +0.79 ns, hold +5.9 ps | shift hold +8.4 ps | runs/13, f714c4f |
-| TAP budget 40% of TCK (8 ns at 20 ns, 4 ns in shift) | met in every mode | met | runs/13, f714c4f |
-| ECO: at most 1,000 cells added, nothing moved, ports, pins, outline and clock tree kept | 675 added, 81 removed, none moved, frozen check pass | | runs/13, f714c4f |
-| about 80,000 placed instances | 92,110 placed cells (71,166 synthesized from the patched RTL) | 91,516 (70,135) | runs/13, f714c4f |
-| 5:1 strip at 63% utilization, die at most 34,250 um2 | 405.27 x 84.51 um die (34,249 um2), 69.57% routed (flow/utilization.py) | 69.42% | runs/13, f714c4f |
-| SLVT at most 28% of cells | 9.9% | 9.8% | own check cell mix, f714c4f |
-| hold buffers under 7% of cell area | 5.03% | 5.03% | own check cell mix, f714c4f |
-| 24 scan chains within 2%, lockups at crossings | 708 to 714 flops (0.84%), 2 of 2 crossings with a lockup latch, shift through all 24 chains | 708 to 709 | own checks scan structure and scan shift, f714c4f |
-| two predictions, verifications and updates per cycle | 2.0, 2.0, 2.0 | the same | bench run workload, runs/13, f714c4f |
-| prediction within 6 cycles, squash within 4 | 6 (5 when not a same-bank pair), 3 | the same | bench, runs/13, f714c4f |
-| MBIST of all 28 macros within 2,000 cycles, through the TAP on the routed netlist | 1,406 cycles, 28 of 28 pass (1,398 in the RTL bench) | the same | own check MBIST, f714c4f |
-| static IR drop at most 3% per rail at 1.25 times the workload's power | 1.46% (VDD) and 1.54% (VSS) at the workload's 97.65 mW, so 1.82% and 1.92% at 1.25 times | the same at 97.51 mW | runs/13, f714c4f |
-| clean DRC and LVS | 0 DRC markers beyond the stock rules, LVS pass | the same | runs/13, f714c4f |
-| coverage 90% of lines and branches | 99.8% and 99.5% | the same | runs/13, f714c4f |
-| mutants | 100% of 30, 100% of 20 in control logic, drawn on the patched RTL | the same | runs/13, f714c4f |
-| routing margin (10% reserve on M2 to M7, no overflow) | release 1.0's margin, the ECO routed incrementally with no router violation | 13 gcell edges one track over the reserve | runs/08, runs/12 |
-| clock latency and skew at the port registers | clk mean 272.3 ps, port registers within 12.8 ps of it at SS (sign-off) | the same | runs/13, f714c4f |
+| target (specification, and the release 1.2 change) | release 1.2 (swap), measured | release 1.1 (ECO) | release 1.0 | run, commit |
+|---|---|---|---|---|
+| core clock 1.1 GHz at SS, 5% OCV, 27 ps setup and 8 ps hold uncertainty; 1.2: setup at SS not below 1.1's, hold at FF not below 0 | setup +20.1 ps (func, capture, mbist at SS), hold +7.9 ps (at FF) | +18.4 ps, +5.1 ps | +34.5 ps, +4.6 ps | runs/15_signoff_1_2.rst, f941479 |
+| every mode closes: func, shift at 10 ns, capture, mbist | all four at SS and FF; shift setup +0.73 ns, hold +7.9 ps | shift +0.79 ns, +5.9 ps | shift hold +8.4 ps | runs/15, f941479 |
+| 1.2: setup endpoints near zero at SS, recorded (func) | 2 within 25 ps, 1,040 within 50 ps, of 37,595 | 2 and 38 | | runs/15, f941479 |
+| 1.2: standard-cell leakage at SS (0.63 V, 100 C) at most half of 1.1's | 0.4236 mW, 25.6% of 1.1's 1.6534 mW (TT: 0.0439 mW, 21.4% of 0.2054) | 1.6534 mW | | own check leakage report, runs/15, f941479 |
+| 1.2: power at TT on the workload not above 1.1's 97.65 mW | 95.25 mW | 97.65 mW | 97.51 mW | runs/15, f941479 |
+| 1.2: only cell masters change (no cell added, removed or moved; nets, wires, vias, fill, clock tree kept) | 82,711 cells swapped, 0 added, removed or moved, 0 nets routed again, frozen check pass on every routing and via layer | | | runs/15, f941479 |
+| ECO of 1.1: at most 1,000 cells added, nothing moved, ports, pins, outline and clock tree kept | as 1.1 | 675 added, 81 removed, none moved | | runs/13, f714c4f |
+| about 80,000 placed instances | 92,110 placed cells (71,166 synthesized from the patched RTL) | the same | 91,516 (70,135) | runs/15, f941479 |
+| 5:1 strip at 63% utilization, die at most 34,250 um2 | 405.27 x 84.51 um die (34,249 um2), 69.57% routed | the same | 69.42% | runs/15, f941479 |
+| SLVT at most 28% of cells | 1.7% | 9.9% | 9.8% | own check cell mix, f941479 |
+| hold buffers under 7% of cell area | 5.03% | 5.03% | 5.03% | own check cell mix, f941479 |
+| 24 scan chains within 2%, lockups at crossings | 708 to 714 flops (0.84%), 2 of 2 crossings with a lockup latch, shift through all 24 chains | the same | 708 to 709 | own checks scan structure and scan shift, f941479 |
+| two predictions, verifications and updates per cycle | 2.0, 2.0, 2.0 | the same | the same | bench run workload, runs/15, f941479 |
+| prediction within 6 cycles, squash within 4 | 6 (5 when not a same-bank pair), 3 | the same | the same | bench, runs/15, f941479 |
+| MBIST of all 28 macros within 2,000 cycles, through the TAP on the routed netlist | 1,406 cycles, 28 of 28 pass (1,398 in the RTL bench) | the same | the same | own check MBIST, f941479 |
+| static IR drop at most 3% per rail at 1.25 times the workload's power | 1.45% (VDD) and 1.53% (VSS) at the workload's 95.25 mW, so 1.81% and 1.91% at 1.25 times | 1.46%, 1.54% at 97.65 mW | the same at 97.51 mW | runs/15, f941479 |
+| clean DRC and LVS | 0 DRC markers beyond the stock rules, LVS pass, on the GDS merged with all three flavours' layouts | the same | the same | runs/15, f941479 |
+| coverage 90% of lines and branches | 99.8% and 99.5% (1.1's bench on 1.1's RTL) | the same | the same | runs/15, f941479 |
+| mutants | 100% of 30, 100% of 20 in control logic, drawn on the patched RTL | the same | the same | runs/15, f941479 |
+| routing margin (10% reserve on M2 to M7, no overflow) | 1.1's wires unchanged | release 1.0's margin, the ECO routed incrementally | 13 gcell edges one track over the reserve | runs/08, runs/12, runs/15 |
+| clock latency and skew at the port registers | clk mean 272.1 ps, port registers within 12.9 ps of it at SS (sign-off) | 272.3 ps, 12.8 ps | the same | runs/15, f941479 |
 
-The power and IR figures rest on the typical-only macro views and are estimates, and so are the timing figures of paths through the macros. The layout picture is the routed block of release 1.1, commit f714c4f.
+The power and IR figures rest on the typical-only macro views and are estimates, and so are the timing figures of paths through the macros. The leakage figures are the timer's with its default activity, standard cells only. The layout picture is the routed block of release 1.2, commit f941479, whose wires are 1.1's.
 
 ## Releases
+
+### 1.2 (commit f941479)
+
+Release 1.2 is release 1.1 with standard cells swapped to the twin one step higher in threshold voltage (SLVT to LVT, LVT to RVT; same size, site and pins) on 1.1's final database, to cut leakage before the die's power budget is closed (runs/14_leakage_swap.rst). eco/vt_swap.tcl swaps every candidate (all but the clock network, the synchronizers and their bypass, the lockup latches and the dont-touch cells) in order of leakage saved per picosecond lost, first in bulk where the slack is ample, then one at a time with the timer's check on the cell and its neighbours, and reverts any swap that takes an endpoint below 1.1's sign-off setup slack at SS plus a 5 ps guard band measured on 1.1 (doc/layout.rst, Leakage recovery). 82,711 of the cells changed flavour, and nothing else changed: sign-off's frozen check held placement, clock tree, logic and every routing and via layer to 1.1. The function is 1.1's; the 1.2 final netlist is proved equal to 1.1's. `make signoff` applies the swap after the 1.1 ECO, and `make views` builds the hand-off files from the 1.2 layout, the timing models carrying the standard cells' leakage at their corner. The release rests on the whole sign-off run of commit f941479 (runs/15_signoff_1_2.rst) and on the release run of `signoff/coriander_leakage.toml` in the same checkout on the same build.
+
+Known weaknesses:
+
+- Those of release 1.1 and 1.0 below, which the swap keeps: it touches neither the clock tree nor any wire.
+- About a thousand setup endpoints now lie between 25 and 50 ps of zero at SS (38 in release 1.1): the block has far less slack to give to a later change or to slower macro views outside its critical cone.
+- The whole `make signoff` run stopped after the three sign-off runs and the own checks, at the leakage report, whose typical-corner libraries were not its prerequisites; its remaining steps ran in the same checkout after that fix, not in one call of the target (runs/15_signoff_1_2.rst).
+- The stage times with the flow's constraints in one session of both corners, where scan paths are timed at the core period; sign-off judges the modes one at a time. Its order of candidates rests on Liberty delays at the middle of each table, not at each cell's own slew and load.
+- The leakage figures take the timer's default switching activity for the state-dependent leakage, not the workload's.
 
 ### 1.1 (commit f714c4f)
 
@@ -68,17 +88,26 @@ Known weaknesses:
 
 The tools the project needs are the sign-off command `signoff` (1.6d), the synthesis, layout, simulation and equivalence tools listed with their versions and steps in tools/README.rst, OpenROAD and KLayout for pictures and the GDS merge, and the ASAP7 platform of `$FLOW_HOME`. `build/` holds every generated file and may be a link to a cache folder.
 
-    make ci          # the test command: sign-off's function checks of both releases, the flow to a routed block, the early
-                     # sign-off, equivalence of the final netlist, the floorplan and scan targets, the slack gate, and the ECO stage
+    make ci          # the test command: sign-off's function checks of the three releases, the flow to a routed block, the early
+                     # sign-off, equivalence of the final netlist, the floorplan and scan targets, the slack gate, the ECO stage,
+                     # the swap stage with its gate, and the equivalence of the 1.2 and 1.1 final netlists
     make eco-build   # release 1.1: the patched sources, their synthesis, the patch, the ECO on the 1.0 database, its GDS
     make eco-checks  # the own checks on the ECO's netlist and DEF and on the patched RTL
+    make leakage-build   # release 1.2: the threshold-voltage swap on the 1.1 database, its finish and GDS
+    make leakage-checks  # the own checks on the 1.2 netlist and DEF
+    make leakage-report  # standard-cell leakage of 1.1 and 1.2 at SS and TT, and the bound of half at SS
+    make leakage-equivalence  # the 1.2 final netlist against 1.1's
+    make leakage-guard GAP_SIGNOFF=build/signoff/coriander-eco/timing   # the guard band's measurement on 1.1
     make final gds   # synthesis to the routed database and the GDS
-    make views       # hand-off views: abstract LEF, Liberty per corner, netlist, SPEF, the SDC of each mode, chain order
+    make views       # hand-off views of 1.2: abstract LEF, Liberty per corner, netlist, SPEF, the SDC of each mode, chain order
     make check-views # the abstract and the timing models against the layout
-    make signoff     # both releases: the whole sign-off runs, the own checks, the views of 1.1 and their checks, outside CI
-                     # (SIGNOFF_FLAGS=--record writes runs/signoff.csv, SIGNOFF_FLAGS=--release applies the release bars)
+    make signoff     # the three releases: the whole sign-off runs, the own checks, the leakage report and equivalence,
+                     # the views of 1.2 and their checks, outside CI (SIGNOFF_FLAGS=--record writes runs/signoff.csv,
+                     # SIGNOFF_FLAGS=--release applies the release bars)
     make checks      # the own checks on the final netlist
+    make check-faults  # each own check seen to fail on planted faults
     make pins utilization clock-report   # the integration figures of doc/integration.rst
+    make vt-map layout-picture   # the README's pictures
     make model       # the protocol models, outside CI
 
-Only `signoff run signoff/coriander.toml` for release 1.0 and `signoff run signoff/coriander_eco.toml` for release 1.1, each ending in SIGNOFF PASS, sign the design off.
+Only `signoff run signoff/coriander.toml` for release 1.0, `signoff run signoff/coriander_eco.toml` for release 1.1 and `signoff run signoff/coriander_leakage.toml` for release 1.2, each ending in SIGNOFF PASS, sign the design off.
