@@ -3,6 +3,8 @@ Whole sign-off run of release 1.2: SIGNOFF PASS for all three configurations
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from a clean checkout of commit f941479, with build/ linked to an empty cache folder. It rebuilt release 1.0 from synthesis to GDS, applied the ECO of release 1.1 to its final database and the threshold-voltage swap of release 1.2 to 1.1's, and ran the sign-off command on the three configurations with the own checks after each. All three ended in SIGNOFF PASS. The target then stopped at its next step, the leakage report, because nothing had yet unpacked the kit's typical-corner Liberty that the report reads. Commit 1aa242d names those libraries as the report's prerequisites (eco/vt_swap.mk, nothing else changed), and the target's remaining steps (``make leakage-report``, ``make leakage-equivalence``, ``make views``, ``make check-views``) then ran in the same checkout, updated to that commit, on the same build, with no stage built again. The run up to the stop took 114 minutes on 15 cores.
 
+The fix was then tried where it matters: in the CI checkout of ddd64fc, whose build held no typical-corner library, ``make leakage-report`` built them and passed with the same figures.
+
 The final DEFs are byte for byte those of the earlier builds: release 1.0 that of run 11 (commit 2a11cbf), release 1.1 that of run 13 (commit f714c4f), and release 1.2 that of the working build on which runs/14_leakage_swap.rst took its figures.
 
 ::
