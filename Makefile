@@ -34,6 +34,7 @@ SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
 
 include eco/eco.mk
 include eco/vt_swap.mk
+include eco/spare.mk
 
 .PHONY: all synth floorplan pdn place scan cts groute route eco final gds views layout-picture picture model bench early early-netlist equivalence macro-views clean FORCE
 
@@ -211,7 +212,7 @@ $(FINAL_GDS): $(BUILD_DIR)/6_final.def $(SCRIPT_DIR)/gds.py
 # constraints are written with the tree's reference pins, and each corner's
 # timing model in a session of its own. The abstract and the chain order
 # come from the finished layout.
-HANDOFF_DIR = $(SWAP_DIR)
+HANDOFF_DIR = $(SPARE_DIR)
 HANDOFF_DB = $(HANDOFF_DIR)/6_final.odb
 HANDOFF_SPEF = $(HANDOFF_DIR)/6_final.spef
 HANDOFF_DEF = $(HANDOFF_DIR)/6_final.def
@@ -365,6 +366,9 @@ check-faults:
 	$(MAKE) check-views-faults
 	sh tests/cases/leakage_faults.sh $(SWAP_DIR)/reports
 	sh tests/cases/swap_equivalence_faults.sh build
+	FINAL_DEF=$(SPARE_DIR)/6_final.def SCAN_CHAINS=$(SPARE_CHAINS) SC_LEF="$(SC_LEF)" MACRO_LEF="$(MACRO_LEF)" \
+	  sh tests/cases/spare_faults.sh
+	sh tests/cases/spare_equivalence_faults.sh build
 
 # hand-off views against the layout
 # The timing model check times the hand-off layout flat at each corner first.
@@ -411,7 +415,7 @@ equivalence-final: $(FINAL_NETLIST)
 CI_SIGNOFF_DIR = build/signoff-ci
 
 .PHONY: ci ci-function ci-flow equivalence-final
-ci: ci-function eco-function leakage-function ci-flow eco-ci-flow leakage-ci-flow
+ci: ci-function eco-function leakage-function spare-function ci-flow eco-ci-flow leakage-ci-flow spare-ci-flow
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_DIR)
@@ -436,23 +440,30 @@ bumps: $(PDN_DB)
 
 # whole sign-off
 # Release 1.0 is rebuilt from the checkout to GDS, the ECO of release 1.1 is
-# applied to it and the threshold-voltage swap of release 1.2 to that. The
-# sign-off command and the own checks run on each; release 1.2 adds its
-# leakage against 1.1 and the equivalence of the two final netlists. The
-# hand-off views are built from 1.2's layout and checked against it.
-# SIGNOFF_FLAGS passes --record or --release. Outside CI: it needs about two
-# and a half hours and up to 36 GB.
+# applied to it, the threshold-voltage swap of release 1.2 to that, and the
+# spare cells and clock repair of release 1.3 to 1.2. The sign-off command
+# and the own checks run on each; 1.2 and 1.3 add their leakage against 1.1
+# and the equivalence of their final netlists with the release before. The
+# hand-off views are built from 1.3's layout and checked against it, and the
+# final DEFs are compared with the released ones.
+# SIGNOFF_FLAGS passes --record or --release. Outside CI: it needs about
+# three hours and up to 36 GB.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
-signoff: final gds eco-build leakage-build $(MACRO_POWER_LIB_FILES)
+signoff: final gds eco-build leakage-build spare-build $(MACRO_POWER_LIB_FILES)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) eco-checks
 	signoff run $(SWAP_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) leakage-checks
+	signoff run $(SPARE_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) spare-checks
 	$(MAKE) leakage-report
 	$(MAKE) leakage-equivalence
+	$(MAKE) spare-equivalence
+	$(MAKE) clock-report
 	$(MAKE) views
 	$(MAKE) check-views
+	$(MAKE) check-def-checksums

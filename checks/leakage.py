@@ -13,6 +13,7 @@ the same instances.
 """
 
 import argparse
+import fnmatch
 import re
 import sys
 from pathlib import Path
@@ -66,6 +67,8 @@ def main():
     parser.add_argument("--after", nargs="+", required=True, metavar="CORNER=TABLE", help="new release, per corner")
     parser.add_argument("--corner", required=True, help="the corner of the bound")
     parser.add_argument("--max-ratio", type=float, required=True, help="bound on after / before at that corner")
+    parser.add_argument("--added", nargs="*", default=[], metavar="PATTERN",
+                        help="names of instances that only the new release may hold")
     arguments = parser.parse_args()
 
     def tables(pairs):
@@ -84,10 +87,14 @@ def main():
     failures = []
     figure = ""
     for corner in sorted(set(before) & set(after)):
-        if set(before[corner]) != set(after[corner]):
-            only = sorted(set(before[corner]) ^ set(after[corner]))
+        added = sorted(name for name in set(after[corner]) - set(before[corner])
+                       if any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.added))
+        only = sorted((set(before[corner]) ^ set(after[corner])) - set(added))
+        if only:
             failures.append(f"{corner}: the releases differ in {len(only)} instances, first {only[0]}")
             continue
+        if added:
+            print(f"{corner}: {len(added)} instances added in the new release, counted in its leakage")
         old, old_macros = by_flavour(before[corner])
         new, new_macros = by_flavour(after[corner])
         old_total = sum(value for _, value in old.values())
