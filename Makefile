@@ -353,7 +353,8 @@ check-cell-mix:
 	python3 $(CHECKS)/cell_mix.py --def $(FINAL_DEF) --lef $(SC_LEF)
 
 check-scan-structure: $(CELL_LIB_FILES)
-	python3 $(CHECKS)/scan_structure.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) --libraries $(CELL_LIB_FILES)
+	python3 $(CHECKS)/scan_structure.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) --libraries $(CELL_LIB_FILES) \
+	  $(if $(SPARE_FLOPS),--off-chain '$(SPARE_FLOPS)')
 
 # each own check seen to fail on planted faults
 check-faults:

@@ -2,6 +2,7 @@
 """Traces the scan chains of a stitched netlist and holds them to the specification's scan rules."""
 
 import argparse
+import fnmatch
 import re
 import sys
 from pathlib import Path
@@ -124,6 +125,8 @@ def main():
     parser.add_argument("--netlist", required=True, help="stitched netlist")
     parser.add_argument("--chains", required=True, help="chain order file")
     parser.add_argument("--libraries", nargs="+", required=True, help="standard cell Liberty")
+    parser.add_argument("--off-chain", nargs="*", default=[], metavar="PATTERN",
+                        help="scan flops that must stay off every chain (spare cells)")
     arguments = parser.parse_args()
 
     try:
@@ -159,9 +162,15 @@ def main():
           + (f" ({'; '.join(broken[:3])})" if broken else ""))
 
     on_chain = [name for elements in chains.values() for name in elements if kinds[name] == "scan_flop"]
-    left_out = sorted(scan_flops - set(on_chain))
+    spares = {name for name in scan_flops
+              if any(fnmatch.fnmatchcase(plain(name), pattern) for pattern in arguments.off_chain)}
+    stitched = sorted(spares & set(on_chain))
+    if arguments.off_chain:
+        check(not stitched, "scan/off_chain", f"{len(spares)} spare scan flops, {len(stitched)} of them on a chain"
+              + (f" ({[plain(name) for name in stitched[:3]]})" if stitched else ""))
+    left_out = sorted(scan_flops - set(on_chain) - spares)
     check(not left_out and len(on_chain) == len(set(on_chain)), "scan/coverage",
-          f"{len(set(on_chain))} of {len(scan_flops)} scan flops on a chain"
+          f"{len(set(on_chain))} of {len(scan_flops - spares)} scan flops on a chain"
           + (f", left out {[plain(name) for name in left_out[:3]]}" if left_out else ""))
     plain_flops = sorted(name for name, kind in kinds.items() if kind == "flop")
     unexpected = [plain(name) for name in plain_flops if not RESET_STAGE.search(plain(name))]

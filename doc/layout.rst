@@ -149,6 +149,58 @@ The stage writes the list of swapped cells (build/coriander_leakage/swapped.tsv)
 
 Leakage is measured by ``make leakage-report`` (flow/scripts/leakage.tcl and checks/leakage.py): the leakage column of the timer's instance power report on each final layout and its extracted wires, at SS and at TT, with the timer's default switching activity, summed by flavour over the standard cells (cells without a signal pin, and the macros, whose power the specification gives apart, are left out). It fails where 1.2's leakage at SS exceeds half of 1.1's. ``make leakage-equivalence`` proves the 1.2 final netlist equal to 1.1's, register by register, with every mode's inputs free.
 
+Spare cells and clock repair (release 1.3)
+------------------------------------------
+
+Release 1.3 is release 1.2 with groups of spare cells in free sites, so that a fault found later can be mended by a change of metal and vias alone, and with three registers moved to an ordinary clock leaf. The stage is eco/spare.tcl, on release 1.2's final database with its own extraction; its settings are in eco/spare.mk, and its files stand in build/coriander_spare. No cell of release 1.2 is moved or removed or changes master. The fill is removed while cells are added and put back at the end, the changed nets are routed incrementally, and the release's final stage and GDS merge write 1.3's final files.
+
+Group. Each group holds one cell of each function below and one ``TIELOx1`` that holds every input of the group low. The functions are those that a typical metal fix needs, at the drive that this design's logic uses most (``flow/spare_plan.py usage`` on the 1.2 final DEF, 92,110 logic cells). A missing state bit takes the scan flop. The kit has no two-input mux, so a mux is made from the AO22 or OA22 with the inverter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - cell
+     - use in the 1.2 logic
+   * - inverter
+     - ``INVx1``
+     - 13,541 inverters, 9,462 of them ``INVx1``
+   * - buffer
+     - ``BUFx2``
+     - 15,273 buffers, 7,113 of them ``BUFx2``
+   * - NAND2, NOR2
+     - ``NAND2x1``, ``NOR2x1``
+     - 398 and 451, nearly all x1
+   * - AND2, OR2
+     - ``AND2x2``, ``OR2x2``
+     - 1,425 ``AND2x2``, 479 ``OR2x2``
+   * - XOR2
+     - ``XOR2x2``
+     - 969 XOR and XNOR, 750 of them x2
+   * - AO22, OA22
+     - ``AO22x1``, ``OA22x2``
+     - 833 and 1,763
+   * - scan flop
+     - ``SDFHx1``
+     - 16,850 of 17,017 flops
+   * - tie
+     - ``TIELOx1``
+     - 
+
+A group takes 1.31 um2 of sites (4.86 um of row length) and leaks 0.127 uW at SS.
+
+Distance. A spare is connected into a path by two new wires, from the net that it joins and back to the sink, each up to the distance from the group. ``flow/spare_plan.py wire`` gives the delay that such a detour adds at SS, from the cells' Liberty and the mean resistance and capacitance of M2 to M5 (30.5 ohm/um, 0.175 fF/um), the layers below the M6 straps that a fix would use. At 20 um it is 20 ps for a spare of drive x2 (``AND2x2`` 20.2 ps) and 28 to 35 ps for one of drive x1; at 35 um it is 37 ps and 54 ps. The plan first aimed at 20 um. The free sites rule that out. The west end of the centre, beside bank 0's macro column (x = 93 to 125 um), is 80 to 92% full, and the placement found no group within 20 um of its cells at the north edge (near x = 98 um), because no free stretch of 1.35 um for the scan flop, with its pins clear of the straps, lies close enough to the rest of a group. At 30 um the input buffers at the north edge of the centre (near x = 247 um) were still out of reach. The distance is therefore 35 um (``SPARE_DISTANCE_UM``), the least that the placement of release 1.2 allows, and every logic cell lies within it of a full group (33.5 um at most). At SS, 94% of the setup endpoints of release 1.2 have more than 50 ps of slack (1,040 are within 50 ps), so an x2 spare 35 um away fits into most paths, and a fix on a path within 50 ps of zero takes the nearest x2 cell or a group closer than the limit.
+
+Placement. The regions are found from the macros in the database: the macros are split into groups wherever neighbours stand more than 50 um apart, which gives the west strip, bank 0's group, the centre, the group of bank 1 and the blacklist, and the east strip. eco/spare_sites.py lays a regular grid over the core, 13 columns by 3 rows (30.84 by 26.73 um, from the 31 um pitch), and places a group at each grid point in the free sites nearest to it. The sites must lie outside every macro's 1 um halo, outside a further 2 um band along each macro edge that faces a channel between two macros, where the macros' pins are reached, and 1 um inside the core's edge, where the ports' wires enter. Each cell must also keep a stretch of every signal pin clear of the M5 supply straps (1.35 um apart), so that a later via can reach it. Within a group every cell lies within 6 um of the group's centre. A grid point inside a macro moves to the nearest channel, and where a logic cell is still beyond the distance after the grid, a group is added at the nearest free sites that cover it. The stage placed 39 groups on the grid and 7 for cover, 46 in all (506 cells): 25 in the centre, 8 in the channels of bank 0, 10 in those of bank 1 and the blacklist, 1 in the west strip and 2 in the east strip (``make check-spares``).
+
+Threshold voltage. The spares are LVT, the flavour of the flops and the clock tree. A spare cannot change flavour in a metal fix, so it is chosen for the paths it will join: an RVT spare is 8 to 10 ps slower in a 35 um detour at SS, and an SLVT one would leak ten times as much. The 506 LVT spares leak 5.8 uW at SS, so release 1.3's standard cells stay at 26% of release 1.1's leakage against the bound of 50%.
+
+Ties and names. Every spare input, the flop's ``CLK``, ``SE``, ``SI`` and ``D`` included, is on the net of its group's tie cell, never on a rail. The outputs are left open. The spare flops are on no scan chain, so the chains stay as release 1.2 has them. Every spare is ``FIXED`` in the DEF and dont-touch in the database, so that no later repair or resize moves or removes it. A spare is named after its group's grid point and its function, ``spare_xXXX_yYYY_FUNCTION`` in whole micrometres (for example ``spare_x101_y012_nand2``), and its tie net ``spare_xXXX_yYYY_tielo``.
+
+Clock repair. The disable-bit registers 0, 1 and 5 of bank 0 hung since release 1.1 on ``clknet_leaf_6_clk``, a leaf that otherwise clocks clock gates and therefore arrives about 130 ps before the ordinary leaves. Each moves to the leaf of its nearest register on a leaf that clocks registers only (``clknet_leaf_78_clk`` for bits 0 and 1, ``clknet_leaf_93_clk`` for bit 5). Launching later, their paths to bank 0's result registers lost up to 130 ps, and the worst fell to -52 ps at SS in the stage's timing. Setup repair cannot add a buffer where every cell of a path is a release cell that must keep its master, so the stage buffers the slowest cell of each moved register's worst path that drives a long net (4 fF or more) with a ``BUFx6f`` beside it, keeps each buffer that gains at least 1 ps and takes out the others, until the path keeps 23.4 ps (release 1.1's setup target and the guard band of release 1.2). Five buffers (``clockfix_0`` to ``clockfix_4``) were kept. Hold repair then pads only ends that miss 3 ps at FF; none did, since the moved registers capture later and their scan inputs kept 7 ps or more.
+
+Checks. ``make check-spares`` (checks/spare_cells.py) reads the final DEF and chain file and fails on an incomplete or spread-out group, a spare input on anything but its group's tie net, a spare output that reaches another pin, a spare that is not ``FIXED`` or is on a chain, and a logic cell beyond the distance from a full group; ``tests/cases/spare_faults.sh`` plants eleven such faults. The own scan structure check takes the spare flops as flops that must stay off every chain. ``make spare-equivalence`` leaves the spares and their tie nets out of a copy of the 1.3 final netlist (flow/strip_spares.py, which stops if a spare connects to any other net) and proves the copy equal to the 1.2 final netlist, register by register. ``make routing-margin`` routes every signal net of the 1.2 and 1.3 final databases again in guides with the 10% reserve and counts the gcell edges over it.
+
 Hand-off files
 --------------
 

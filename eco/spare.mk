@@ -94,7 +94,7 @@ check-spares: $(SPARE_DIR)/6_final.def $(SPARE_CHAINS)
 # own checks on the 1.3 netlist and DEF, then the spare groups
 spare-checks: eco-sources
 	$(MAKE) checks FINAL_NETLIST=$(SPARE_DIR)/6_final.v FINAL_DEF=$(SPARE_DIR)/6_final.def SCAN_CHAINS=$(SPARE_CHAINS) \
-	  CHECK_DIR=$(SPARE_DIR)/checks RTL_FILES="$(ECO_RTL_FILES)" SLOW_LIB_FILES="$(SPARE_SLOW_LIB_FILES)"
+	  CHECK_DIR=$(SPARE_DIR)/checks RTL_FILES="$(ECO_RTL_FILES)" SLOW_LIB_FILES="$(SPARE_SLOW_LIB_FILES)" SPARE_FLOPS='spare_x*_flop'
 	$(MAKE) check-spares
 
 # The 1.3 final netlist against the 1.2 final netlist, register by register.
@@ -163,3 +163,21 @@ def-checksums: $(RELEASE_DEFS)
 
 check-def-checksums: $(RELEASE_DEFS)
 	cd $(ROOT) && grep -v '^#' runs/def_checksums.txt | sha256sum --check
+
+# routing margin of the 1.2 and 1.3 layouts: the global router's overflow
+# over the 10% reserve, measured on each final database
+.PHONY: routing-margin
+routing-margin: $(SWAP_FINAL_DB) $(SPARE_FINAL_DB) $(SCRIPT_DIR)/routing_margin.tcl
+	mkdir -p $(SPARE_DIR)/reports $(SPARE_DIR)/logs
+	INPUT_DB=$(SWAP_FINAL_DB) OUTPUT_REPORT=$(SPARE_DIR)/reports/margin_1_2.rpt SLOW_LIB_FILES="$(SPARE_SLOW_LIB_FILES)" \
+	  $(route) $(SCRIPT_DIR)/routing_margin.tcl > $(SPARE_DIR)/logs/margin_1_2.log 2>&1
+	INPUT_DB=$(SPARE_FINAL_DB) OUTPUT_REPORT=$(SPARE_DIR)/reports/margin_1_3.rpt SLOW_LIB_FILES="$(SPARE_SLOW_LIB_FILES)" \
+	  $(route) $(SCRIPT_DIR)/routing_margin.tcl > $(SPARE_DIR)/logs/margin_1_3.log 2>&1
+	for release in 1_2 1_3; do echo "release $$release: $$(grep -c '^violation type' $(SPARE_DIR)/reports/margin_$$release.rpt) gcell edges over the reserve"; \
+	  sed -n '/Final congestion report/,/Routed nets/p' $(SPARE_DIR)/logs/margin_$$release.log; done | tee $(SPARE_DIR)/reports/margin.txt
+
+# map of the spare groups and the clock repair on the 1.3 layout, for the
+# README and the run record (generated, committed with flow/spare_map.py)
+.PHONY: spare-map
+spare-map: $(SPARE_DIR)/6_final.def $(ROOT)/flow/spare_map.py $(ROOT)/flow/vt_map.py
+	cd $(ROOT)/flow && python3 spare_map.py --def $(SPARE_DIR)/6_final.def --lef $(SC_LEF) $(MACRO_LEF) -o $(ROOT)/runs/spare_map_1_3.png

@@ -14,14 +14,14 @@ gds = "build/coriander_spare/6_final.gds"
 [frozen]
 start = "build/coriander_leakage/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
-reason = "release 1.2 held; the stage adds spare groups with their tie cells, moves three registers to another clock leaf and adds the buffers that the move needs"
+reason = "release 1.2 held; the spare groups are new cells off the function, and the three disable-bit registers of bank 0 move from the clock gates' leaf to an ordinary leaf, which changes their clock tree sinks"
+# The buffers that the moved registers' paths need are buffers, which the
+# logic and placement keeps allow, so they need no entry.
 except = [
   "spare_x*",
   "g_bank[0].bank.disabled[0]*",
   "g_bank[0].bank.disabled[1]*",
   "g_bank[0].bank.disabled[5]*",
-  "clockfix_*",
-  "hold_clockfix_*",
 ]
 
 # the plan's spares and ties, and 100 cells for the clock repair

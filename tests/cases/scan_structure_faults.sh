@@ -7,7 +7,7 @@ chains=${SCAN_CHAINS:-build/coriander/scan_chains.txt}
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 check() {
-  ${MAKE:-make} -s --no-print-directory check-scan-structure FINAL_NETLIST="$1" SCAN_CHAINS="$2" \
+  ${MAKE:-make} -s --no-print-directory check-scan-structure FINAL_NETLIST="$1" SCAN_CHAINS="$2" SPARE_FLOPS="${4:-}" \
     > "$work/out.txt" 2>&1 || true
   if grep -q "^FAIL $3" "$work/out.txt"; then
     echo "caught: $3"
@@ -44,4 +44,7 @@ awk 'NR == FNR {if ($1 == 2 && $2 == 20) first = $3; if ($1 == 2 && $2 == 21) se
   $1 == 2 && $2 == 20 {$3 = second} $1 == 2 && $2 == 21 {$3 = first} {print}' "$chains" "$chains" > "$work/swapped.txt"
 check "$netlist" "$work/swapped.txt" scan/chain_file
 
-echo "scan structure check faults: 5 caught"
+# a chained flop taken for a spare that must stay off the chains
+check "$netlist" "$chains" scan/off_chain "$(flop 3 10 | sed 's/\\//g; s/[][$]/?/g')"
+
+echo "scan structure check faults: 6 caught"
