@@ -3,9 +3,9 @@ Coriander-VP integration
 
 Coriander-VP is delivered to the core as one hard block, ``coriander``, a 5:1 strip placed between rename on its north edge and the load/store unit on its south edge. The reorder buffer meets its west edge, and the register port, the TAP, the scan channels and ``test_mode`` enter on its east edge. What is seen at the ports and through the registers is specified in doc/interface.rst.
 
-This document describes release 1.2, the layout of commit f941479. Release 1.2 is release 1.1 with standard cells swapped to a higher threshold voltage (SLVT to LVT, LVT to RVT) on 1.1's final database, to cut leakage; no cell, net, wire or via changes, and the function is 1.1's (doc/layout.rst, Leakage recovery, and runs/14_leakage_swap.rst). Release 1.1, the ECO layout of commit f714c4f, added the component disable bits to the ``CONTROL`` register (bits 13:8, reset value 0), which are specified in doc/spec.rst (Component disable) and doc/interface.rst. With the six bits at 0 the block behaves as release 1.0. The bits were added as a functional ECO on the routed database of release 1.0, the signed-off layout of commit 2a11cbf (runs/11_signoff.rst), and the ECO is recorded in runs/12_eco_disable_bits.rst.
+This document describes release 1.3, the layout of commit 357ca89. Release 1.3 is release 1.2 with 46 groups of spare cells in free sites, for later fixes by a change of metal and vias alone (Spare cells below), and with three registers moved from a clock leaf of clock gates to an ordinary leaf, with five buffers on the paths that the move made late (doc/layout.rst, Spare cells and clock repair, and runs/16_spare_cells.rst). No cell of release 1.2 moved, was removed or changed master, and the function is 1.1's. Release 1.2, the layout of commit f941479, is release 1.1 with standard cells swapped to a higher threshold voltage (SLVT to LVT, LVT to RVT) on 1.1's final database, to cut leakage; no cell, net, wire or via changed (doc/layout.rst, Leakage recovery, and runs/14_leakage_swap.rst). Release 1.1, the ECO layout of commit f714c4f, added the component disable bits to the ``CONTROL`` register (bits 13:8, reset value 0), which are specified in doc/spec.rst (Component disable) and doc/interface.rst. With the six bits at 0 the block behaves as release 1.0. The bits were added as a functional ECO on the routed database of release 1.0, the signed-off layout of commit 2a11cbf (runs/11_signoff.rst), and the ECO is recorded in runs/12_eco_disable_bits.rst.
 
-Sign-off's frozen check of the ECO configuration (signoff/coriander_eco.toml) held the ports, the pins, their order and the outline to the final DEF of release 1.0 and found no change, and that of release 1.2 (signoff/coriander_leakage.toml) held them, the placement, the clock tree, the logic and every routing and via layer to the final DEF of release 1.1. The outline, the pin table, the supply pins, the bump plan, the clock tree and the scan chains therefore hold for all three releases. The power, drop, leakage and timing figures below were measured on the 1.2 layout in build/coriander_leakage, each by the script or sign-off check named with it; other figures name the layout they were taken on. The scripts are run again on each new layout (``make pins``, ``make utilization``, ``make clock-report``, ``make views``, ``make check-views``, ``make checks`` and, for 1.2, ``make leakage-checks`` and ``make leakage-report``).
+Sign-off's frozen check of the ECO configuration (signoff/coriander_eco.toml) held the ports, the pins, their order and the outline to the final DEF of release 1.0 and found no change, that of release 1.2 (signoff/coriander_leakage.toml) held them, the placement, the clock tree, the logic and every routing and via layer to the final DEF of release 1.1, and that of release 1.3 (signoff/coriander_spare.toml) held the ports, pins, pin order, outline, placement, logic and clock tree to the final DEF of release 1.2, but for the spares and the three moved registers. The outline, the pin table, the supply pins, the bump plan, the clock tree's cells and the scan chains therefore hold for all four releases. The power, drop, leakage and timing figures below were measured on the 1.3 layout in build/coriander_spare, each by the script or sign-off check named with it; other figures name the layout they were taken on. The scripts are run again on each new layout (``make pins``, ``make utilization``, ``make clock-report``, ``make views``, ``make check-views``, ``make checks`` and, for 1.3, ``make spare-checks`` and ``make leakage-report``).
 
 Outline
 -------
@@ -147,422 +147,39 @@ Sign-off's static analysis feeds each rail at the feed points of the bumps as id
 
 Both worst points are at the west end of the block, the VDD point on the north edge and the VSS point on the south edge, each at a leaf buffer of the ``clk`` tree. The power and the drop rest on the specification's macro power and the macros' typical-only views, and are estimates.
 
-The die's leakage budget is set at the hot corner. The block's standard cells leak as below, from the leakage column of the timer's power report on each final layout and its extracted wires, with the timer's default activity (``make leakage-report``, in the run of commit f941479). The macros' leakage is part of the specification's macro power (2.0 mW for each 128 x 64 and 1.2 mW for each 64 x 64 macro) and is not in these figures. Each timing model of the hand-off views carries the standard cells' leakage at its corner as ``cell_leakage_power``: 0.4236 mW at SS, 0.0439 mW at TT and 0.0262 mW at FF.
+The die's leakage budget is set at the hot corner. The block's standard cells leak as below, from the leakage column of the timer's power report on each final layout and its extracted wires, with the timer's default activity (``make leakage-report``). The macros' leakage is part of the specification's macro power (2.0 mW for each 128 x 64 and 1.2 mW for each 64 x 64 macro) and is not in these figures. Each timing model of the hand-off views carries the standard cells' leakage at its corner as ``cell_leakage_power``.
 
-.. list-table:: Standard-cell leakage, releases 1.1 and 1.2 (runs/15_signoff_1_2.rst)
+.. list-table:: Standard-cell leakage, releases 1.1, 1.2 (runs/15_signoff_1_2.rst) and 1.3 (runs/17_signoff_1_3.rst)
    :header-rows: 1
 
    * - corner
      - release 1.1
      - release 1.2
+     - release 1.3
    * - SS (0.63 V, 100 C)
      - 1.6534 mW (SLVT 0.6005, LVT 1.0524, RVT 0.0006)
      - 0.4236 mW (SLVT 0.0889, LVT 0.1972, RVT 0.1375), 25.6%
+     - 0.4296 mW (SLVT 0.0889, LVT 0.2032, RVT 0.1375), 26.0%
    * - TT
      - 0.2054 mW
      - 0.0439 mW, 21.4%
+     - 0.0445 mW, 21.7%
 
-Clocks
-------
+The 506 spare cells of release 1.3 leak 5.8 uW at SS, and the five buffers of its clock repair 0.1 uW.
 
-.. list-table:: Clock ports
-   :header-rows: 1
-   :widths: 12 28 26 34
+Spare cells
+-----------
 
-   * - port
-     - place
-     - period
-     - relation
-   * - ``clk``
-     - south edge, middle, M5
-     - 0.909 ns, 10 ns in shift
-     - 
-   * - ``reg_clk``
-     - east edge, M4
-     - 10 ns
-     - asynchronous to ``clk``, in phase with it in shift
-   * - ``tck``
-     - east edge, M4
-     - 20 ns, 10 ns in shift
-     - asynchronous to ``clk``, in phase with it in shift
+Release 1.3 holds 46 groups of spare cells for a later fix by a change of metal and vias alone. Each group has one LVT cell of each function that a typical fix needs, at the drive that the block's logic uses most: ``INVx1``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``, ``XOR2x2``, ``AO22x1``, ``OA22x2`` (with the inverter, a two-input mux, which the kit lacks) and the scan flop ``SDFHx1``, and one ``TIELOx1``. Every spare input, the flop's ``CLK``, ``SE``, ``SI`` and ``D`` included, is on the group's tie net, and every output is open. The spares are dont-touch in the database and ``FIXED`` in the DEF, and the spare flops are on no scan chain. A cell is named ``spare_xXXX_yYYY_FUNCTION`` after its group's grid point in whole micrometres, its tie net ``spare_xXXX_yYYY_tielo``. doc/spares.rst lists the groups and their places (``make spare-table``), and runs/spare_map_1_3.png shows them.
 
-In the functional, capture and BIST modes the three clocks are asynchronous, and each crossing passes a synchronizer (doc/spec.rst, Crossings). The mode constraints bound each crossing to one core period and check no hold across it, and the core's constraints should treat the three clocks in the same way. In shift the tester drives all three at 10 ns in phase, and the two chain crossings through lockup latches are timed as synchronous paths.
+Every logic cell lies within 35 um (Manhattan) of a full group, 33.5 um at most (``make check-spares``). 25 groups stand in the centre, 8 in bank 0's macro group, 10 in bank 1's and the blacklist's, 1 in the west strip and 2 in the east strip, outside the macros' halos and the bands along their pin edges, and each spare's pins keep a stretch clear of the M5 straps. At SS a detour of 35 um out and back on M2 to M5 adds about 37 ps through an x2 spare and 54 ps through an x1 spare (doc/layout.rst, Spare cells and clock repair), so a fix on a path within 55 ps of zero should use an x2 spare or a group nearer than the limit.
 
-Latency is the arrival of a register's active clock edge at its clock pin, taken from the clock port, midway between the early and late arrival under the 5% derates. The port budgets count the clock in the same way. Skew is the latest latency of a group less the earliest. The port registers of an interface are the first registers behind each of its inputs and the last in front of each of its outputs, which are the ends of the paths that its budgets bind. The macros' clock pins are not counted. The one falling-edge register, the TAP's ``tdo`` flop, is measured from the falling edge of ``tck``.
-
-.. list-table:: Clock latency in ps, from flow/scripts/clock_report.tcl (``make clock-report``, flow parasitics, functional constraints) on the ECO layout of commit f714c4f (build/coriander_eco/reports/clock_report_slow.txt, _typical.txt and _fast.txt)
-   :header-rows: 1
-   :widths: 28 10 10 10 10 10 11 11
-
-   * - registers
-     - count
-     - SS mean
-     - SS skew
-     - TT mean
-     - TT skew
-     - FF mean
-     - FF skew
-   * - all of ``clk``
-     - 16,834
-     - 274.4
-     - 131.6
-     - 201.5
-     - 96.7
-     - 161.5
-     - 80.1
-   * - all of ``reg_clk``
-     - 77
-     - 66.6
-     - 1.2
-     - 49.7
-     - 1.1
-     - 40.1
-     - 1.2
-   * - all of ``tck``
-     - 106
-     - 103.1
-     - 8.3
-     - 77.7
-     - 6.9
-     - 63.3
-     - 6.1
-   * - rename ports (``clk``)
-     - 409
-     - 277.3
-     - 13.5
-     - 202.9
-     - 6.7
-     - 162.1
-     - 7.0
-   * - load/store ports (``clk``)
-     - 261
-     - 279.8
-     - 17.3
-     - 205.2
-     - 9.8
-     - 164.4
-     - 6.2
-   * - reorder buffer ports (``clk``)
-     - 172
-     - 276.4
-     - 17.7
-     - 203.2
-     - 9.2
-     - 163.2
-     - 6.3
-   * - scan ports (``clk``)
-     - 47
-     - 269.4
-     - 23.5
-     - 200.2
-     - 13.0
-     - 162.2
-     - 9.3
-   * - register port (``reg_clk``)
-     - 74
-     - 66.6
-     - 1.2
-     - 49.7
-     - 1.1
-     - 40.1
-     - 1.2
-   * - TAP ports (``tck``)
-     - 10
-     - 103.6
-     - 6.4
-     - 77.8
-     - 5.6
-     - 63.3
-     - 5.1
-   * - scan ports (``tck``)
-     - 1
-     - 106.7
-     - 0.0
-     - 78.1
-     - 0.0
-     - 63.0
-     - 0.0
-
-The one ``tck`` scan port register is the ``tdo`` flop at the head of chain 11. At SS the port registers of ``clk`` lie within 13.0 ps of the mean latency of all ``clk`` registers, against sign-off's bound of 5% of the period (45.45 ps).
-
-The skew of all ``clk`` registers is 131.6 ps at SS, against 32.0 ps in release 1.0. Three of the registers that the ECO adds, bank 0's copies ``g_bank[0].bank.disabled[0]``, ``[1]`` and ``[5]`` of the disable bits, take their clock earlier than every other register. Sign-off's timing of the ECO layout (runs/12_eco_disable_bits.rst, parasitics and slack checks) puts them at 154.6 to 154.7 ps at SS in the functional mode, and the next register at 257.1 ps. They are not port registers, and their paths met setup and hold in every mode at all three corners in that run.
-
-The clock tree stage of release 1.0 built the ``tck`` tree from 9 buffers in three levels (logs/5_cts.log of commit 2a11cbf), and the ECO applied its edits with the cells of release 1.0 locked. The ``tck`` registers see less than half the latency that the same report gave on the layout of commit 8021c8d (216.8 ps at SS). In sign-off's timing of the ECO layout, the extraction put the mean latency at SS within 2.1 ps of the figures above (272.3 ps for ``clk``, 66.4 ps for ``reg_clk`` and 102.3 ps for ``tck``). The neighbours' registers should be clocked at the block's mean latency of their clock, because the port budgets below count from it. The Liberty views give the block's clock tree delay as clock tree path arcs of each clock port.
-
-Port budgets
-------------
-
-A budget is the share of the clock period that the specification gives the neighbour, counted from the mean clock arrival at the block's registers. At an input, the neighbour's data must arrive at the pin no later than the budget after the clock edge, and may change from the edge on. At an output, the neighbour may take up to the budget from the pin to its capturing register, setup included, and may need no hold time beyond its clock edge. The inputs were timed driven by a ``BUFx2_ASAP7_75t_R`` and the outputs into 10 fF. A neighbour that drives a port more weakly or loads it more heavily must be timed again with the block's views.
-
-.. list-table:: Port budgets of the specification (signoff/coriander.limits.toml, signoff/coriander.toml)
-   :header-rows: 1
-   :widths: 22 30 10 20 18
-
-   * - neighbour, edge
-     - ports
-     - clock
-     - modes
-     - budget at inputs and outputs
-   * - rename, north
-     - ``ren_*``, ``prd_*``
-     - ``clk``
-     - func, capture, mbist
-     - 364 ps
-   * - load/store unit, south
-     - ``lsu_*``
-     - ``clk``
-     - func, capture, mbist
-     - 409 ps
-   * - reorder buffer, west
-     - ``rob_*``
-     - ``clk``
-     - func, capture, mbist
-     - 500 ps
-   * - register port, east
-     - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
-     - ``reg_clk``
-     - all four
-     - 4 ns
-   * - TAP, east
-     - ``tms``, ``tdi``, ``tdo``
-     - ``tck``
-     - func, capture, mbist
-     - 8 ns (40% of the 20 ns period)
-   * - TAP, east
-     - ``tms``, ``tdi``, ``tdo``
-     - ``tck``
-     - shift
-     - 4 ns (40% of the 10 ns period)
-   * - scan channels, east
-     - ``scan_in``, ``scan_out``, and ``scan_en`` where it is not held
-     - ``clk``
-     - shift
-     - 2 ns (20% of the 10 ns period)
-   * - scan channels, east
-     - ``scan_in``, ``scan_out``, and ``scan_en`` where it is not held
-     - ``clk``
-     - func, capture, mbist
-     - 181.8 ps (20% of the period)
-
-``scan_en`` is held by case analysis in all modes but capture, where its 181.8 ps applies. ``test_mode`` is static and has no budget. In shift the rename, load/store and reorder buffer ports carry no transfer, and their paths are only bounded to one shift period with no hold check. ``rst_n`` and ``reg_rst_n`` are asynchronous. Their paths are bounded to one core period, or to one ``reg_clk`` or ``tck`` period where they force ``reg_ack``, ``reg_rdata`` or ``tdo`` low, with no hold check.
-
-On the ECO layout of commit f714c4f, the budgets were met in every mode at all three corners in sign-off's timing (runs/12_eco_disable_bits.rst, ``signoff run signoff/coriander_eco.toml --only parasitics,slack``). The table gives the least slack of a path from or to a port of each interface in the functional, capture and BIST modes, from the timing reports of that run (timing/MODE/CORNER/sta.tsv). The three modes give the same figures, except in capture, where ``ren_ready`` has 189.5 ps at SS and 283.6 ps at TT, and the register port's least setup slack is at ``reg_req`` (5,710.3, 5,787.4 and 5,827.6 ps). The reports keep only the worst path into each endpoint, so a port path that ends where a worse internal path ends is not counted.
-
-.. list-table:: Least port slack in ps in the functional, capture and BIST modes, from sign-off's parasitics and slack checks on the ECO layout of commit f714c4f (runs/12_eco_disable_bits.rst)
-   :header-rows: 1
-   :widths: 22 10 22 23 23
-
-   * - neighbour, edge
-     - check
-     - SS
-     - TT
-     - FF
-   * - rename, north
-     - setup
-     - 175.1, ``ren_ready``
-     - 282.8, ``ren_ready``
-     - 335.2, ``ren_ready``
-   * - rename, north
-     - hold
-     - 42.2, ``ren_hist_1[56]``
-     - 26.0, ``ren_pc_0[9]``
-     - 17.2, ``ren_pc_0[53]``
-   * - load/store unit, south
-     - setup
-     - 42.0, ``lsu_id_0[5]``
-     - 165.9, ``lsu_id_0[5]``
-     - 232.2, ``lsu_id_0[5]``
-   * - load/store unit, south
-     - hold
-     - 13.9, ``lsu_valid[0]``
-     - 10.8, ``lsu_valid[0]``
-     - 5.1, ``lsu_valid[0]``
-   * - reorder buffer, west
-     - setup
-     - 35.0, ``rob_id_0[2]``
-     - 129.6, ``rob_id_0[2]``
-     - 176.6, ``rob_id_0[6]``
-   * - reorder buffer, west
-     - hold
-     - 46.9, ``rob_valid[0]``
-     - 31.0, ``rob_id_1[5]``
-     - 16.6, ``rob_id_1[5]``
-   * - register port, east
-     - setup
-     - 5,697.4, ``reg_rdata[31]``
-     - 5,776.3, ``reg_rdata[31]``
-     - 5,821.2, ``reg_rdata[31]``
-   * - register port, east
-     - hold
-     - 30.2, ``reg_req``
-     - 19.2, ``reg_req``
-     - 9.8, ``reg_req``
-   * - TAP, east
-     - setup
-     - 1,792.3, ``tdo``
-     - 1,853.0, ``tdo``
-     - 1,885.9, ``tdo``
-   * - TAP, east
-     - hold
-     - 34.6, ``tdi``
-     - 21.2, ``tdi``
-     - 12.3, ``tdi``
-   * - scan channels, east
-     - setup
-     - 366.0, ``scan_in[11]``
-     - 464.3, ``scan_in[11]``
-     - 518.8, ``scan_in[11]``
-   * - scan channels, east
-     - hold
-     - 44.9, ``scan_in[5]``
-     - 23.0, ``scan_in[8]``
-     - 12.2, ``scan_in[5]``
-
-The tightest are at the west and south edges. The worst setup path from a port starts at ``rob_id_0[2]`` with 35.0 ps at SS, and the block's worst hold path at ``lsu_valid[0]`` with 5.1 ps at FF, which is timed with a minimum input delay of zero. Neither of these two budgets can be relaxed. Flat timing at the level above can read hold inside the block a few picoseconds worse than the block alone, so the core should keep the minimum input delay of ``lsu_valid`` at or above zero and check it flat. The block's worst setup path at SS lies inside it, from a tag macro of bank 1 to ``g_bank[1].bank.result_snap[80]`` with 18.4 ps, and rests on the macros' timing (Estimates).
-
-In shift, ``tdo`` is timed against its budget of 4 ns although it changes on the falling edge of ``tck``, as IEEE 1149.1 requires. It met the budget with 792.3 ps at SS, 853.0 ps at TT and 885.9 ps at FF in sign-off's timing of the ECO layout. The scan inputs had 2.71 ns of setup left at SS, at ``scan_in[11]`` into the ``tdo`` flop, and 12.2 ps of hold at FF, at ``scan_in[5]``.
-
-Resets
-------
-
-``rst_n`` resets the core clock domain and, through a separate synchronizer on ``tck``, the TAP. ``reg_rst_n`` resets the register port on ``reg_clk``. Each domain can be reset alone. A reset asserts at once, because the synchronizers are cleared asynchronously, and is released on the second edge of the domain's clock after the pin rises. A clock that does not run holds its domain in reset.
-
-.. list-table:: Outputs during ``rst_n`` alone, in functional mode
-   :header-rows: 1
-   :widths: 26 36 38
-
-   * - output
-     - while ``rst_n`` is low
-     - in the first cycle after its release
-   * - ``ren_ready``
-     - 0 at once
-     - 0, and rises at the 131st ``clk`` edge after the release, the first edge after the release counting as the first (2 for the synchronizer, 128 for the table clear, 1 for the ready register)
-   * - ``prd_valid``, ``prd_tracked``, ``prd_use``, ``prd_id_k``, ``prd_value_k``
-     - 0 from the first ``clk`` edge after ``rst_n`` falls
-     - 0, until a load accepted after ``ren_ready`` rises is answered
-   * - ``lsu_squash``, ``lsu_squash_id_k``
-     - 0 from the first ``clk`` edge after ``rst_n`` falls
-     - 0, until a result of a load tracked after the reset mispredicts
-   * - ``reg_ack``, ``reg_rdata``
-     - unchanged, and an access waiting for the core is held
-     - the held access completes once the core has left reset
-   * - ``tdo``
-     - 0 at once, and the TAP goes to Test-Logic-Reset at the next ``tck`` edge
-     - 0, and the TAP leaves reset at the second ``tck`` edge after the release
-   * - ``scan_out``
-     - the last flop of each chain
-     - the last flop of each chain
-
-.. list-table:: Outputs during ``reg_rst_n`` alone
-   :header-rows: 1
-   :widths: 26 36 38
-
-   * - output
-     - while ``reg_rst_n`` is low
-     - in the first cycle after its release
-   * - ``reg_ack``, ``reg_rdata``
-     - 0 at once
-     - 0, and the first request after the release is served normally
-   * - all other outputs
-     - unchanged
-     - unchanged
-
-The requester lowers ``reg_req`` while ``reg_rst_n`` is asserted. A TAP reset (five ``tck`` edges with ``tms`` high) changes no output, since ``tdo`` is 0 outside Shift-DR and Shift-IR. An answer or squash that the core domain registered before ``rst_n`` fell completes its cycle.
-
-``scan_out`` follows the last flop of its chain in all modes. At the end of several chains that flop is a datapath register without reset, so ``scan_out`` can be unknown after reset in a four-state simulation. It carries no function outside test and must feed nothing but the scan channels.
-
-The four-state reset check (checks/reset_x.py, ``make check-reset-x-netlist``) passes on the netlist of release 1.1 in the whole run of commit f714c4f (runs/13_signoff_1_1.rst), as it did on release 1.0. From unknown registers and from three random start states, ``ren_ready``, ``prd_valid``, ``prd_tracked``, ``prd_use``, ``lsu_squash``, ``reg_ack`` and ``tdo`` are known in all 400 cycles after the release of ``rst_n``, ``ren_ready`` rises at the 131st edge in every run, and a lookup and a register read are answered. The check follows only these control bits. The data outputs are reset to 0 in the RTL, but their values in reset are not checked on the netlist. The testbench's ``reset`` and ``registers`` runs (doc/verification.rst) apply each reset alone in mid-traffic. They passed on the RTL and, in sign-off's gate-level runs of the whole run of commit f714c4f, on the synthesized and the routed netlist of both releases, with the twelfth run (``disable``) for release 1.1.
-
-In test mode (``test_mode`` high) the synchronizers are bypassed and each reset pin drives the resets of its domain directly. The tester then holds ``rst_n`` low across at least two edges of ``clk`` and ``tck``, and ``reg_rst_n`` across two edges of ``reg_clk``.
-
-Test
-----
-
-.. list-table:: Pin settings of each mode (doc/spec.rst)
-   :header-rows: 1
-   :widths: 14 14 14 58
-
-   * - mode
-     - ``test_mode``
-     - ``scan_en``
-     - clocks
-   * - func
-     - 0
-     - 0
-     - ``clk`` at 0.909 ns, ``reg_clk`` at 10 ns, ``tck`` at 20 ns
-   * - shift
-     - 1
-     - 1
-     - ``clk``, ``reg_clk`` and ``tck`` at 10 ns in phase, from the tester
-   * - capture
-     - 1
-     - 0
-     - ``clk`` at 0.909 ns, the others as in func
-   * - mbist
-     - 0
-     - 0
-     - as in func
-
-Scan chains
-~~~~~~~~~~~
-
-All flops except the six reset synchronizer stages are scan flops, 17,011 in all, on 24 chains of 708 to 714 flops. The 18 registers that the ECO adds joined the chains of their nearest neighbours on the same clock branch.
-
-.. list-table:: Chain lengths of the ECO layout of commit f714c4f, from its chain order file (build/coriander_eco/scan_chains.txt)
-   :header-rows: 1
-   :widths: 60 40
-
-   * - chains
-     - flops each
-   * - 1 to 6, 10, 11 and 15 to 23
-     - 708
-   * - 0, 9 and 14
-     - 709
-   * - 7
-     - 710
-   * - 8
-     - 711
-   * - 12
-     - 713
-   * - 13
-     - 714
-
-Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and both ends are on the east edge. Chain 11 begins with the 104 flops of ``tck``, the falling-edge ``tdo`` flop first, then takes the 75 flops of ``reg_clk`` and then 529 flops of ``clk``. Each of its two changes of clock has a lockup latch (``DLLx1``) on the launching clock, ``scan_lockup_11_104`` on ``tck`` ahead of position 104 and ``scan_lockup_11_179`` on ``reg_clk`` ahead of position 179. All other chains hold flops of ``clk`` only. These figures are from the chain order file of the ECO layout of commit f714c4f and from checks/scan_structure.py (``make check-scan-structure``), which traces the chains through its netlist and passes with 17,011 flops on 24 chains and a spread of 0.84%. The chain that carries ``tck`` and ``reg_clk`` is chain 10 on the layout of commit 8021c8d and chain 11 in releases 1.0 and 1.1, because the scan stage puts them at the head of the chain whose band holds the middle of the ``reg_clk`` and ``tck`` registers, which moves with placement. Test patterns must therefore be generated from the chain order file of the layout that is taped out.
-
-A scan flop passes its data on inverted, because ``SDFH`` has only ``QN``, so a chain of odd length inverts. In release 1.1, chains 0, 8, 9, 12 and 14 have odd length and invert, and the other chains are true. In the whole run of commit f714c4f (runs/13_signoff_1_1.rst), the shift simulation (checks/scan_shift.py, ``make check-scan-shift``) on the netlist of release 1.1 found exactly these chains inverted and read back all 17,011 flops in 746 shift cycles.
-
-The chain order file (scan_chains.txt) lists each chain from the flop fed by ``scan_in`` to the flop that drives ``scan_out``, with the lockup latches as comment lines. Its fields are given in doc/layout.rst. It is written with the final netlist and matches it only.
-
-Shift and capture
-~~~~~~~~~~~~~~~~~
-
-A test pattern is applied as follows.
-
-#. ``test_mode`` is raised and held for the whole test, and the resets are applied as described under Resets.
-#. ``scan_en`` is raised, and ``clk``, ``reg_clk`` and ``tck`` are driven together at 10 ns. Each ``scan_in[k]`` must be stable within 2 ns of the rising edge, and each ``scan_out[k]`` is valid from 2 ns before the next rising edge until that edge. ``scan_in[11]`` is taken by the falling-edge ``tdo`` flop in the middle of the cycle, the other inputs at the rising edge. 714 shift cycles load the longest chain.
-#. ``scan_en`` is lowered, and ``clk`` gives its capture edges at 0.909 ns while ``reg_clk`` and ``tck`` run as in the functional mode. While ``clk`` runs at that period, ``scan_en`` is timed with its capture budget of 181.8 ps.
-#. ``scan_en`` is raised again and the response is shifted out while the next pattern is shifted in.
-
-The TAP is not used while the chains shift.
-
-TAP and memory BIST
-~~~~~~~~~~~~~~~~~~~
-
-The TAP follows IEEE 1149.1 without TRST and has a 4-bit instruction register. Its instructions and data registers are specified in doc/interface.rst. Data are shifted least significant bit first, ``tdi`` is sampled on the rising edge of ``tck`` and ``tdo`` changes on the falling edge.
-
-Memory BIST runs March C- on all 28 macros at once, with both backgrounds, in 1,280 core cycles plus its pipeline. It is started and read through the TAP with ``rst_n`` released and ``clk`` running at its functional period:
-
-#. After ``rst_n`` rises, ``tck`` gives at least two edges, and five edges with ``tms`` high put the TAP in Test-Logic-Reset with ``IDCODE`` selected. A 32-bit scan of the data register returns ``32'h1C0D_E001``.
-#. ``MBIST_CTRL`` (``4'b1000``) is loaded, and a 1-bit data scan of 1 applies the start bit at Update-DR. The rising edge of the start bit starts the run once it has crossed into ``clk``. ``ren_ready`` falls for the run and the table clear after it.
-#. ``MBIST_STATUS`` (``4'b1001``) is loaded, and bit 0 (done) is polled with 1-bit data scans, each of which takes five ``tck`` cycles from Update-DR through Select-DR.
-#. Once done reads 1, a 30-bit scan returns done (bit 0), the fail bit (bit 1, the OR of the flags) and the fail flag of each macro (bits 29:2, macro 0 to 27, numbered as in doc/spec.rst). The flags read 0 while the run is in progress.
-
-The BIST check (checks/mbist_tap.py, ``make check-mbist``) drives this sequence at the 20 ns ``tck`` on the netlist of the ECO layout of commit f714c4f. It reads the IDCODE, sees done 1,406 core cycles after the Update-DR of the start bit and finds all 28 macros passing. The figure includes the crossings and up to one poll, against the specification's 2,000 cycles. The testbench's ``mbist`` run gave 1,398 cycles on the RTL of release 1.0 in the same way, in sign-off run 11. After the run, the tables are cleared in 128 cycles before ``ren_ready`` rises, and ``rst_n`` aborts a run.
+A fix connects a spare in these steps, all on metal and vias. Cut the spare's input pins off the tie net, leaving the tie cell on whatever inputs stay unused, and wire them to the nets that the fix needs. Wire the output to its loads, cutting the loads' old connections. For a spare flop, also connect ``CLK`` to the nearest ordinary leaf of the ``clk`` tree, and either keep ``SE`` and ``SI`` tied (the flop then stays off the chains and untested) or splice it into a chain, in which case the chain order file, the test patterns and the scan checks must be updated. Global routing keeps 10% of M2 to M7 in reserve, and ``make routing-margin`` found 26 gcell edges of release 1.3 over that reserve when every net is routed again at once (27 in release 1.2), at bank 0's macro pin edges and in the centre. A fix there has less room.
 
 Hand-off files
 --------------
 
-``make views`` builds all the hand-off files of the ECO layout into build/coriander_eco, through the ECO stage, the final stage and the GDS merge.
+``make views`` builds all the hand-off files of the 1.3 layout into build/coriander_spare, through the ECO stage of release 1.1, the swap of release 1.2, the spare stage of release 1.3, the final stage and the GDS merge.
 
 .. list-table::
    :header-rows: 1

@@ -181,3 +181,8 @@ routing-margin: $(SWAP_FINAL_DB) $(SPARE_FINAL_DB) $(SCRIPT_DIR)/routing_margin.
 .PHONY: spare-map
 spare-map: $(SPARE_DIR)/6_final.def $(ROOT)/flow/spare_map.py $(ROOT)/flow/vt_map.py
 	cd $(ROOT)/flow && python3 spare_map.py --def $(SPARE_DIR)/6_final.def --lef $(SC_LEF) $(MACRO_LEF) -o $(ROOT)/runs/spare_map_1_3.png
+
+# the list of spare groups for the integration notes (generated, committed)
+.PHONY: spare-table
+spare-table: $(SPARE_DIR)/6_final.def $(ROOT)/flow/spare_table.py
+	python3 $(ROOT)/flow/spare_table.py $< -o doc/spares.rst
