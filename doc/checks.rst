@@ -107,6 +107,26 @@ Release 1.2 adds two checks of its own, which ``make signoff`` runs after the 1.
 
 tests/cases/leakage_faults.sh plants leakage above the bound, a line that does not parse, an empty table, a missing table and an instance that one release lacks, and tests/cases/swap_equivalence_faults.sh turns one NAND2 of the 1.2 netlist into an AND2; each is caught. tests/cases/timing_model_faults.sh also takes the leakage out of a model.
 
+Release 1.3 adds two more, which ``make signoff`` runs after the 1.3 sign-off run, and runs the five checks above on the 1.3 netlist, DEF and chain order in build/coriander_spare (``make spare-checks``). There the scan structure check takes the spare flops (``spare_x*_flop``) as flops that must stay off every chain, rather than flops left out. The leakage report also compares release 1.3 with 1.1 under the same bound, with the spares and the clock repair's buffers as the instances that only 1.3 may hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - method
+     - figures
+     - passes when
+   * - ``check-spares``
+     - ``checks/spare_cells.py`` reads the final DEF, its nets and the chain order file
+     - groups, spares by function, flavour and region, logic cells and the farthest from a full group
+     - every group holds one cell of each function and a tie cell within the spread (6 um) of its centre, every spare input is on its group's tie net and no supply, no spare output reaches another pin, every spare is ``FIXED`` and on no chain, and every logic cell lies within the distance (35 um) of a full group
+   * - ``spare-equivalence``
+     - ``flow/strip_spares.py`` leaves the spares and their tie nets out of a copy of the 1.3 final netlist, stopping if a spare connects to any other net; the equivalence checker compares the copy with the 1.2 final netlist, registers paired, every input free
+     - equivalent or not
+     - equivalent; no answer or a time-out fails
+
+tests/cases/spare_faults.sh plants a gap (one group removed), a spare flop stitched into a chain (in the netlist and in the chain file), a group missing a function, spare inputs on another group's tie and on VSS, a spare output on a logic net, a spare not ``FIXED``, a misnamed spare, a garbled line and an empty and a missing chain file. tests/cases/spare_equivalence_faults.sh turns one NAND2 of the 1.3 netlist into an AND2 and wires a spare inverter's output to a logic net. tests/cases/scan_structure_faults.sh also names a chained flop as a spare. Each is caught.
+
 Counting rules
 --------------
 
