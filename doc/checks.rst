@@ -125,7 +125,7 @@ Release 1.3 adds two more, which ``make signoff`` runs after the 1.3 sign-off ru
      - equivalent or not
      - equivalent; no answer or a time-out fails
 
-tests/cases/spare_faults.sh plants a gap (one group removed), a spare flop stitched into a chain (in the netlist and in the chain file), a group missing a function, spare inputs on another group's tie and on VSS, a spare output on a logic net, a spare not ``FIXED``, a misnamed spare, a garbled line and an empty and a missing chain file. tests/cases/spare_equivalence_faults.sh turns one NAND2 of the 1.3 netlist into an AND2 and wires a spare inverter's output to a logic net. tests/cases/scan_structure_faults.sh also names a chained flop as a spare. Each is caught.
+tests/cases/spare_faults.sh plants a gap (one group removed), a spare flop stitched into a chain (in the DEF and in the chain file), a group missing a function, spare inputs on another group's tie and on VSS, a spare output on a logic net, a spare not ``FIXED``, a misnamed spare, a garbled line and an empty and a missing chain file. tests/cases/spare_equivalence_faults.sh turns one NAND2 of the 1.3 netlist into an AND2 and wires a spare inverter's output to a logic net. tests/cases/scan_structure_faults.sh also names a chained flop as a spare. Each is caught.
 
 Counting rules
 --------------

@@ -1,15 +1,19 @@
 # Coriander-VP
 
-Coriander-VP is the load value and stride predictor of one core of a wide out-of-order server. Rename sends it up to two loads a cycle with their PCs and path histories. It looks each load up in six tagged components of last values and strides (a context-based computational VTAGE after Ishii, 2018, without value compression), answers with a tracking buffer ID and, when confident, a predicted value, checks the load/store unit's results against the predictions, raises squashes on mispredictions, and trains on retirement. It is one flat level, `coriander`, in SystemVerilog, built for ASAP7 at 1.1 GHz with 28 SRAM macros, full scan, memory BIST and a TAP. Release 1.1 adds component disable bits (`CONTROL` bits 13:8), made as a functional ECO on the routed database of release 1.0. Release 1.2 cuts the standard cells' leakage at SS to a quarter by swapping cells to a higher threshold voltage on 1.1's routed database, with no cell, net or wire changed.
+Coriander-VP is the load value and stride predictor of one core of a wide out-of-order server. Rename sends it up to two loads a cycle with their PCs and path histories. It looks each load up in six tagged components of last values and strides (a context-based computational VTAGE after Ishii, 2018, without value compression), answers with a tracking buffer ID and, when confident, a predicted value, checks the load/store unit's results against the predictions, raises squashes on mispredictions, and trains on retirement. It is one flat level, `coriander`, in SystemVerilog, built for ASAP7 at 1.1 GHz with 28 SRAM macros, full scan, memory BIST and a TAP. Release 1.1 adds component disable bits (`CONTROL` bits 13:8), made as a functional ECO on the routed database of release 1.0. Release 1.2 cuts the standard cells' leakage at SS to a quarter by swapping cells to a higher threshold voltage on 1.1's routed database, with no cell, net or wire changed. Release 1.3 adds 46 groups of spare cells for later metal-only fixes and moves three registers of the 1.1 ECO off a clock leaf of clock gates, on 1.2's routed database.
 
-![routed layout of release 1.2, commit f941479](runs/layout.png)
+![routed layout of release 1.3, commit 357ca89](runs/layout.png)
+
+Spare cells of release 1.3 (green) and the three moved registers with the five buffers of their repair (magenta), over the logic (blue) and the macros (grey) (`make spare-map`, from the final DEF of commit 357ca89).
+
+![spare cells of release 1.3](runs/spare_map_1_3.png)
 
 Threshold voltage of each cell, release 1.1 (above) and release 1.2 (below): SLVT red, LVT amber, RVT blue, macros grey, taps, fillers and decaps dark grey (`make vt-map`, from the final DEFs of the run of commit f941479).
 
 ![threshold voltages of release 1.1](runs/vt_map_1_1.png)
 ![threshold voltages of release 1.2](runs/vt_map_1_2.png)
 
-The specification is doc/spec.rst (algorithm, pipelines, clocks, test), doc/interface.rst (ports, registers, resets and ordering rules) and doc/floorplan.rst (outline, macros, power grid). doc/integration.rst is the reference for the core's integration team (outline, pins, supply, clocks, budgets, resets, test and the hand-off files). doc/layout.rst describes the layout stages, doc/verification.rst the testbench and its results, doc/checks.rst the project's own checks, doc/protocol_model.rst the protocol models, and doc/design_review.rst the reviews of the plan and of the release 1.1 change. eco/ holds the ECO of release 1.1: the RTL and testbench patches, which make applies to copies of rtl/ and tb/ (both left as release 1.0 has them), the derivation of the netlist edits (eco/cones.py) and the ECO stage on the 1.0 final database (eco/eco.tcl); and the threshold-voltage swap of release 1.2 (eco/vt_swap.tcl, its settings in eco/vt_swap.mk, its policy in doc/layout.rst, Leakage recovery). runs/ keeps the table of runs (runs/runs.csv) and a record of each run that decided something. The tools and their versions are listed in tools/README.rst.
+The specification is doc/spec.rst (algorithm, pipelines, clocks, test), doc/interface.rst (ports, registers, resets and ordering rules) and doc/floorplan.rst (outline, macros, power grid). doc/integration.rst is the reference for the core's integration team (outline, pins, supply, clocks, budgets, resets, test and the hand-off files). doc/layout.rst describes the layout stages, doc/verification.rst the testbench and its results, doc/checks.rst the project's own checks, doc/protocol_model.rst the protocol models, and doc/design_review.rst the reviews of the plan and of the release 1.1 change. eco/ holds the ECO of release 1.1: the RTL and testbench patches, which make applies to copies of rtl/ and tb/ (both left as release 1.0 has them), the derivation of the netlist edits (eco/cones.py) and the ECO stage on the 1.0 final database (eco/eco.tcl); the threshold-voltage swap of release 1.2 (eco/vt_swap.tcl, its settings in eco/vt_swap.mk, its policy in doc/layout.rst, Leakage recovery); and the spare cells and clock repair of release 1.3 (eco/spare.tcl with eco/spare_sites.py, its settings in eco/spare.mk, its plan in doc/layout.rst, Spare cells and clock repair, and the list of groups in doc/spares.rst). runs/ keeps the table of runs (runs/runs.csv) and a record of each run that decided something. The tools and their versions are listed in tools/README.rst.
 
 ## Status
 
