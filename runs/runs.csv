@@ -33,3 +33,5 @@ release run f714c4f,13_signoff_1_1.rst,signoff,18.4,0,5.1,,0,14502,5.03,9.9,SIGN
 swap trial 1 bulk rounds,14_leakage_swap.rst,swap,,,,,0,14467.8,5.05,7.50,seven bulk rounds with reverts: 47963 cells swapped; SS standard-cell leakage 67% of 1.1's (target 50%) missed
 swap trial 2 bulk and greedy,14_leakage_swap.rst,swap,,,,,0,14467.8,5.05,1.72,one bulk round and two greedy rounds: 82711 cells swapped; SS leakage 25.6% of 1.1's; partial sign-off setup +20.1 ps hold +7.9 ps
 whole sign-off f941479,15_signoff_1_2.rst,signoff,20.1,0,7.9,,0,14502,5.03,1.7,release 1.2 (coriander-leakage) SIGNOFF PASS: 29 checks; coriander 28 and coriander-eco 29 SIGNOFF PASS; own checks and view checks pass; leakage report after the prerequisite fix 1aa242d
+spare trial clock move without buffers,16_spare_cells.rst,spare,-53.8,-4674,,,0,14526.2,5.01,1.7,three registers moved to ordinary leaves; router's setup repair added no buffer on release cells; stage timing
+spare trial 46 groups and five buffers,16_spare_cells.rst,spare,20.1,0,6.2,26,0,14562.9,5.01,1.7,46 spare groups within 35 um of every logic cell; trial sign-off of the working build of 59d372a: all checks pass but frozen (two unmatched except patterns) and record (no row yet)

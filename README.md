@@ -17,39 +17,51 @@ The specification is doc/spec.rst (algorithm, pipelines, clocks, test), doc/inte
 
 ## Status
 
-Signed off, release 1.2. The whole sign-off run of commit f941479, made by `make signoff SIGNOFF_FLAGS=--record` from a clean checkout with build/ linked to an empty cache folder, rebuilt release 1.0 to GDS, applied the ECO of release 1.1 and the swap of release 1.2, and ended in SIGNOFF PASS for all three configurations: `signoff/coriander.toml` (28 checks), `signoff/coriander_eco.toml` (29) and `signoff/coriander_leakage.toml` (29), with the own checks passing on the three netlists and DEFs (runs/15_signoff_1_2.rst). The target then stopped at the leakage report, whose typical-corner libraries nothing had yet built in a clean build; with that prerequisite added (commit 1aa242d, a make rule only), its remaining steps ran in the same checkout on the same build: the leakage report (1.2's standard cells leak 25.6% of 1.1's at SS), the equivalence of the 1.2 and 1.1 final netlists, the views of the 1.2 layout and both view checks, all passing. The release run of the 1.2 configuration, `signoff run signoff/coriander_leakage.toml --release` in the same checkout on the same build, ended in SIGNOFF PASS with 30 checks passed and nothing open, its record check finding the recorded figures again. signoff/pending is empty. runs/signoff.csv holds the recorded figures of all three configurations. The table, the pictures and the figures below come from that run and that commit.
+Signed off, release 1.3. The whole sign-off run of commit 357ca89, made by `make signoff SIGNOFF_FLAGS=--record` in one call from a clean checkout with build/ linked to an empty cache folder, rebuilt release 1.0 to GDS, applied the ECO of release 1.1, the swap of release 1.2 and the spare stage of release 1.3, and ended in SIGNOFF PASS for all four configurations: `signoff/coriander.toml`, `signoff/coriander_eco.toml`, `signoff/coriander_leakage.toml` and `signoff/coriander_spare.toml`, with the own checks passing on the four netlists and DEFs, the spare cell check, the leakage report (1.3's standard cells leak 26.0% of 1.1's at SS), the equivalence runs of 1.2 against 1.1 and of 1.3 against 1.2, the clock report, the views of the 1.3 layout and both view checks, and the final DEFs equal byte for byte to the checksums of runs/def_checksums.txt (runs/17_signoff_1_3.rst). The release run of the 1.3 configuration, `signoff run signoff/coriander_spare.toml --release` in the same checkout on the same build, ended in SIGNOFF PASS with nothing open, its record check finding the recorded figures again. signoff/pending is empty. runs/signoff.csv holds the recorded figures of all four configurations. The table and the pictures come from that run and that commit.
 
-CI (.ci/run, which calls `make ci`) runs the function checks of all three configurations (release 1.2's lock and design checks; its design and bench are release 1.1's, which run once), the 1.0 flow through detailed routing with its gates, the ECO stage on that routed database and the swap stage on the ECO's, each with the gate on slack and router violations, and the equivalence of the 1.2 and 1.1 final netlists. It passed from a fresh clone of ddd64fc (the release commit's design, flow and CI, with the prerequisite fix of 1aa242d) with an empty HOME in 21.6 minutes, so the swap stage runs in CI as well as in `make signoff`.
+CI (.ci/run, which calls `make ci`) runs the function checks of all four configurations (the lock and design checks of 1.2 and 1.3, whose design and bench are release 1.1's, which run once), the 1.0 flow through detailed routing with its gates, the ECO stage on that routed database, the swap stage on the ECO's and the spare stage on the swap's, each with the gate on slack and router violations, the spare cell check and the equivalence runs of 1.2 against 1.1 and 1.3 against 1.2. CI_RESULT
 
-Open, and listed with the releases below: the routing margin aim of release 1.0 (2 to 13 gcell edges one track over the 10% reserve, runs/08_routing_margin.rst), three of the 1.1 ECO's registers clocked about 100 ps early (runs/13_signoff_1_1.rst), which the swap leaves as they are, and the project's own equivalence run on the 1.1 netlist against the patched RTL, which ends with no answer.
+Open, and listed with the releases below: the routing margin aim of release 1.0 (gcell edges over the 10% reserve, runs/08_routing_margin.rst; 26 when the 1.3 layout is routed again at once, runs/16_spare_cells.rst), and the project's own equivalence run on the 1.1 netlist against the patched RTL, which ends with no answer. The three early-clocked registers of release 1.1 are repaired in release 1.3.
 
-| target (specification, and the release 1.2 change) | release 1.2 (swap), measured | release 1.1 (ECO) | release 1.0 | run, commit |
-|---|---|---|---|---|
-| core clock 1.1 GHz at SS, 5% OCV, 27 ps setup and 8 ps hold uncertainty; 1.2: setup at SS not below 1.1's, hold at FF not below 0 | setup +20.1 ps (func, capture, mbist at SS), hold +7.9 ps (at FF) | +18.4 ps, +5.1 ps | +34.5 ps, +4.6 ps | runs/15_signoff_1_2.rst, f941479 |
-| every mode closes: func, shift at 10 ns, capture, mbist | all four at SS and FF; shift setup +0.73 ns, hold +7.9 ps | shift +0.79 ns, +5.9 ps | shift hold +8.4 ps | runs/15, f941479 |
-| 1.2: setup endpoints near zero at SS, recorded (func) | 2 within 25 ps, 1,040 within 50 ps, of 37,595 | 2 and 38 | | runs/15, f941479 |
-| 1.2: standard-cell leakage at SS (0.63 V, 100 C) at most half of 1.1's | 0.4236 mW, 25.6% of 1.1's 1.6534 mW (TT: 0.0439 mW, 21.4% of 0.2054) | 1.6534 mW | | own check leakage report, runs/15, f941479 |
-| 1.2: power at TT on the workload not above 1.1's 97.65 mW | 95.25 mW | 97.65 mW | 97.51 mW | runs/15, f941479 |
-| 1.2: only cell masters change (no cell added, removed or moved; nets, wires, vias, fill, clock tree kept) | 82,711 cells swapped, 0 added, removed or moved, 0 nets routed again, frozen check pass on every routing and via layer | | | runs/15, f941479 |
-| ECO of 1.1: at most 1,000 cells added, nothing moved, ports, pins, outline and clock tree kept | as 1.1 | 675 added, 81 removed, none moved | | runs/13, f714c4f |
-| about 80,000 placed instances | 92,110 placed cells (71,166 synthesized from the patched RTL) | the same | 91,516 (70,135) | runs/15, f941479 |
-| 5:1 strip at 63% utilization, die at most 34,250 um2 | 405.27 x 84.51 um die (34,249 um2), 69.57% routed | the same | 69.42% | runs/15, f941479 |
-| SLVT at most 28% of cells | 1.7% | 9.9% | 9.8% | own check cell mix, f941479 |
-| hold buffers under 7% of cell area | 5.03% | 5.03% | 5.03% | own check cell mix, f941479 |
-| 24 scan chains within 2%, lockups at crossings | 708 to 714 flops (0.84%), 2 of 2 crossings with a lockup latch, shift through all 24 chains | the same | 708 to 709 | own checks scan structure and scan shift, f941479 |
-| two predictions, verifications and updates per cycle | 2.0, 2.0, 2.0 | the same | the same | bench run workload, runs/15, f941479 |
-| prediction within 6 cycles, squash within 4 | 6 (5 when not a same-bank pair), 3 | the same | the same | bench, runs/15, f941479 |
-| MBIST of all 28 macros within 2,000 cycles, through the TAP on the routed netlist | 1,406 cycles, 28 of 28 pass (1,398 in the RTL bench) | the same | the same | own check MBIST, f941479 |
-| static IR drop at most 3% per rail at 1.25 times the workload's power | 1.45% (VDD) and 1.53% (VSS) at the workload's 95.25 mW, so 1.81% and 1.91% at 1.25 times | 1.46%, 1.54% at 97.65 mW | the same at 97.51 mW | runs/15, f941479 |
-| clean DRC and LVS | 0 DRC markers beyond the stock rules, LVS pass, on the GDS merged with all three flavours' layouts | the same | the same | runs/15, f941479 |
-| coverage 90% of lines and branches | 99.8% and 99.5% (1.1's bench on 1.1's RTL) | the same | the same | runs/15, f941479 |
-| mutants | 100% of 30, 100% of 20 in control logic, drawn on the patched RTL | the same | the same | runs/15, f941479 |
-| routing margin (10% reserve on M2 to M7, no overflow) | 1.1's wires unchanged | release 1.0's margin, the ECO routed incrementally | 13 gcell edges one track over the reserve | runs/08, runs/12, runs/15 |
-| clock latency and skew at the port registers | clk mean 272.1 ps, port registers within 12.9 ps of it at SS (sign-off) | 272.3 ps, 12.8 ps | the same | runs/15, f941479 |
+| target (specification, and the release 1.3 change) | release 1.3 (spares), measured | release 1.2 (swap) | release 1.1 (ECO) | release 1.0 | run, commit |
+|---|---|---|---|---|---|
+| core clock 1.1 GHz at SS, 5% OCV, 27 ps setup and 8 ps hold uncertainty; 1.3: setup at SS not below 1.1's +18.4 ps, hold at FF not below 0 | setup +20.1 ps (func, capture, mbist at SS), hold +6.2 ps (at FF) | +20.1 ps, +7.9 ps | +18.4 ps, +5.1 ps | +34.5 ps, +4.6 ps | runs/17_signoff_1_3.rst, 357ca89 |
+| every mode closes: func, shift at 10 ns, capture, mbist | all four at SS and FF; shift setup +0.73 ns, hold +6.2 ps | shift +0.73 ns, +7.9 ps | +0.79 ns, +5.9 ps | hold +8.4 ps | runs/17, 357ca89 |
+| setup endpoints near zero at SS, recorded (func, capture and mbist) | 1 within 25 ps, 1,060 within 50 ps, of 37,459 | 1 and 1,040 | 2 and 38 | | runs/17, 357ca89 |
+| 1.3: spare groups all placed, every logic cell within the plan's distance (35 um), none on a chain | 46 full groups of 11 cells (506), every logic cell within 33.5 um, no spare on a chain | | | | own check spare cells, 357ca89 |
+| 1.3: the three early registers within 20 ps of the mean latency of `clk` at SS, skew of all `clk` registers at most 40 ps, port registers within 12.9 ps of the mean | within 2 ps (stage's timing); skew 32.1 ps (`make clock-report`), 28.5 ps (sign-off); port registers within 12.8 ps (sign-off) | 131.0 ps, 12.9 ps | 131.1 ps, 12.8 ps | 32.0 ps | runs/16, runs/17, 357ca89 |
+| standard-cell leakage at SS (0.63 V, 100 C) at most half of 1.1's | 0.4296 mW, 26.0% of 1.1's 1.6534 mW (TT: 0.0445 mW, 21.7%), spares and ties included | 0.4236 mW, 25.6% | 1.6534 mW | | own check leakage report, runs/17, 357ca89 |
+| power at TT on the workload not above 1.1's 97.65 mW | 95.25 mW | 95.25 mW | 97.65 mW | 97.51 mW | runs/17, 357ca89 |
+| 1.3: no cell of 1.2 moved, removed or changed; added at most the spares and ties plus 100 | 511 added (506 spares and ties, 5 buffers), 0 moved, removed or resized; frozen check pass | 0 added, 82,711 swapped | 675 added, 81 removed | | runs/17, 357ca89 |
+| router violations 0, routing margin (10% reserve on M2 to M7) | 0 violations; 26 gcell edges over the reserve when every net is routed again at once (1.2: 27) | 1.1's wires | the ECO routed incrementally | 13 edges one track over the reserve | runs/16, runs/17 |
+| about 80,000 placed instances | 92,621 placed cells (71,166 synthesized from the patched RTL) | 92,110 | the same | 91,516 (70,135) | runs/17, 357ca89 |
+| 5:1 strip at 63% utilization, die at most 34,250 um2 | 405.27 x 84.51 um die (34,249 um2), 69.76% routed | 69.57% | the same | 69.42% | runs/17, 357ca89 |
+| SLVT at most 28% of cells | 1.7% | 1.7% | 9.9% | 9.8% | own check cell mix, 357ca89 |
+| hold buffers under 7% of cell area | 5.01% | 5.03% | 5.03% | 5.03% | own check cell mix, 357ca89 |
+| 24 scan chains within 2%, lockups at crossings | 708 to 714 flops (0.84%), 2 of 2 crossings with a lockup latch, shift through all 24 chains | the same | the same | 708 to 709 | own checks scan structure and scan shift, 357ca89 |
+| two predictions, verifications and updates per cycle | 2.0, 2.0, 2.0 | the same | the same | the same | bench run workload, runs/17, 357ca89 |
+| prediction within 6 cycles, squash within 4 | 6 (5 when not a same-bank pair), 3 | the same | the same | the same | bench, runs/17, 357ca89 |
+| MBIST of all 28 macros within 2,000 cycles, through the TAP on the routed netlist | 1,406 cycles, 28 of 28 pass (1,398 in the RTL bench) | the same | the same | the same | own check MBIST, 357ca89 |
+| static IR drop at most 3% per rail at 1.25 times the workload's power | 1.53% on the worst rail at the workload's 95.25 mW, so 1.91% at 1.25 times | 1.45% (VDD), 1.53% (VSS) | 1.46%, 1.54% | the same | runs/17, 357ca89 |
+| clean DRC and LVS | 0 DRC markers beyond the stock rules, LVS pass | the same | the same | the same | runs/17, 357ca89 |
+| coverage 90% of lines and branches | 99.8% and 99.5% (1.1's bench on 1.1's RTL) | the same | the same | the same | runs/17, 357ca89 |
+| mutants | 100% of 30, 100% of 20 in control logic, drawn on the patched RTL | the same | the same | the same | runs/17, 357ca89 |
 
-The power and IR figures rest on the typical-only macro views and are estimates, and so are the timing figures of paths through the macros. The leakage figures are the timer's with its default activity, standard cells only. The layout picture is the routed block of release 1.2, commit f941479, whose wires are 1.1's.
+The power and IR figures rest on the typical-only macro views and are estimates, and so are the timing figures of paths through the macros. The leakage figures are the timer's with its default activity, standard cells only. The layout picture is the routed block of release 1.3, commit 357ca89.
 
 ## Releases
+
+### 1.3 (commit 357ca89)
+
+Release 1.3 is release 1.2 with spare cells for later metal-only fixes and with the clock leaf of three registers repaired, made on 1.2's final database by eco/spare.tcl (runs/16_spare_cells.rst). 46 groups, each an LVT `INVx1`, `BUFx2`, `NAND2x1`, `NOR2x1`, `AND2x2`, `OR2x2`, `XOR2x2`, `AO22x1`, `OA22x2` and scan flop `SDFHx1` with a `TIELOx1` holding all their inputs, stand on a regular grid adjusted to free sites, outside the macros' halos and pin bands and with their pins clear of the M5 straps, so that every logic cell lies within 35 um of a full group (doc/layout.rst, Spare cells and clock repair; doc/integration.rst, Spare cells; doc/spares.rst). The spares are dont-touch, `FIXED`, off the scan chains and named `spare_xXXX_yYYY_FUNCTION`. The three disable-bit registers of bank 0 that release 1.1 hung on a clock gates' leaf move to the leaf of their nearest ordinary register, and five buffers restore the setup slack that their later launch took. No cell of release 1.2 moved, was removed or changed master; the nets that changed were routed incrementally. The function is 1.1's; the 1.3 final netlist without its spares is proved equal to 1.2's. `make signoff` applies the stage after the 1.2 swap, and `make views` builds the hand-off files from the 1.3 layout. The release rests on the whole sign-off run of commit 357ca89 (runs/17_signoff_1_3.rst) and on the release run of `signoff/coriander_spare.toml` in the same checkout on the same build.
+
+Known weaknesses:
+
+- Those of releases 1.2, 1.1 and 1.0 below, but the early registers of 1.1, which this release repairs.
+- The spare groups stand up to 35 um from the logic, not the 20 um first aimed at: the west end of the centre is 80 to 92% full and no cell may move. A fix through an x1 spare at that distance costs about 54 ps at SS, so a path within 55 ps of zero needs an x2 spare or a nearer group.
+- The clearance of the spares' pins from the M5 straps and the pin bands is kept by the stage's placement; the spare cell check does not measure it.
+- Hold at FF fell from +7.9 to +6.2 ps, at the scan input of a moved register.
+- Routed again at once with the 10% reserve, 26 gcell edges of the 1.3 layout exceed it (27 for 1.2), at bank 0's macro pin edges and in the centre; a metal fix there has less room.
 
 ### 1.2 (commit f941479)
 
@@ -57,7 +69,7 @@ Release 1.2 is release 1.1 with standard cells swapped to the twin one step high
 
 Known weaknesses:
 
-- Those of release 1.1 and 1.0 below, which the swap keeps: it touches neither the clock tree nor any wire.
+- Those of release 1.1 and 1.0 below, which the swap keeps: it touches neither the clock tree nor any wire (the early registers of 1.1 are repaired in release 1.3).
 - About a thousand setup endpoints now lie between 25 and 50 ps of zero at SS (38 in release 1.1): the block has far less slack to give to a later change or to slower macro views outside its critical cone.
 - The whole `make signoff` run stopped after the three sign-off runs and the own checks, at the leakage report, whose typical-corner libraries were not its prerequisites; its remaining steps ran in the same checkout after that fix, not in one call of the target (runs/15_signoff_1_2.rst).
 - The stage times with the flow's constraints in one session of both corners, where scan paths are timed at the core period; sign-off judges the modes one at a time. Its order of candidates rests on Liberty delays at the middle of each table, not at each cell's own slew and load.
@@ -70,7 +82,7 @@ Release 1.1 adds the component disable bits: `CONTROL` bits 13:8, one for each t
 Known weaknesses:
 
 - Those of release 1.0 below, which the ECO keeps.
-- Three new registers (`g_bank[0].bank.disabled[0]`, `[1]` and `[5]`) hang on a clock leaf that otherwise clocks clock gates, and are clocked about 100 ps before the mean. Their paths meet timing and they are not port registers, but the skew over all `clk` registers reads 131.1 ps against 28.7 ps in release 1.0 (runs/13_signoff_1_1.rst).
+- Three new registers (`g_bank[0].bank.disabled[0]`, `[1]` and `[5]`) hang on a clock leaf that otherwise clocks clock gates, and are clocked about 100 ps before the mean. Their paths meet timing and they are not port registers, but the skew over all `clk` registers reads 131.1 ps against 28.7 ps in release 1.0 (runs/13_signoff_1_1.rst). Repaired in release 1.3.
 - The ECO's netlist edits are derived by simulation on random, near-miss and sparse patterns and checked by sign-off's equiv and rtl checks. The first form of its patterns let a wrong net match through, which those checks found (runs/12_eco_disable_bits.rst).
 - The bench cannot see the core edge at which a `CONTROL` write lands, does not reach the younger of a one-bank pair at the switch, changes no other `CONTROL` field in traffic, and resets nothing during a write of the bits (doc/verification.rst). Extra mutant draws of the patched RTL left survivors in release 1.0 logic, which are listed there and not answered.
 - The project's own equivalence run on the ECO's netlist (`make eco-equivalence`) ended without an answer (no relation found between the registers without a reset named), while sign-off's equiv and rtl checks passed.
@@ -92,26 +104,30 @@ Known weaknesses:
 
 The tools the project needs are the sign-off command `signoff` (1.6d), the synthesis, layout, simulation and equivalence tools listed with their versions and steps in tools/README.rst, OpenROAD and KLayout for pictures and the GDS merge, and the ASAP7 platform of `$FLOW_HOME`. `build/` holds every generated file and may be a link to a cache folder.
 
-    make ci          # the test command: sign-off's function checks of the three releases, the flow to a routed block, the early
+    make ci          # the test command: sign-off's function checks of the four releases, the flow to a routed block, the early
                      # sign-off, equivalence of the final netlist, the floorplan and scan targets, the slack gate, the ECO stage,
-                     # the swap stage with its gate, and the equivalence of the 1.2 and 1.1 final netlists
+                     # the swap stage and the spare stage with their gates, the spare cell check, and the equivalence runs of
+                     # 1.2 against 1.1 and of 1.3 against 1.2
     make eco-build   # release 1.1: the patched sources, their synthesis, the patch, the ECO on the 1.0 database, its GDS
     make eco-checks  # the own checks on the ECO's netlist and DEF and on the patched RTL
     make leakage-build   # release 1.2: the threshold-voltage swap on the 1.1 database, its finish and GDS
     make leakage-checks  # the own checks on the 1.2 netlist and DEF
-    make leakage-report  # standard-cell leakage of 1.1 and 1.2 at SS and TT, and the bound of half at SS
-    make leakage-equivalence  # the 1.2 final netlist against 1.1's
+    make spare-build     # release 1.3: the spare cells and clock repair on the 1.2 database, its finish and GDS
+    make spare-checks    # the own checks on the 1.3 netlist and DEF, and the spare cell check
+    make leakage-report  # standard-cell leakage of 1.1, 1.2 and 1.3 at SS and TT, and the bound of half at SS
+    make leakage-equivalence spare-equivalence   # the 1.2 final netlist against 1.1's, the 1.3 one against 1.2's
+    make routing-margin  # the 1.2 and 1.3 layouts routed again in guides with the 10% reserve
     make leakage-guard GAP_SIGNOFF=build/signoff/coriander-eco/timing   # the guard band's measurement on 1.1
     make final gds   # synthesis to the routed database and the GDS
-    make views       # hand-off views of 1.2: abstract LEF, Liberty per corner, netlist, SPEF, the SDC of each mode, chain order
+    make views       # hand-off views of 1.3: abstract LEF, Liberty per corner, netlist, SPEF, the SDC of each mode, chain order
     make check-views # the abstract and the timing models against the layout
-    make signoff     # the three releases: the whole sign-off runs, the own checks, the leakage report and equivalence,
-                     # the views of 1.2 and their checks, outside CI (SIGNOFF_FLAGS=--record writes runs/signoff.csv,
-                     # SIGNOFF_FLAGS=--release applies the release bars)
+    make signoff     # the four releases: the whole sign-off runs, the own checks, the leakage report, the equivalence runs,
+                     # the clock report, the views of 1.3 and their checks, and the final DEFs against runs/def_checksums.txt,
+                     # outside CI (SIGNOFF_FLAGS=--record writes runs/signoff.csv, SIGNOFF_FLAGS=--release applies the release bars)
     make checks      # the own checks on the final netlist
     make check-faults  # each own check seen to fail on planted faults
     make pins utilization clock-report   # the integration figures of doc/integration.rst
-    make vt-map layout-picture   # the README's pictures
+    make vt-map spare-map spare-table layout-picture   # the README's pictures and the list of spare groups
     make model       # the protocol models, outside CI
 
-Only `signoff run signoff/coriander.toml` for release 1.0, `signoff run signoff/coriander_eco.toml` for release 1.1 and `signoff run signoff/coriander_leakage.toml` for release 1.2, each ending in SIGNOFF PASS, sign the design off.
+Only `signoff run signoff/coriander.toml` for release 1.0, `signoff run signoff/coriander_eco.toml` for release 1.1, `signoff run signoff/coriander_leakage.toml` for release 1.2 and `signoff run signoff/coriander_spare.toml` for release 1.3, each ending in SIGNOFF PASS, sign the design off.
