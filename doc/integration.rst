@@ -104,7 +104,7 @@ Each bump feeds the straps of its net under its 16 um landing, at the centre of 
 
 Sign-off's power check takes its activity from the testbench's workload run (4,618 ns in functional mode) and its cells at the typical corner. The activity comes from a simulation without cell delays, so glitch power is not included.
 
-The power and drop tables below are those of release 1.2, from the whole sign-off run of commit f941479 (runs/15_signoff_1_2.rst). The swap changes no cell's place or wire, so the drop moves only with the power: 2.40 mW less than release 1.1, most of it internal power of the slower RVT cells' gentler edges and 0.2 mW of leakage.
+The power and drop tables below are those of release 1.2, from the whole sign-off run of commit f941479 (runs/15_signoff_1_2.rst). The swap changes no cell's place or wire, so the drop moves only with the power: 2.40 mW less than release 1.1, most of it internal power of the slower RVT cells' gentler edges and 0.2 mW of leakage. Release 1.3 gave 95.25 mW (0.003 mW more, the spares' leakage) and the same drop, 1.45% on VDD and 1.53% on VSS, in the whole run of commit 357ca89 (runs/17_signoff_1_3.rst), since its spares never switch.
 
 .. list-table:: Power at the workload of release 1.2, from sign-off's power check in the whole run of commit f941479 (runs/15_signoff_1_2.rst)
    :header-rows: 1
@@ -210,7 +210,7 @@ Hand-off files
      - the chain order
      - ``final``, ``views``
 
-The hand-off files of release 1.2 are in build/coriander_leakage (the LEF is build/coriander_leakage/views/coriander.lef), built from the 1.2 layout with the Liberty of all three flavours. ``make check-views`` holds the abstract and the timing models to the layout that they stand for (doc/checks.rst). In the whole run of commit f941479 (runs/15_signoff_1_2.rst), the abstract check passed on all 726 pins and 4,598,299 routed shapes, and the timing models passed at SS, FF and TT against flat timing, each carrying its standard-cell leakage. The abstract is the same as release 1.1's, since no wire or pin changed.
+The hand-off files of release 1.3 are in build/coriander_spare (the LEF is build/coriander_spare/views/coriander.lef), built from the 1.3 layout with the Liberty of all three flavours. ``make check-views`` holds the abstract and the timing models to the layout that they stand for (doc/checks.rst). In the whole run of commit 357ca89 (runs/17_signoff_1_3.rst), the abstract check passed on all 726 pins and 4,606,253 routed shapes, and the timing models passed at SS, FF and TT against flat timing (largest difference 2.20 ps), each carrying its standard-cell leakage. The pins and the outline are those of release 1.0; the spare stage changed wires inside the block only.
 
 The mode constraints name pins inside the block and serve flat timing with the netlist and its parasitics. They are in ps and fF, the units of the kit's Liberty. The timing views are written one corner to a session, from the functional constraints without their driving cells, and serve timing of the block as one cell. The GDS holds no layout of the macros, which must be merged from the memories' source for the chip.
 
@@ -222,7 +222,7 @@ Estimates
 The macros have one timing view, a typical one, which is used at all corners with a 10% derate on either side. The following figures rest on it and are estimates:
 
 * the setup and hold slack of the paths that start or end at a macro, at all corners, and the minimum period of the macros' clock pins,
-* the power (95.25 mW in the whole run of commit f941479) and the static drop, which also take the specification's macro power,
+* the power (95.25 mW in the whole run of commit 357ca89) and the static drop, which also take the specification's macro power,
 * the arcs of the timing views wherever a macro lies on them.
 
 The port budgets, the clock latencies and the scan and reset figures do not rest on the macros' timing. The macros enter them only through the capacitance of their pins.
@@ -232,4 +232,4 @@ Not checked
 
 The block has not yet been placed in a core, and the abstract, the timing views and the bump plan have not been used at a higher level. Orientations other than R0 have not been checked. The models' combinational arcs, minimum period, pulse widths, pin capacitances and transition limits are not compared with the layout.
 
-In the whole run of commit f941479 (runs/15_signoff_1_2.rst), sign-off's DRC of release 1.2, on the GDS merged with the layouts of all three flavours, ran its 258 rules and left out 111,971 markers of the rules that stock blocks break too, as for release 1.1 (112,040 for release 1.0). Its LVS traced the metal to the cells' pins without extracting devices, because the kit has no LVS deck. Both took the macros as black boxes with their LEF pins.
+In the whole run of commit 357ca89 (runs/17_signoff_1_3.rst), sign-off's DRC of release 1.3, on the GDS merged with the layouts of all three flavours, left out 112,060 markers of the rules that stock blocks break too (111,971 for release 1.2, 112,040 for release 1.0). Its LVS traced the metal to the cells' pins without extracting devices, because the kit has no LVS deck. Both took the macros as black boxes with their LEF pins.

@@ -143,7 +143,7 @@ Before and after
      - +0.73 ns
      - +0.73 ns
    * - setup endpoints within 25 and 50 ps at SS (func, capture and mbist, 37,459 endpoints)
-     - see runs/17
+     - 2 and 1,040 (runs/17)
      - 1 and 1,060
    * - power on the workload (TT)
      - 95.25 mW

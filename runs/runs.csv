@@ -35,3 +35,5 @@ swap trial 2 bulk and greedy,14_leakage_swap.rst,swap,,,,,0,14467.8,5.05,1.72,on
 whole sign-off f941479,15_signoff_1_2.rst,signoff,20.1,0,7.9,,0,14502,5.03,1.7,release 1.2 (coriander-leakage) SIGNOFF PASS: 29 checks; coriander 28 and coriander-eco 29 SIGNOFF PASS; own checks and view checks pass; leakage report after the prerequisite fix 1aa242d
 spare trial clock move without buffers,16_spare_cells.rst,spare,-53.8,-4674,,,0,14526.2,5.01,1.7,three registers moved to ordinary leaves; router's setup repair added no buffer on release cells; stage timing
 spare trial 46 groups and five buffers,16_spare_cells.rst,spare,20.1,0,6.2,26,0,14562.9,5.01,1.7,46 spare groups within 35 um of every logic cell; trial sign-off of the working build of 59d372a: all checks pass but frozen (two unmatched except patterns) and record (no row yet)
+whole sign-off 357ca89,17_signoff_1_3.rst,signoff,20.1,0,6.2,,0,14562.9,5.01,1.7,release 1.3 (coriander-spare) SIGNOFF PASS: 29 checks; coriander 28 and coriander-eco and coriander-leakage 29 each SIGNOFF PASS; own checks spare check leakage report equivalence views and DEF checksums pass; make signoff in one call 142 min
+release run 357ca89,17_signoff_1_3.rst,signoff,20.1,0,6.2,,0,14562.9,5.01,1.7,SIGNOFF PASS with --release: 30 checks; 22 of 22 items passed

@@ -59,3 +59,23 @@ coriander-leakage,setup_slack_ns,0.020069
 coriander-leakage,synth_cells,71166
 coriander-leakage,timed_endpoints,150614
 coriander-leakage,wire_length_um,1.11589e+06
+coriander-spare,bench_cycles,4800
+coriander-spare,bench_mbist_cycles,1398
+coriander-spare,bench_prediction_latency_cycles,5
+coriander-spare,bench_predictions_per_cycle,2
+coriander-spare,bench_squash_latency_cycles,3
+coriander-spare,bench_updates_per_cycle,2
+coriander-spare,bench_verifications_per_cycle,2
+coriander-spare,cell_area_um2,14562.9
+coriander-spare,core_area_um2,32152.2
+coriander-spare,die_area_um2,34249.4
+coriander-spare,excepted_endpoints,9482
+coriander-spare,exceptions,23
+coriander-spare,hold_slack_ns,0.006194
+coriander-spare,max_delays_ns,30.909
+coriander-spare,period_ns,0.909
+coriander-spare,power_mw,95.2523
+coriander-spare,setup_slack_ns,0.020073
+coriander-spare,synth_cells,71166
+coriander-spare,timed_endpoints,150614
+coriander-spare,wire_length_um,1.11626e+06

@@ -17,9 +17,9 @@ The specification is doc/spec.rst (algorithm, pipelines, clocks, test), doc/inte
 
 ## Status
 
-Signed off, release 1.3. The whole sign-off run of commit 357ca89, made by `make signoff SIGNOFF_FLAGS=--record` in one call from a clean checkout with build/ linked to an empty cache folder, rebuilt release 1.0 to GDS, applied the ECO of release 1.1, the swap of release 1.2 and the spare stage of release 1.3, and ended in SIGNOFF PASS for all four configurations: `signoff/coriander.toml`, `signoff/coriander_eco.toml`, `signoff/coriander_leakage.toml` and `signoff/coriander_spare.toml`, with the own checks passing on the four netlists and DEFs, the spare cell check, the leakage report (1.3's standard cells leak 26.0% of 1.1's at SS), the equivalence runs of 1.2 against 1.1 and of 1.3 against 1.2, the clock report, the views of the 1.3 layout and both view checks, and the final DEFs equal byte for byte to the checksums of runs/def_checksums.txt (runs/17_signoff_1_3.rst). The release run of the 1.3 configuration, `signoff run signoff/coriander_spare.toml --release` in the same checkout on the same build, ended in SIGNOFF PASS with nothing open, its record check finding the recorded figures again. signoff/pending is empty. runs/signoff.csv holds the recorded figures of all four configurations. The table and the pictures come from that run and that commit.
+Signed off, release 1.3. The whole sign-off run of commit 357ca89, made by `make signoff SIGNOFF_FLAGS=--record` in one call from a clean checkout with build/ linked to an empty cache folder, rebuilt release 1.0 to GDS, applied the ECO of release 1.1, the swap of release 1.2 and the spare stage of release 1.3, and ended in SIGNOFF PASS for all four configurations: `signoff/coriander.toml` (28 checks), `signoff/coriander_eco.toml` (29), `signoff/coriander_leakage.toml` (29) and `signoff/coriander_spare.toml` (29), with the own checks passing on the four netlists and DEFs, the spare cell check, the leakage report (1.3's standard cells leak 26.0% of 1.1's at SS), the equivalence runs of 1.2 against 1.1 and of 1.3 against 1.2, the clock report, the views of the 1.3 layout and both view checks, and the final DEFs equal byte for byte to the checksums of runs/def_checksums.txt (runs/17_signoff_1_3.rst). The target took 142 minutes and needed no step by hand. The release run of the 1.3 configuration, `signoff run signoff/coriander_spare.toml --release` in the same checkout on the same build, ended in SIGNOFF PASS with 30 checks passed and nothing open, its record check finding the recorded figures again. signoff/pending is empty. runs/signoff.csv holds the recorded figures of all four configurations. The table and the pictures come from that run and that commit.
 
-CI (.ci/run, which calls `make ci`) runs the function checks of all four configurations (the lock and design checks of 1.2 and 1.3, whose design and bench are release 1.1's, which run once), the 1.0 flow through detailed routing with its gates, the ECO stage on that routed database, the swap stage on the ECO's and the spare stage on the swap's, each with the gate on slack and router violations, the spare cell check and the equivalence runs of 1.2 against 1.1 and 1.3 against 1.2. CI_RESULT
+CI (.ci/run, which calls `make ci`) runs the function checks of all four configurations (the lock and design checks of 1.2 and 1.3, whose design and bench are release 1.1's, which run once), the 1.0 flow through detailed routing with its gates, the ECO stage on that routed database, the swap stage on the ECO's and the spare stage on the swap's, each with the gate on slack and router violations, the spare cell check and the equivalence runs of 1.2 against 1.1 and 1.3 against 1.2. It passed from a fresh clone of 357ca89 with an empty HOME in 26.6 minutes, while the whole sign-off run shared the machine's cores, so the spare stage runs in CI as well as in `make signoff`.
 
 Open, and listed with the releases below: the routing margin aim of release 1.0 (gcell edges over the 10% reserve, runs/08_routing_margin.rst; 26 when the 1.3 layout is routed again at once, runs/16_spare_cells.rst), and the project's own equivalence run on the 1.1 netlist against the patched RTL, which ends with no answer. The three early-clocked registers of release 1.1 are repaired in release 1.3.
 
@@ -27,7 +27,7 @@ Open, and listed with the releases below: the routing margin aim of release 1.0 
 |---|---|---|---|---|---|
 | core clock 1.1 GHz at SS, 5% OCV, 27 ps setup and 8 ps hold uncertainty; 1.3: setup at SS not below 1.1's +18.4 ps, hold at FF not below 0 | setup +20.1 ps (func, capture, mbist at SS), hold +6.2 ps (at FF) | +20.1 ps, +7.9 ps | +18.4 ps, +5.1 ps | +34.5 ps, +4.6 ps | runs/17_signoff_1_3.rst, 357ca89 |
 | every mode closes: func, shift at 10 ns, capture, mbist | all four at SS and FF; shift setup +0.73 ns, hold +6.2 ps | shift +0.73 ns, +7.9 ps | +0.79 ns, +5.9 ps | hold +8.4 ps | runs/17, 357ca89 |
-| setup endpoints near zero at SS, recorded (func, capture and mbist) | 1 within 25 ps, 1,060 within 50 ps, of 37,459 | 1 and 1,040 | 2 and 38 | | runs/17, 357ca89 |
+| setup endpoints near zero at SS, recorded (func, capture and mbist) | 1 within 25 ps, 1,060 within 50 ps, of 37,459 | 2 and 1,040 | 2 and 38 | | runs/17, 357ca89 |
 | 1.3: spare groups all placed, every logic cell within the plan's distance (35 um), none on a chain | 46 full groups of 11 cells (506), every logic cell within 33.5 um, no spare on a chain | | | | own check spare cells, 357ca89 |
 | 1.3: the three early registers within 20 ps of the mean latency of `clk` at SS, skew of all `clk` registers at most 40 ps, port registers within 12.9 ps of the mean | within 2 ps (stage's timing); skew 32.1 ps (`make clock-report`), 28.5 ps (sign-off); port registers within 12.8 ps (sign-off) | 131.0 ps, 12.9 ps | 131.1 ps, 12.8 ps | 32.0 ps | runs/16, runs/17, 357ca89 |
 | standard-cell leakage at SS (0.63 V, 100 C) at most half of 1.1's | 0.4296 mW, 26.0% of 1.1's 1.6534 mW (TT: 0.0445 mW, 21.7%), spares and ties included | 0.4236 mW, 25.6% | 1.6534 mW | | own check leakage report, runs/17, 357ca89 |
