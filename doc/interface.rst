@@ -278,7 +278,7 @@ The register port is a four-phase handshake on ``reg_clk``. The requester raises
      - ``CONTROL``
      - read/write
      - ``32'h0000_0081``
-     - bit 0 enable, bits 7:4 accuracy threshold, bits 13:8 component disable (bit 7+c for component c, from release 1.1); other bits read 0
+     - bit 0 enable, bits 7:4 accuracy threshold, bits 13:8 component disable (bit 7+c for component c, from release 1.1), bit 14 allocation disable (from release 1.4); other bits read 0
    * - 3
      - ``STATUS``
      - read
@@ -300,6 +300,8 @@ Writes to ``STATUS`` and ``SQUASHES`` are ignored. A probability byte p means th
 A write takes effect in the core domain before ``reg_ack`` rises, so the next access sees it. A read returns the register as it was when the core domain performed the access.
 
 The component disable bits in ``CONTROL`` (release 1.1) make a lookup treat the components that they name as missing: such a component never hits, never provides a prediction and is never chosen for allocation, as the specification describes. A load accepted before ``reg_req`` rises for the write uses the old bits, and a load accepted after ``reg_ack`` has risen uses the new bits. In between, the order is free with one restriction: for each field of ``CONTROL`` there is one load, in request order, from which every load uses the new value. The younger of a pair of loads of one bank can be that load while the older uses the old value. The prediction, squash and training of each load follow the values that it used. Loads already tracked when the bits change train as their lookup recorded. A write of the bits is performed without waiting for lookups in flight.
+
+The allocation disable bit in ``CONTROL`` (release 1.4) stops training from taking new entries: while it is set a retire allocates in no component and decays no usefulness, and trains everything else as before. Performance validation can set it to run a workload on a fixed set of entries. A retire accepted before ``reg_req`` rises for the write uses the old value, and a retire accepted after ``reg_ack`` has risen uses the new value. In between, the order is free with one restriction: there is one retire, in acceptance order, from which every retire uses the new value, and both retires accepted at one edge use the same value. Like the other fields, the bit resets to 0 with the core reset only, is kept through ``reg_rst_n``, and reads back as written.
 
 Resets
 ------

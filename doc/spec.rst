@@ -140,6 +140,13 @@ On a mismatch, or with no provider, the allocation target is trained:
 * When it is not marked for decay, both its macros are written in full: the value macro with v, the tag macro with valid 1, the load's tag for the target component, confidence 0, usefulness 0 and a stride equal to the new stride (0 with no provider).
 * When it is marked for decay, its usefulness field alone is written with the snapshot's usefulness minus 1.
 
+Allocation disable
+~~~~~~~~~~~~~~~~~~
+
+Allocation is disabled while ``CONTROL`` bit 14 is set (release 1.4). A retire then trains no allocation target: it requests no allocation and no decay, so no entry is taken or has its usefulness lowered, and no such request is written or counted as dropped. Everything else trains as before: the provider's value, stride, confidence and usefulness, the confidence clear on a mismatch, the blacklist and the accuracy counters. The bit resets to 0 with the core reset, and with the bit at 0 the block behaves exactly as release 1.3. Lookups are not affected, so the snapshot still records an allocation target and its decay mark.
+
+The trainer reads the bit as held in update cycle 2, where the allocation request is decided. A write to ``CONTROL`` that the core side performs at edge n applies to every retire accepted at edge n-1 or later, and a retire accepted at edge n-2 or earlier uses the old value. Both lanes of one edge use the same value.
+
 With a provider, the accuracy counter at the load's accuracy index is incremented (saturating at 15) on a match and halved on a mismatch, at the edge that ends update cycle 2. Lane 0 is applied before lane 1 when both name one counter, and both lanes' forward probabilities use the counters as they were before that edge.
 
 With a provider, the blacklist is trained. When it hit, its counter is raised by 4 (saturating at 15) on a mismatch and lowered by 1 (saturating at 0) on a match. When it missed and the values differed, the victim way's entry is written with valid 1, the load's blacklist tag and a counter of 4. Both copies of the way are written, with the half of the word that the index selects.
