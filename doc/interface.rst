@@ -299,9 +299,9 @@ Writes to ``STATUS`` and ``SQUASHES`` are ignored. A probability byte p means th
 
 A write takes effect in the core domain before ``reg_ack`` rises, so the next access sees it. A read returns the register as it was when the core domain performed the access.
 
-The component disable bits in ``CONTROL`` (release 1.1) make a lookup treat the components that they name as missing: such a component never hits, never provides a prediction and is never chosen for allocation, as the specification describes. A load accepted before ``reg_req`` rises for the write uses the old bits, and a load accepted after ``reg_ack`` has risen uses the new bits. In between, the order is free with one restriction: for each field of ``CONTROL`` there is one load, in request order, from which every load uses the new value. The younger of a pair of loads of one bank can be that load while the older uses the old value. The prediction, squash and training of each load follow the values that it used. Loads already tracked when the bits change train as their lookup recorded. A write of the bits is performed without waiting for lookups in flight.
+The component disable bits in ``CONTROL`` (release 1.1) make a lookup treat the components that they name as missing: such a component never hits, never provides a prediction and is never chosen for allocation, as the specification describes. A load accepted before ``reg_req`` rises for the write uses the old bits, and a load accepted after ``reg_ack`` has risen uses the new bits. In between, the order is free with one restriction: for each field of ``CONTROL`` that a lookup samples (bit 0 and bits 13:4) there is one load, in request order, from which every load uses the new value. The younger of a pair of loads of one bank can be that load while the older uses the old value. The prediction, squash and training of each load follow the values that it used. Loads already tracked when the bits change train as their lookup recorded. A write of the bits is performed without waiting for lookups in flight.
 
-The allocation disable bit in ``CONTROL`` (release 1.4) stops training from taking new entries: while it is set a retire allocates in no component and decays no usefulness, and trains everything else as before. Performance validation can set it to run a workload on a fixed set of entries. A retire accepted before ``reg_req`` rises for the write uses the old value, and a retire accepted after ``reg_ack`` has risen uses the new value. In between, the order is free with one restriction: there is one retire, in acceptance order, from which every retire uses the new value, and both retires accepted at one edge use the same value. Like the other fields, the bit resets to 0 with the core reset only, is kept through ``reg_rst_n``, and reads back as written.
+The allocation disable bit in ``CONTROL`` (release 1.4) stops the six tagged components from taking new entries: while it is set a retire allocates in no component and decays no allocation target, while the provider's usefulness is still raised and lowered as before, the blacklist still takes victims and the accuracy table still trains. Performance validation can set it to run a workload on a fixed set of entries. The bit is sampled by the retire, not by the lookup, so a load looked up before the write uses the value current at its retire. A retire accepted before ``reg_req`` rises for the write uses the old value, and a retire accepted after ``reg_ack`` has risen uses the new value. In between, the order is free with one restriction: there is one retire, in acceptance order, from which every retire uses the new value, and both retires accepted at one edge use the same value. For a write abandoned by ``reg_rst_n``, the window closes when the first access after the release is acknowledged, there is still at most one such retire, and a read of ``CONTROL`` shows whether the write was performed. Like the other fields, the bit resets to 0 with the core reset only, is kept through ``reg_rst_n``, and reads back as written.
 
 Resets
 ------

@@ -143,7 +143,7 @@ On a mismatch, or with no provider, the allocation target is trained:
 Allocation disable
 ~~~~~~~~~~~~~~~~~~
 
-Allocation is disabled while ``CONTROL`` bit 14 is set (release 1.4). A retire then trains no allocation target: it requests no allocation and no decay, so no entry is taken or has its usefulness lowered, and no such request is written or counted as dropped. Everything else trains as before: the provider's value, stride, confidence and usefulness, the confidence clear on a mismatch, the blacklist and the accuracy counters. The bit resets to 0 with the core reset, and with the bit at 0 the block behaves exactly as release 1.3. Lookups are not affected, so the snapshot still records an allocation target and its decay mark.
+Allocation is disabled while ``CONTROL`` bit 14 is set (release 1.4). A retire then trains no allocation target: it requests no allocation and no decay, so no entry is allocated and no allocation target has its usefulness lowered, and no such request is written or counted as dropped. Everything else trains as before: the provider's value, stride, confidence and usefulness, the confidence clear on a mismatch, the blacklist and the accuracy counters. The bit resets to 0 with the core reset, and with the bit at 0 the block behaves exactly as release 1.3. The blacklist still takes a victim way on a miss. Lookups are not affected, so the snapshot still records an allocation target and its decay mark, and a load looked up while the bit was set still allocates if the bit is clear when it retires.
 
 The trainer reads the bit as held in update cycle 2, where the allocation request is decided. A write to ``CONTROL`` that the core side performs at edge n applies to every retire accepted at edge n-1 or later, and a retire accepted at edge n-2 or earlier uses the old value. Both lanes of one edge use the same value.
 
