@@ -35,6 +35,8 @@ SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
 include eco/eco.mk
 include eco/vt_swap.mk
 include eco/spare.mk
+include eco/metal.mk
+include flow/integration.mk
 
 .PHONY: all synth floorplan pdn place scan cts groute route eco final gds views layout-picture picture model bench early early-netlist equivalence macro-views clean FORCE
 
