@@ -37,3 +37,68 @@ $(METAL_SYNTH_NETLIST): $(METAL_DIR)/stamps/synth.sha
 # the 1.4 configuration's function checks, as CI runs them
 metal-function: metal-sources
 	signoff run $(METAL_CONFIG) --only lock,design,bench --out build/signoff-ci-metal
+
+# the edit list: the difference of the 1.4 netlist from 1.3's final one,
+# mapped onto the spare cells of 1.3 (doc/layout.rst, Allocation disable by metal ECO)
+METAL_SLOW_LIB_FILES = $(SPARE_SLOW_LIB_FILES)
+METAL_FAST_LIB_FILES = $(SPARE_FAST_LIB_FILES)
+METAL_EDITS = $(METAL_DIR)/edits.txt
+export METAL_REACH_UM = 100
+
+.PHONY: metal-edits metal-layout metal-final metal-gds metal-build
+
+metal-edits: $(METAL_EDITS)
+
+$(METAL_DIR)/stamps/edits.sha: $(METAL_SYNTH_NETLIST) $(SPARE_DIR)/6_final.v $(SPARE_DIR)/6_final.def $(SPARE_CHAINS) \
+  $(ROOT)/eco/metal_edits.py $(ROOT)/eco/cones.py $(METAL_SLOW_LIB_FILES) FORCE
+	@$(call update_stamp,$(METAL_REACH_UM))
+
+$(METAL_EDITS): $(METAL_DIR)/stamps/edits.sha
+	mkdir -p $(METAL_DIR)/logs
+	python3 $(ROOT)/eco/metal_edits.py --old $(SPARE_DIR)/6_final.v --new $(METAL_SYNTH_NETLIST) --def $(SPARE_DIR)/6_final.def \
+	  --sites $(SPARE_DIR)/spare_sites.txt --chains $(SPARE_CHAINS) --liberty $(METAL_SLOW_LIB_FILES) --reach $(METAL_REACH_UM) \
+	  -o $@.new 2>&1 | tee $(METAL_DIR)/logs/edits.log
+	mv $@.new $@
+
+# the stage on 1.3's final database: the list applied, the changed nets routed
+metal-layout: $(METAL_DIR)/5_7_metal.odb
+
+$(METAL_DIR)/stamps/metal.sha: $(METAL_EDITS) $(SPARE_FINAL_DB) $(SPARE_DIR)/6_final.spef $(ROOT)/eco/metal.tcl \
+  $(SCRIPT_DIR)/timing.tcl $(SDC_SOURCES) $(ROOT)/flow/config.mk $(METAL_SLOW_LIB_FILES) $(METAL_FAST_LIB_FILES) FORCE
+	@$(call update_stamp,)
+
+$(METAL_DIR)/5_7_metal.odb: $(METAL_DIR)/stamps/metal.sha
+	mkdir -p $(METAL_DIR)/logs $(METAL_DIR)/reports
+	INPUT_DB=$(SPARE_FINAL_DB) INPUT_SPEF=$(SPARE_DIR)/6_final.spef OUTPUT_DB=$@ OUTPUT_SPEF=$(METAL_DIR)/5_7_metal.spef \
+	  METAL_EDITS=$(METAL_EDITS) REPORT_DIR=$(METAL_DIR)/reports SCRIPT_DIR=$(SCRIPT_DIR) \
+	  METAL_SLOW_LIB_FILES="$(METAL_SLOW_LIB_FILES)" METAL_FAST_LIB_FILES="$(METAL_FAST_LIB_FILES)" \
+	  $(route) $(ROOT)/eco/metal.tcl 2>&1 | tee $(METAL_DIR)/logs/5_7_metal.log
+
+# the release's own finish
+METAL_FINAL_DB = $(METAL_DIR)/6_final.odb
+METAL_FINAL_OUTPUTS = $(addprefix $(METAL_DIR)/6_final.,def v spef)
+METAL_CHAINS = $(METAL_DIR)/scan_chains.txt
+METAL_GDS = $(METAL_DIR)/6_final.gds
+
+metal-final: $(METAL_FINAL_DB) $(METAL_FINAL_OUTPUTS)
+
+$(METAL_DIR)/stamps/final.sha: $(METAL_DIR)/5_7_metal.odb $(SCRIPT_DIR)/final.tcl $(STAGE_SCRIPTS) $(SDC_SOURCES) $(ROOT)/flow/config.mk FORCE
+	@$(call update_stamp,)
+
+$(METAL_FINAL_DB): $(METAL_DIR)/stamps/final.sha
+	INPUT_DB=$(METAL_DIR)/5_7_metal.odb OUTPUT_DB=$@ OUTPUT_DEF=$(METAL_DIR)/6_final.def OUTPUT_VERILOG=$(METAL_DIR)/6_final.v \
+	  OUTPUT_SPEF=$(METAL_DIR)/6_final.spef SCAN_CHAINS=$(METAL_CHAINS) REPORT_DIR=$(METAL_DIR)/reports \
+	  SLOW_LIB_FILES="$(METAL_SLOW_LIB_FILES)" FAST_LIB_FILES="$(METAL_FAST_LIB_FILES)" \
+	  $(route) $(SCRIPT_DIR)/final.tcl 2>&1 | tee $(METAL_DIR)/logs/6_final.log
+
+$(METAL_FINAL_OUTPUTS) $(METAL_CHAINS): $(METAL_FINAL_DB)
+	test -f $@
+
+metal-gds: $(METAL_GDS)
+
+$(METAL_GDS): $(METAL_DIR)/6_final.def $(SCRIPT_DIR)/gds.py
+	$(PYTHON_EXE) $(SCRIPT_DIR)/gds.py --def $< --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) \
+	  --gds $(GDS_FILES) --allow-empty '$(GDS_ALLOW_EMPTY)' --top $(DESIGN_NAME) -o $(@:.gds=.part.gds) 2>&1 | tee $(METAL_DIR)/logs/6_gds.log
+	mv $(@:.gds=.part.gds) $@
+
+metal-build: metal-final metal-gds

@@ -14,7 +14,7 @@ gds = "build/coriander_metal/6_final.gds"
 start = "build/coriander_spare/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 reason = "release 1.3 held in its base layers; the spare flop that becomes the allocation disable register leaves its tie net for an ordinary leaf of the clk tree, which makes it a new clock tree sink"
-except = ["spare_x110_y018_flop"]
+except = ["spare_x394_y016_flop"]
 
 # a metal-only change: no cell added, removed, moved or resized
 [[goal]]
