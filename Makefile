@@ -37,6 +37,7 @@ include eco/vt_swap.mk
 include eco/spare.mk
 include eco/metal.mk
 include flow/integration.mk
+include eco/metal_checks.mk
 
 .PHONY: all synth floorplan pdn place scan cts groute route eco final gds views layout-picture picture model bench early early-netlist equivalence macro-views clean FORCE
 
@@ -382,7 +383,7 @@ PORT_LOAD = 10
 
 .PHONY: check-views check-abstract-lef check-timing-model check-views-faults
 
-check-views: check-abstract-lef check-timing-model
+check-views: check-abstract-lef check-timing-model check-integration-notes
 
 check-abstract-lef:
 	python3 $(CHECKS)/abstract_lef.py --lef $(VIEW_DIR)/$(DESIGN_NAME).lef --def $(HANDOFF_DEF) --tech-lef $(TECH_LEF) \
@@ -401,6 +402,7 @@ check-timing-model-%:
 check-views-faults:
 	HANDOFF_DEF=$(HANDOFF_DEF) VIEW_DIR=$(VIEW_DIR) sh tests/cases/abstract_lef_faults.sh
 	VIEW_DIR=$(VIEW_DIR) CHECK_DIR=$(HANDOFF_CHECK_DIR) sh tests/cases/timing_model_faults.sh
+	$(MAKE) check-integration-notes-faults
 
 # equivalence of the final netlist and the RTL
 equivalence-final: $(FINAL_NETLIST)

@@ -86,6 +86,21 @@ Two further checks hold the hand-off views, which ``make views`` builds from the
 
 The timing model keeps the constraints' 5% derates in its setup and hold figures but not in its delay arcs, and the flat timing follows the same split. The level above must apply its own derate to the model's delay arcs. Constraints are compared at zero input slew, a point of the table, and output delays at the neighbours' load of 10 fF, which the table interpolates to within 1.4 ps. The setup figures of ``rst_n`` and ``reg_rst_n`` are not compared, because they are bounded by ``set_max_delay -ignore_clock_latency``, which no timing model carries. Neither are combinational arcs, the minimum period, pulse widths, pin capacitances or transition limits.
 
+The integration notes (Coriander-VP integration) take their clock latency, scan chain and port slack tables from include files in doc/generated/, which ``make integration-tables`` writes from the hand-off layout's clock reports, its chain order file and a passing sign-off run on its DEF. One more check holds the notes to what the hand-off needs, and ``make check-views`` runs it with the two above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 22 34
+
+   * - make target
+     - what it runs
+     - figure
+     - pass rule
+   * - ``check-integration-notes``
+     - ``integration_notes.py``: the notes with their include files in place, sections found by their underlines
+     - sections with their lines of text, include files, rows of the clock latency and chain tables
+     - every include file is read as UTF-8, the 13 sections from Outline to Hand-off files are each there once and hold text beyond comments, and the clock latency table in Clocks and the chain table in Scan chains each have a row
+
 Release 1.2 adds two checks of its own, which ``make signoff`` runs after the 1.2 sign-off run, and runs the five checks above on the 1.2 netlist, DEF and chain order in build/coriander_leakage (``make leakage-checks``, with the cell models of all three flavours).
 
 .. list-table::
@@ -164,3 +179,5 @@ Each check is seen to fail on planted faults by a script in ``tests/cases/``, wh
      - a pin moved by 0.1 um, a pin left out, the M3 obstruction taken out, a VDD strap missing from the supply pin, a pin of the DEF turned by 90 degrees, a DEF cut off before its nets
    * - ``timing_model_faults.sh``
      - the setup constraint of ``lsu_valid[0]`` 20 ps short, the hold arc of ``reg_req`` taken out, the fast model handed over as the slow one, a model cut off halfway, no routed database to time
+   * - ``integration_notes_faults.sh``
+     - each of the 13 sections cut out in turn, a section left with its heading only, the chain table's include file deleted, the chain table with its header row only, the clock table's include file cut to its comment, an include file that is not text, no notes; the unchanged notes must pass

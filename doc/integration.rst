@@ -5,7 +5,7 @@ Coriander-VP is delivered to the core as one hard block, ``coriander``, a 5:1 st
 
 This document describes release 1.3, the layout of commit 357ca89. Release 1.3 is release 1.2 with 46 groups of spare cells in free sites, for later fixes by a change of metal and vias alone (Spare cells below), and with three registers moved from a clock leaf of clock gates to an ordinary leaf, with five buffers on the paths that the move made late (doc/layout.rst, Spare cells and clock repair, and runs/16_spare_cells.rst). No cell of release 1.2 moved, was removed or changed master, and the function is 1.1's. Release 1.2, the layout of commit f941479, is release 1.1 with standard cells swapped to a higher threshold voltage (SLVT to LVT, LVT to RVT) on 1.1's final database, to cut leakage; no cell, net, wire or via changed (doc/layout.rst, Leakage recovery, and runs/14_leakage_swap.rst). Release 1.1, the ECO layout of commit f714c4f, added the component disable bits to the ``CONTROL`` register (bits 13:8, reset value 0), which are specified in doc/spec.rst (Component disable) and doc/interface.rst. With the six bits at 0 the block behaves as release 1.0. The bits were added as a functional ECO on the routed database of release 1.0, the signed-off layout of commit 2a11cbf (runs/11_signoff.rst), and the ECO is recorded in runs/12_eco_disable_bits.rst.
 
-Sign-off's frozen check of the ECO configuration (signoff/coriander_eco.toml) held the ports, the pins, their order and the outline to the final DEF of release 1.0 and found no change, that of release 1.2 (signoff/coriander_leakage.toml) held them, the placement, the clock tree, the logic and every routing and via layer to the final DEF of release 1.1, and that of release 1.3 (signoff/coriander_spare.toml) held the ports, pins, pin order, outline, placement, logic and clock tree to the final DEF of release 1.2, but for the spares and the three moved registers. The outline, the pin table, the supply pins, the bump plan, the clock tree's cells and the scan chains therefore hold for all four releases. The power, drop, leakage and timing figures below were measured on the 1.3 layout in build/coriander_spare, each by the script or sign-off check named with it; other figures name the layout they were taken on. The scripts are run again on each new layout (``make pins``, ``make utilization``, ``make clock-report``, ``make views``, ``make check-views``, ``make checks`` and, for 1.3, ``make spare-checks`` and ``make leakage-report``).
+Sign-off's frozen check of the ECO configuration (signoff/coriander_eco.toml) held the ports, the pins, their order and the outline to the final DEF of release 1.0 and found no change, that of release 1.2 (signoff/coriander_leakage.toml) held them, the placement, the clock tree, the logic and every routing and via layer to the final DEF of release 1.1, and that of release 1.3 (signoff/coriander_spare.toml) held the ports, pins, pin order, outline, placement, logic and clock tree to the final DEF of release 1.2, but for the spares and the three moved registers. The outline, the pin table, the supply pins, the bump plan, the clock tree's cells and the scan chains therefore hold for all four releases. The power, drop, leakage and timing figures below were measured on the 1.3 layout in build/coriander_spare, each by the script or sign-off check named with it; other figures name the layout they were taken on. The scripts are run again on each new layout (``make pins``, ``make utilization``, ``make clock-report``, ``make views``, ``make check-views``, ``make checks``, ``make integration-tables`` and, for 1.3, ``make spare-checks`` and ``make leakage-report``).
 
 Outline
 -------
@@ -166,6 +166,223 @@ The die's leakage budget is set at the hot corner. The block's standard cells le
      - 0.0445 mW, 21.7%
 
 The 506 spare cells of release 1.3 leak 5.8 uW at SS, and the five buffers of its clock repair 0.1 uW.
+
+Clocks
+------
+
+.. list-table:: Clock ports
+   :header-rows: 1
+   :widths: 12 28 26 34
+
+   * - port
+     - place
+     - period
+     - relation
+   * - ``clk``
+     - south edge, middle, M5
+     - 0.909 ns, 10 ns in shift
+     - 
+   * - ``reg_clk``
+     - east edge, M4
+     - 10 ns
+     - asynchronous to ``clk``, in phase with it in shift
+   * - ``tck``
+     - east edge, M4
+     - 20 ns, 10 ns in shift
+     - asynchronous to ``clk``, in phase with it in shift
+
+In the functional, capture and BIST modes the three clocks are asynchronous, and each crossing passes a synchronizer (Coriander-VP specification, Crossings). The mode constraints bound each crossing to one core period and check no hold across it, and the core's constraints should treat the three clocks in the same way. In shift the tester drives all three at 10 ns in phase, and the two chain crossings through lockup latches are timed as synchronous paths.
+
+Latency is the arrival of a register's active clock edge at its clock pin, taken from the clock port, midway between the early and late arrival under the 5% derates. The port budgets count the clock in the same way. Skew is the latest latency of a group less the earliest. The port registers of an interface are the first registers behind each of its inputs and the last in front of each of its outputs, which are the ends of the paths that its budgets bind. The macros' clock pins are not counted. The one falling-edge register, the TAP's ``tdo`` flop, is measured from the falling edge of ``tck``, and it is the one scan port register of ``tck``.
+
+.. include:: generated/clock_latency.rst
+
+Sign-off bounds the spread of the ``clk`` port registers around the mean latency to 5% of the period (45.45 ps). The clock tree stage of release 1.0 built the ``tck`` tree from 9 buffers in three levels, and the later releases kept it. The neighbours' registers should be clocked at the block's mean latency of their clock, because the port budgets below count from it. The Liberty views give the block's clock tree delay as clock tree path arcs of each clock port.
+
+Port budgets
+------------
+
+A budget is the share of the clock period that the specification gives the neighbour, counted from the mean clock arrival at the block's registers. At an input, the neighbour's data must arrive at the pin no later than the budget after the clock edge, and may change from the edge on. At an output, the neighbour may take up to the budget from the pin to its capturing register, setup included, and may need no hold time beyond its clock edge. The inputs were timed driven by a ``BUFx2_ASAP7_75t_R`` and the outputs into 10 fF. A neighbour that drives a port more weakly or loads it more heavily must be timed again with the block's views.
+
+.. list-table:: Port budgets of the specification (signoff/coriander.limits.toml, signoff/coriander.toml)
+   :header-rows: 1
+   :widths: 22 30 10 20 18
+
+   * - neighbour, edge
+     - ports
+     - clock
+     - modes
+     - budget at inputs and outputs
+   * - rename, north
+     - ``ren_*``, ``prd_*``
+     - ``clk``
+     - func, capture, mbist
+     - 364 ps
+   * - load/store unit, south
+     - ``lsu_*``
+     - ``clk``
+     - func, capture, mbist
+     - 409 ps
+   * - reorder buffer, west
+     - ``rob_*``
+     - ``clk``
+     - func, capture, mbist
+     - 500 ps
+   * - register port, east
+     - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     - all four
+     - 4 ns
+   * - TAP, east
+     - ``tms``, ``tdi``, ``tdo``
+     - ``tck``
+     - func, capture, mbist
+     - 8 ns (40% of the 20 ns period)
+   * - TAP, east
+     - ``tms``, ``tdi``, ``tdo``
+     - ``tck``
+     - shift
+     - 4 ns (40% of the 10 ns period)
+   * - scan channels, east
+     - ``scan_in``, ``scan_out``, and ``scan_en`` where it is not held
+     - ``clk``
+     - shift
+     - 2 ns (20% of the 10 ns period)
+   * - scan channels, east
+     - ``scan_in``, ``scan_out``, and ``scan_en`` where it is not held
+     - ``clk``
+     - func, capture, mbist
+     - 181.8 ps (20% of the period)
+
+``scan_en`` is held by case analysis in all modes but capture, where its 181.8 ps applies. ``test_mode`` is static and has no budget. In shift the rename, load/store and reorder buffer ports carry no transfer, and their paths are only bounded to one shift period with no hold check. ``rst_n`` and ``reg_rst_n`` are asynchronous. Their paths are bounded to one core period, or to one ``reg_clk`` or ``tck`` period where they force ``reg_ack``, ``reg_rdata`` or ``tdo`` low, with no hold check.
+
+The budgets are met in every mode at all three corners in sign-off's timing of the hand-off layout. The tables give the least slack of a path from or to a port of each interface, from a passing sign-off run on the same DEF, which the caption names. The timing tables keep only the worst path into each endpoint, so a port path that ends where a worse internal path ends is not counted. In shift, ``tdo`` is timed against its budget of 4 ns although it changes on the falling edge of ``tck``, as IEEE 1149.1 requires.
+
+.. include:: generated/port_slack.rst
+
+The reorder buffer and load/store budgets cannot be relaxed. The load/store inputs are timed with a minimum input delay of zero, and flat timing at the level above can read hold inside the block a few picoseconds worse than the block alone. The core should therefore keep the minimum input delay of ``lsu_*`` at or above zero and check those paths flat. Paths that start or end at a macro rest on the macros' timing (Estimates).
+
+Resets
+------
+
+``rst_n`` resets the core clock domain and, through a separate synchronizer on ``tck``, the TAP. ``reg_rst_n`` resets the register port on ``reg_clk``. Each domain can be reset alone. A reset asserts at once, because the synchronizers are cleared asynchronously, and is released on the second edge of the domain's clock after the pin rises. A clock that does not run holds its domain in reset.
+
+.. list-table:: Outputs during ``rst_n`` alone, in functional mode
+   :header-rows: 1
+   :widths: 26 36 38
+
+   * - output
+     - while ``rst_n`` is low
+     - in the first cycle after its release
+   * - ``ren_ready``
+     - 0 at once
+     - 0, and rises at the 131st ``clk`` edge after the release, the first edge after the release counting as the first (2 for the synchronizer, 128 for the table clear, 1 for the ready register)
+   * - ``prd_valid``, ``prd_tracked``, ``prd_use``, ``prd_id_k``, ``prd_value_k``
+     - 0 from the first ``clk`` edge after ``rst_n`` falls
+     - 0, until a load accepted after ``ren_ready`` rises is answered
+   * - ``lsu_squash``, ``lsu_squash_id_k``
+     - 0 from the first ``clk`` edge after ``rst_n`` falls
+     - 0, until a result of a load tracked after the reset mispredicts
+   * - ``reg_ack``, ``reg_rdata``
+     - unchanged, and an access waiting for the core is held
+     - the held access completes once the core has left reset
+   * - ``tdo``
+     - 0 at once, and the TAP goes to Test-Logic-Reset at the next ``tck`` edge
+     - 0, and the TAP leaves reset at the second ``tck`` edge after the release
+   * - ``scan_out``
+     - the last flop of each chain
+     - the last flop of each chain
+
+.. list-table:: Outputs during ``reg_rst_n`` alone
+   :header-rows: 1
+   :widths: 26 36 38
+
+   * - output
+     - while ``reg_rst_n`` is low
+     - in the first cycle after its release
+   * - ``reg_ack``, ``reg_rdata``
+     - 0 at once
+     - 0, and the first request after the release is served normally
+   * - all other outputs
+     - unchanged
+     - unchanged
+
+The requester lowers ``reg_req`` while ``reg_rst_n`` is asserted. A TAP reset (five ``tck`` edges with ``tms`` high) changes no output, since ``tdo`` is 0 outside Shift-DR and Shift-IR. An answer or squash that the core domain registered before ``rst_n`` fell completes its cycle.
+
+``scan_out`` follows the last flop of its chain in all modes. At the end of several chains that flop is a datapath register without reset, so ``scan_out`` can be unknown after reset in a four-state simulation. It carries no function outside test and must feed nothing but the scan channels.
+
+The four-state reset check (checks/reset_x.py, ``make check-reset-x-netlist``) follows ``ren_ready``, ``prd_valid``, ``prd_tracked``, ``prd_use``, ``lsu_squash``, ``reg_ack`` and ``tdo`` for 400 cycles after the release of ``rst_n``, from unknown registers and from three random start states, with a lookup and a register read. In the whole run of commit 357ca89 (Whole sign-off run of release 1.3) it passed on the 1.3 netlist and on the patched RTL. The bits were known in all 400 cycles of every run, every random start gave the same trace, and both requests were answered. The data outputs are reset to 0 in the RTL, but their values in reset are not checked on the netlist. The testbench's ``reset`` and ``registers`` runs (Coriander-VP verification) apply each reset alone in mid-traffic. In the same run they passed in sign-off's gate-level simulation on the synthesized and the final netlist of the 1.3 configuration.
+
+In test mode (``test_mode`` high) the synchronizers are bypassed and each reset pin drives the resets of its domain directly. The tester then holds ``rst_n`` low across at least two edges of ``clk`` and ``tck``, and ``reg_rst_n`` across two edges of ``reg_clk``.
+
+Test
+----
+
+.. list-table:: Pin settings of each mode (Coriander-VP specification)
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - func
+     - 0
+     - 0
+     - ``clk`` at 0.909 ns, ``reg_clk`` at 10 ns, ``tck`` at 20 ns
+   * - shift
+     - 1
+     - 1
+     - ``clk``, ``reg_clk`` and ``tck`` at 10 ns in phase, from the tester
+   * - capture
+     - 1
+     - 0
+     - ``clk`` at 0.909 ns, the others as in func
+   * - mbist
+     - 0
+     - 0
+     - as in func
+
+Scan chains
+~~~~~~~~~~~
+
+All flops except the six reset synchronizer stages and the spare flops are scan flops. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and both ends are on the east edge. One chain carries the registers of ``tck`` and ``reg_clk`` at its head: the falling-edge ``tdo`` flop first, then the other flops of ``tck``, then those of ``reg_clk``, and then flops of ``clk``. Each of its two changes of clock has a lockup latch (``DLLx1``) on the launching clock. All other chains hold flops of ``clk`` only. The 18 registers that the ECO of release 1.1 added joined the chains of their nearest neighbours on the same clock branch.
+
+A scan flop passes its data on inverted, because ``SDFH`` has only ``QN``, so a chain of odd length inverts.
+
+.. include:: generated/scan_chains.rst
+
+The scan stage puts the ``tck`` and ``reg_clk`` registers at the head of the chain whose band holds the middle of those registers, so the number of that chain moves with placement (chain 10 on the layout of commit 8021c8d, chain 11 in releases 1.0 to 1.3). Chain lengths, ends and polarity can change in the same way. Test patterns must therefore be generated from the chain order file of the layout that is taped out.
+
+In the whole run of commit 357ca89 (Whole sign-off run of release 1.3), the scan structure check (checks/scan_structure.py, ``make check-scan-structure``) traced the chains through the 1.3 netlist and passed with 17,011 flops on 24 chains, a spread of 0.84%, a lockup latch at both crossings and the 46 spare flops off every chain. The shift simulation (checks/scan_shift.py, ``make check-scan-shift``) on the same netlist found exactly the odd chains inverted and read back all 17,011 flops in 746 shift cycles.
+
+The chain order file (scan_chains.txt) lists each chain from the flop fed by ``scan_in`` to the flop that drives ``scan_out``, one line per flop with its chain, position, instance and clock, and the lockup latches as comment lines. It is written with the final netlist and matches it only.
+
+Shift and capture
+~~~~~~~~~~~~~~~~~
+
+A test pattern is applied as follows.
+
+#. ``test_mode`` is raised and held for the whole test, and the resets are applied as described under Resets.
+#. ``scan_en`` is raised, and ``clk``, ``reg_clk`` and ``tck`` are driven together at 10 ns. Each ``scan_in[k]`` must be stable within 2 ns of the rising edge, and each ``scan_out[k]`` is valid from 2 ns before the next rising edge until that edge. The input of the chain that begins with the ``tdo`` flop is taken by that flop in the middle of the cycle, the other inputs at the rising edge. The longest chain (Scan chains) sets the number of shift cycles.
+#. ``scan_en`` is lowered, and ``clk`` gives its capture edges at 0.909 ns while ``reg_clk`` and ``tck`` run as in the functional mode. While ``clk`` runs at that period, ``scan_en`` is timed with its capture budget of 181.8 ps.
+#. ``scan_en`` is raised again and the response is shifted out while the next pattern is shifted in.
+
+The TAP is not used while the chains shift.
+
+TAP and memory BIST
+~~~~~~~~~~~~~~~~~~~
+
+The TAP follows IEEE 1149.1 without TRST and has a 4-bit instruction register. Its instructions and data registers are specified in the Coriander-VP interface. Data are shifted least significant bit first, ``tdi`` is sampled on the rising edge of ``tck`` and ``tdo`` changes on the falling edge.
+
+Memory BIST runs March C- on all 28 macros at once, with both backgrounds, in 1,280 core cycles plus its pipeline. It is started and read through the TAP with ``rst_n`` released and ``clk`` running at its functional period:
+
+#. After ``rst_n`` rises, ``tck`` gives at least two edges, and five edges with ``tms`` high put the TAP in Test-Logic-Reset with ``IDCODE`` selected. A 32-bit scan of the data register returns ``32'h1C0D_E001``.
+#. ``MBIST_CTRL`` (``4'b1000``) is loaded, and a 1-bit data scan of 1 applies the start bit at Update-DR. The rising edge of the start bit starts the run once it has crossed into ``clk``. ``ren_ready`` falls for the run and the table clear after it.
+#. ``MBIST_STATUS`` (``4'b1001``) is loaded, and bit 0 (done) is polled with 1-bit data scans, each of which takes five ``tck`` cycles from Update-DR through Select-DR.
+#. Once done reads 1, a 30-bit scan returns done (bit 0), the fail bit (bit 1, the OR of the flags) and the fail flag of each macro (bits 29:2, macro 0 to 27, numbered as in the Coriander-VP specification). The flags read 0 while the run is in progress.
+
+After the run, the tables are cleared in 128 cycles before ``ren_ready`` rises, and ``rst_n`` aborts a run. The BIST check (checks/mbist_tap.py, ``make check-mbist``) drives this sequence at the 20 ns ``tck`` on the final netlist. In the whole run of commit 357ca89 (Whole sign-off run of release 1.3) it read the IDCODE on the 1.3 netlist, saw done 1,406 core cycles after the Update-DR of the start bit and found all 28 macros passing, against the specification's 2,000 cycles. The figure includes the crossings and up to one poll. The testbench's ``mbist`` run gave 1,398 cycles on the RTL in the same way, in the same run.
 
 Spare cells
 -----------
