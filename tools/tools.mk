@@ -112,3 +112,4 @@ define check_swap_equivalence
 	  --paired $(foreach clock,clk reg_clk tck,--clock $(clock)) --threads $(NUM_CORES) --wall $(EQUIVALENCE_WALL) \
 	  --report report.json --log equivalence.log
 endef
+include $(ROOT)/tools/metal_equivalence.mk
