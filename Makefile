@@ -38,6 +38,7 @@ include eco/spare.mk
 include eco/metal.mk
 include flow/integration.mk
 include eco/metal_checks.mk
+include flow/metal_map.mk
 
 .PHONY: all synth floorplan pdn place scan cts groute route eco final gds views layout-picture picture model bench early early-netlist equivalence macro-views clean FORCE
 
@@ -210,12 +211,12 @@ $(FINAL_GDS): $(BUILD_DIR)/6_final.def $(SCRIPT_DIR)/gds.py
 	mv $(@:.gds=.part.gds) $@
 
 # hand-off views
-# They come from the layout of the newest release, 1.2's threshold-voltage
-# swap, and read the libraries of all three flavours. Each mode's
+# They come from the layout of the newest release, 1.4's metal-only ECO,
+# and read the libraries of all three flavours. Each mode's
 # constraints are written with the tree's reference pins, and each corner's
 # timing model in a session of its own. The abstract and the chain order
 # come from the finished layout.
-HANDOFF_DIR = $(SPARE_DIR)
+HANDOFF_DIR = $(METAL_DIR)
 HANDOFF_DB = $(HANDOFF_DIR)/6_final.odb
 HANDOFF_SPEF = $(HANDOFF_DIR)/6_final.spef
 HANDOFF_DEF = $(HANDOFF_DIR)/6_final.def
@@ -373,6 +374,7 @@ check-faults:
 	FINAL_DEF=$(SPARE_DIR)/6_final.def SCAN_CHAINS=$(SPARE_CHAINS) SC_LEF="$(SC_LEF)" MACRO_LEF="$(MACRO_LEF)" \
 	  sh tests/cases/spare_faults.sh
 	sh tests/cases/spare_equivalence_faults.sh build
+	$(MAKE) metal-check-faults
 
 # hand-off views against the layout
 # The timing model check times the hand-off layout flat at each corner first.
@@ -416,11 +418,13 @@ equivalence-final: $(FINAL_NETLIST)
 # ECO stage on the routed release, with the same gate. Release 1.2 adds its
 # configuration's lock and design checks (its design and bench are 1.1's,
 # which eco-function runs), the swap stage with the same gate and the
-# equivalence of its netlist with 1.1's.
+# equivalence of its netlist with 1.1's. Releases 1.3 and 1.4 add their
+# configurations' checks, their stages with the same gate, their spare cell
+# checks and the equivalence of each netlist with the release before.
 CI_SIGNOFF_DIR = build/signoff-ci
 
 .PHONY: ci ci-function ci-flow equivalence-final
-ci: ci-function eco-function leakage-function spare-function ci-flow eco-ci-flow leakage-ci-flow spare-ci-flow
+ci: ci-function eco-function leakage-function spare-function metal-function ci-flow eco-ci-flow leakage-ci-flow spare-ci-flow metal-ci-flow
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_DIR)
@@ -446,17 +450,18 @@ bumps: $(PDN_DB)
 # whole sign-off
 # Release 1.0 is rebuilt from the checkout to GDS, the ECO of release 1.1 is
 # applied to it, the threshold-voltage swap of release 1.2 to that, and the
-# spare cells and clock repair of release 1.3 to 1.2. The sign-off command
-# and the own checks run on each; 1.2 and 1.3 add their leakage against 1.1
-# and the equivalence of their final netlists with the release before. The
-# hand-off views are built from 1.3's layout and checked against it, and the
-# final DEFs are compared with the released ones.
+# spare cells and clock repair of release 1.3 to 1.2, and the metal-only ECO
+# of release 1.4 to 1.3. The sign-off command and the own checks run on each;
+# 1.2 to 1.4 add their leakage against 1.1 and the equivalence of their final
+# netlists with the release before. The hand-off views are built from 1.4's
+# layout and checked against it, and the final DEFs are compared with the
+# released ones.
 # SIGNOFF_FLAGS passes --record or --release. Outside CI: it needs about
 # three hours and up to 36 GB.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
-signoff: final gds eco-build leakage-build spare-build $(MACRO_POWER_LIB_FILES)
+signoff: final gds eco-build leakage-build spare-build metal-build $(MACRO_POWER_LIB_FILES)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
@@ -465,9 +470,12 @@ signoff: final gds eco-build leakage-build spare-build $(MACRO_POWER_LIB_FILES)
 	$(MAKE) leakage-checks
 	signoff run $(SPARE_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) spare-checks
+	signoff run $(METAL_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) metal-checks
 	$(MAKE) leakage-report
 	$(MAKE) leakage-equivalence
 	$(MAKE) spare-equivalence
+	$(MAKE) metal-equivalence
 	$(MAKE) clock-report
 	$(MAKE) views
 	$(MAKE) check-views

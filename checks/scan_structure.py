@@ -126,7 +126,7 @@ def main():
     parser.add_argument("--chains", required=True, help="chain order file")
     parser.add_argument("--libraries", nargs="+", required=True, help="standard cell Liberty")
     parser.add_argument("--off-chain", nargs="*", default=[], metavar="PATTERN",
-                        help="scan flops that must stay off every chain (spare cells)")
+                        help="scan flops that must stay off every chain (spare cells), !PATTERN for exceptions")
     arguments = parser.parse_args()
 
     try:
@@ -162,8 +162,13 @@ def main():
           + (f" ({'; '.join(broken[:3])})" if broken else ""))
 
     on_chain = [name for elements in chains.values() for name in elements if kinds[name] == "scan_flop"]
+    # a pattern with a leading ! takes flops back out, such as a spare flop that an ECO used
+    patterns = [word for text in arguments.off_chain for word in text.split()]
+    taken = [pattern for pattern in patterns if not pattern.startswith("!")]
+    given_back = [pattern[1:] for pattern in patterns if pattern.startswith("!")]
     spares = {name for name in scan_flops
-              if any(fnmatch.fnmatchcase(plain(name), pattern) for pattern in arguments.off_chain)}
+              if any(fnmatch.fnmatchcase(plain(name), pattern) for pattern in taken)
+              and not any(fnmatch.fnmatchcase(plain(name), pattern) for pattern in given_back)}
     stitched = sorted(spares & set(on_chain))
     if arguments.off_chain:
         check(not stitched, "scan/off_chain", f"{len(spares)} spare scan flops, {len(stitched)} of them on a chain"

@@ -115,6 +115,24 @@ def read_chains(path):
     return chained
 
 
+def read_edits(path):
+    """Used spares and their functions, and the pin moves as (instance, pin): (from net, to net)."""
+    used, moves = {}, {}
+    for number, line in enumerate(read(path).splitlines(), 1):
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        if fields[0] == "spare" and len(fields) >= 4:
+            used[plain(fields[1])] = fields[2]
+        elif fields[0] == "pin" and len(fields) == 5:
+            moves[(plain(fields[1]), fields[2])] = (plain(fields[3]), plain(fields[4]))
+        else:
+            fail(NAME, f"{path}:{number}: cannot read '{line[:100]}'")
+    if not used:
+        fail(NAME, f"{path} names no used spare")
+    return used, moves
+
+
 def pairs(text, option):
     found = {}
     for word in text.split():
@@ -160,6 +178,7 @@ def main():
     parser.add_argument("--tie", required=True, help='function and cell of the tie, "tie=TIELOx1"')
     parser.add_argument("--distance", type=float, required=True, help="um from a logic cell to the nearest full group")
     parser.add_argument("--spread", type=float, required=True, help="um from a member to its group centre")
+    parser.add_argument("--edits", help="edit list of a metal ECO: used spares and the pins it moves")
     arguments = parser.parse_args()
 
     expected = pairs(arguments.group, "--group")
@@ -168,6 +187,7 @@ def main():
     cells = lef_cells(arguments.lef)
     components, nets, supplies = read_def(arguments.def_file)
     chained = read_chains(arguments.chains)
+    used, moves = read_edits(arguments.edits) if arguments.edits else ({}, {})
 
     for name, (master, *_) in components.items():
         if master not in cells or not cells[master].size:
@@ -209,7 +229,7 @@ def main():
         points = [centre(name) for name in members.values()]
         middle = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
         middles[tag] = middle
-        if not wrong:
+        if not wrong and not any(name in used for name in members.values()):
             full[tag] = middle
         spread = max(abs(x - middle[0]) + abs(y - middle[1]) for x, y in points)
         worst_spread = max(worst_spread, spread)
@@ -220,9 +240,10 @@ def main():
 
     # ties, inputs and outputs
     on_nets = {}
+    moved = {instance for instance, _ in moves}
     for net, pins in nets.items():
         for instance, pin in pins:
-            if instance in spares:
+            if instance in spares or instance in moved:
                 on_nets.setdefault((instance, pin), []).append(net)
     ties = {tag: members.get(tie_function) for tag, members in groups.items()}
     tie_nets = {}
@@ -235,7 +256,8 @@ def main():
             tie_faults.append(f"{tag}: tie {tie or 'missing'} drives {' '.join(found) or 'no net'}")
             continue
         tie_nets[tag] = found[0]
-        wanted = {(tie, tie_pins[0])} | {(name, pin) for name in members.values() for pin in cells[components[name][0]].inputs}
+        wanted = {(tie, tie_pins[0])} | {(name, pin) for name in members.values() for pin in cells[components[name][0]].inputs
+                                         if (name, pin) not in moves}
         foreign = sorted(set(nets[found[0]]) - wanted)
         if foreign:
             tie_faults.append(f"{tag}: tie net {found[0]} also reaches {', '.join(map(' '.join, foreign))}")
@@ -243,19 +265,41 @@ def main():
     for name, tag in sorted(spares.items()):
         cell = cells[components[name][0]]
         for pin in cell.inputs:
+            if (name, pin) in moves:
+                continue
             found = on_nets.get((name, pin), [])
             if found != [tie_nets.get(tag)]:
                 where = " ".join(f"{net} (supply)" if net in supplies else net for net in found)
                 tie_faults.append(f"{name} {pin} on {where or 'no net'}, not on the tie net")
         for pin in cell.outputs if name != ties[tag] else []:
+            if (name, pin) in moves:
+                continue
             for net in on_nets.get((name, pin), []):
                 others = [connection for connection in nets[net] if connection != (name, pin)]
                 if others:
                     output_faults.append(f"{name} {pin} drives {net} ({len(others)} other pins)")
 
+    # connections of the edit list
+    edit_faults = []
+    for name, function in sorted(used.items()):
+        if name not in spares:
+            edit_faults.append(f"used spare {name} is no spare of the DEF")
+        elif SPARE.match(name)[2] != function:
+            edit_faults.append(f"used spare {name} listed as {function}")
+        elif not any(instance == name for instance, _ in moves):
+            edit_faults.append(f"used spare {name} has no pin moved")
+    for (instance, pin), (_, target) in sorted(moves.items()):
+        found = on_nets.get((instance, pin), [])
+        if instance not in components:
+            edit_faults.append(f"{instance} of the edit list is not in the DEF")
+        elif instance in spares and instance not in used:
+            edit_faults.append(f"{instance} {pin} is moved, but the spare is not listed as used")
+        elif found != ([] if target == "-" else [target]):
+            edit_faults.append(f"{instance} {pin} on {' '.join(found) or 'no net'}, not on {target}")
+
     # logic coverage
     logic = [name for name, (master, *_) in components.items()
-             if not name.startswith("spare_") and name not in macros and cells[master].signals]
+             if (not name.startswith("spare_") or name in used) and name not in macros and cells[master].signals]
     if not logic:
         fail(NAME, "no logic cell in the DEF")
     centres = list(full.values())
@@ -280,6 +324,12 @@ def main():
     print("macro regions: " + ", ".join(f"{name} {low:.2f}-{high:.2f} um" for low, high, name in regions))
     print("groups by region, west to east: " + ", ".join(f"{place} {count}" for place, count in places.items()))
     print(f"logic: {len(logic)} cells, farthest {worst:.2f} um from a full group ({worst_cell})")
+    if arguments.edits:
+        partly = {tag: members for tag, members in groups.items() if any(name in used for name in members.values())}
+        print(f"used: {len(used)} spares in {len(partly)} groups, {len(moves)} pins moved, {len(full)} full groups left")
+        for tag, members in sorted(partly.items()):
+            free = [function for function in expected if function != tie_function and members.get(function) not in used]
+            print(f"partly used {tag}: {' '.join(free)} free")
 
     failures = []
 
@@ -298,12 +348,23 @@ def main():
     check(output_faults, "spares/outputs", f"{len(output_faults)} spare outputs reaching other pins")
     unfixed = [f"{name} {components[name][1]}" for name in spares if components[name][1] != "FIXED"]
     check(unfixed, "spares/fixed", f"{len(unfixed)} spares not FIXED")
-    stitched = sorted(name for name in chained if name in spares or name.startswith("spare_"))
-    check(stitched, "spares/chains", f"{len(stitched)} spares among the {len(chained)} flops of {arguments.chains}")
-    check(uncovered, "spares/coverage",
-          f"{len(uncovered)} of {len(logic)} logic cells over {arguments.distance:g} um from a full group, farthest {worst:.2f} um")
+    stitched = sorted(name for name in chained if (name in spares or name.startswith("spare_")) and name not in used)
+    if not arguments.edits:
+        check(stitched, "spares/chains", f"{len(stitched)} spares among the {len(chained)} flops of {arguments.chains}")
+        check(uncovered, "spares/coverage",
+              f"{len(uncovered)} of {len(logic)} logic cells over {arguments.distance:g} um from a full group, farthest {worst:.2f} um")
+        return verdict(NAME, failures, f"{len(full)} full groups of {len(groups)}, {len(logic)} logic cells within {worst:.2f} um")
 
-    return verdict(NAME, failures, f"{len(full)} full groups of {len(groups)}, {len(logic)} logic cells within {worst:.2f} um")
+    # The used flops are registers now and must be scanned. A used group no
+    # longer counts for coverage, so the distance is reported, not judged.
+    flops = sorted(name for name, function in used.items() if function == "flop")
+    unchained = [f"{name} is on no chain" for name in flops if name not in chained]
+    check(stitched + unchained, "spares/chains", f"{len(stitched)} unused spares among the {len(chained)} flops of {arguments.chains}, "
+          f"{len(flops) - len(unchained)} of {len(flops)} used spare flops on a chain")
+    check(edit_faults, "spares/edits", f"{len(edit_faults)} faults in {len(used)} used spares and {len(moves)} pin moves of {arguments.edits}")
+    print(f"left: {len(full)} full groups, {len(uncovered)} of {len(logic)} logic cells over {arguments.distance:g} um from one, "
+          f"farthest {worst:.2f} um ({worst_cell})")
+    return verdict(NAME, failures, f"{len(full)} full groups of {len(groups)} left, logic within {worst:.2f} um of one")
 
 
 if __name__ == "__main__":
