@@ -102,3 +102,48 @@ $(METAL_GDS): $(METAL_DIR)/6_final.def $(SCRIPT_DIR)/gds.py
 	mv $(@:.gds=.part.gds) $@
 
 metal-build: metal-final metal-gds
+
+# own checks on the 1.4 netlist and DEF are in eco/metal_checks.mk
+
+# leakage of the standard cells of release 1.4 against 1.1, under the same
+# bound as releases 1.2 and 1.3; the stage adds no cell, so the cells added
+# since 1.1 are 1.3's
+METAL_LEAKAGE_TABLES = $(foreach corner,$(LEAKAGE_CORNERS),$(METAL_DIR)/reports/leakage_$(corner).tsv)
+
+.PHONY: metal-leakage-report
+leakage-report: metal-leakage-report
+metal-leakage-report: $(LEAKAGE_TABLES_BEFORE) $(METAL_LEAKAGE_TABLES)
+	python3 $(ROOT)/checks/leakage.py --corner slow --max-ratio $(LEAKAGE_MAX_RATIO) --added $(foreach pattern,$(SPARE_ADDED_CELLS),'$(pattern)') \
+	  --before $(foreach corner,$(LEAKAGE_CORNERS),$(corner)=$(SWAP_DIR)/reports/leakage_before_$(corner).tsv) \
+	  --after $(foreach corner,$(LEAKAGE_CORNERS),$(corner)=$(METAL_DIR)/reports/leakage_$(corner).tsv) \
+	  | tee $(METAL_DIR)/reports/leakage.txt
+
+$(METAL_DIR)/reports/leakage_%.tsv: $(METAL_FINAL_DB) $(METAL_DIR)/6_final.spef $(SCRIPT_DIR)/leakage.tcl \
+  $(METAL_SLOW_LIB_FILES) $(SPARE_TYPICAL_LIB_FILES)
+	mkdir -p $(@D) $(METAL_DIR)/logs
+	INPUT_DB=$(METAL_FINAL_DB) INPUT_SPEF=$(METAL_DIR)/6_final.spef LEAKAGE_LIB_FILES="$(leakage_libs_$*)" LEAKAGE_CORNER=$* \
+	  OUTPUT_TABLE=$@ $(route) $(SCRIPT_DIR)/leakage.tcl > $(METAL_DIR)/logs/leakage_$*.log 2>&1 || \
+	  { tail -n 5 $(METAL_DIR)/logs/leakage_$*.log; exit 1; }
+
+# 1.4's final DEF joins the released ones in runs/def_checksums.txt
+RELEASE_DEFS += $(METAL_DIR)/6_final.def
+
+# routing margin before and after the stage
+.PHONY: metal-routing-margin
+metal-routing-margin: $(SPARE_FINAL_DB) $(METAL_FINAL_DB) $(SCRIPT_DIR)/routing_margin.tcl
+	mkdir -p $(METAL_DIR)/reports $(METAL_DIR)/logs
+	INPUT_DB=$(SPARE_FINAL_DB) OUTPUT_REPORT=$(METAL_DIR)/reports/margin_1_3.rpt SLOW_LIB_FILES="$(METAL_SLOW_LIB_FILES)" \
+	  $(route) $(SCRIPT_DIR)/routing_margin.tcl > $(METAL_DIR)/logs/margin_1_3.log 2>&1
+	INPUT_DB=$(METAL_FINAL_DB) OUTPUT_REPORT=$(METAL_DIR)/reports/margin_1_4.rpt SLOW_LIB_FILES="$(METAL_SLOW_LIB_FILES)" \
+	  $(route) $(SCRIPT_DIR)/routing_margin.tcl > $(METAL_DIR)/logs/margin_1_4.log 2>&1
+	for release in 1_3 1_4; do echo "release $$release: $$(grep -c '^violation type' $(METAL_DIR)/reports/margin_$$release.rpt) gcell edges over the reserve"; \
+	  sed -n '/Final congestion report/,/Routed nets/p' $(METAL_DIR)/logs/margin_$$release.log; done | tee $(METAL_DIR)/reports/margin.txt
+
+# the stage in CI: the edit list, the stage to its final database, then the
+# gate on slack and router violations, the spare check and the equivalence run
+.PHONY: metal-ci-flow
+metal-ci-flow: metal-final
+	python3 checks/flow_gate.py --log $(METAL_DIR)/logs/5_7_metal.log --stage metal_end --drc $(METAL_DIR)/reports/metal_drc.rpt
+	python3 checks/flow_gate.py --log $(METAL_DIR)/logs/6_final.log --stage final --drc $(METAL_DIR)/reports/metal_drc.rpt
+	$(MAKE) metal-check-spares
+	$(MAKE) metal-equivalence
