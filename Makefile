@@ -269,7 +269,7 @@ $(HANDOFF_DIR)/reports/clock_report_%.txt: $(HANDOFF_DB) $(HANDOFF_SPEF) $(SDC_S
   $(SWAP_SLOW_LIB_FILES) $(SWAP_FAST_LIB_FILES) $(SWAP_TYPICAL_LIB_FILES)
 	mkdir -p $(@D) $(HANDOFF_DIR)/logs
 	INPUT_DB=$(HANDOFF_DB) INPUT_SPEF=$(HANDOFF_SPEF) MODE_SDC=constraints/$(DESIGN_NAME)_func.sdc \
-	  CLOCK_CORNER=$* CLOCK_LIB_FILES="$(model_libs_$*)" \
+	  CLOCK_CORNER=$* CLOCK_LIB_FILES="$(model_libs_$*)" CLOCK_REGISTERS="$(CLOCK_REGISTERS)" \
 	  $(route) $(SCRIPT_DIR)/clock_report.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/clock_report_$*.log
 	sed -n '/^clock report:/,$$p' $(HANDOFF_DIR)/logs/clock_report_$*.log > $@
 

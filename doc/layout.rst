@@ -201,6 +201,21 @@ Clock repair. The disable-bit registers 0, 1 and 5 of bank 0 hung since release 
 
 Checks. ``make check-spares`` (checks/spare_cells.py) reads the final DEF and chain file and fails on an incomplete or spread-out group, a spare input on anything but its group's tie net, a spare output that reaches another pin, a spare that is not ``FIXED`` or is on a chain, and a logic cell beyond the distance from a full group; ``tests/cases/spare_faults.sh`` plants eleven such faults. The own scan structure check takes the spare flops as flops that must stay off every chain. ``make spare-equivalence`` leaves the spares and their tie nets out of a copy of the 1.3 final netlist (flow/strip_spares.py, which stops if a spare connects to any other net) and proves the copy equal to the 1.2 final netlist, register by register. ``make routing-margin`` routes every signal net of the 1.2 and 1.3 final databases again in guides with the 10% reserve and counts the gcell edges over it.
 
+Allocation disable by metal ECO (release 1.4)
+---------------------------------------------
+
+Release 1.4 adds ``CONTROL`` bit 14, allocation disable (doc/spec.rst, Allocation disable), to release 1.3 by a change of metal and vias alone: the new logic is built from 1.3's spare cells, and no cell is added, removed, moved or resized, fill included. The RTL patch (eco/metal/rtl.patch) applies after release 1.1's to copies of rtl/ and tb/ in build/coriander_metal, and the patched RTL is synthesized on its own with the release script. The stage is eco/metal.tcl on release 1.3's final database; its settings are in eco/metal.mk. The release's final stage and GDS merge then write 1.4's final files.
+
+Edit list. eco/metal_edits.py derives the change from 1.3's final netlist and the 1.4 netlist (``make metal-edits``, build/coriander_metal/edits.txt). Both are simulated from one random state with registers, macros and ports paired by name, as for release 1.1. The register that only the new netlist has takes a spare flop, and its next state is rebuilt from the release nets that equal nets of the new netlist where its cone meets them. A release register whose next state changed gets one spare function inserted at the net of its cone that costs the fewest spare cells: each net of the cone is forced to 0 and to 1, and the net is taken where the forced values explain the new next state as a function of that net, the new register and at most one more release net. The functions are mapped onto the spare functions (one gate, or an AND2 after an AO22, with inverters where a complement is not a release net already), each on the nearest free spare. The flop is clocked from the leaf of the nearest register on an ordinary leaf of ``clk`` and spliced into the chain link nearest to it. The patched release netlist must then agree with the new one at every endpoint on four further seeds. The list names each used spare and, pin by pin, the net that the pin leaves and the net that it joins.
+
+Gating points. The allocation request of each retire lane is decided by one register, ``trainer.gen_lane[k].stage3_alloc``, which both allocation and decay follow. Its input is gated with the inverted bit by an AND2, the cheapest point and the only one where a single gate per lane stops both. In release 1.3's final timing its setup slack at SS is +313 ps (lane 0) and +310 ps (lane 1), so a spare up to 35 um away (37 ps, Spare cells and clock repair) fits with room to spare. The lane 0 gate stands 5 um from its register; lane 1 takes the AND2 of the next group, 21 um away. Gating further up, at the snapshot's target valid bit, would apply the bit at lookup, not at retire, and further down every write request of the lane would need a gate. The read-back joins the data of ``core_rdata[14]`` before its inverter, with +195 ps at SS, through an AO22 20 um away that uses the complement of the ``CONTROL`` address decode, which the release netlist has. The register's next state is one AO22 over the load and hold terms that bit 13's register already uses and ``held_wdata[14]``, with the register's own value through the group's inverter.
+
+Reach. The register stands beside the register port at the east end (x = 394 um) and the trainer at x = 205 um, so the register's output would run 190 um from an x1 flop. The edit list drives loads more than 100 um from a driver (``METAL_REACH_UM``) through a spare BUFx2 placed towards them, here the one at x = 296 um.
+
+Routing. The stage lifts dont-touch from the used spares and their nets for the edit, checks that each pin is still on the net that the list names, moves it, and sets dont-touch again. Every net that gains or loses a pin, the tie nets and the clock leaf included, loses its wires and is routed again incrementally on M2 to M7, the layers of the release. The stage stops if any cell changed.
+
+Checks. ``make metal-check-spares`` (checks/spare_cells.py with the edit list) fails where a used spare is not wired as the list says or an unused one is not as release 1.3 left it, and reports the full groups that are left. The own scan structure check takes the used flop back onto the chains. ``make metal-equivalence`` proves the 1.4 final netlist with the bit held at 0 equal to 1.3's in functional mode: both copies lose their unused spares, the used spare flop is taken out of the 1.4 copy and its output tied so that the bit reads 0, and ``scan_en`` and ``test_mode`` are held low, since the chains differ. ``make metal-touched-paths`` times every net that the list changed, before and after, at SS and FF.
+
 Hand-off files
 --------------
 

@@ -147,3 +147,25 @@ metal-ci-flow: metal-final
 	python3 checks/flow_gate.py --log $(METAL_DIR)/logs/6_final.log --stage final --drc $(METAL_DIR)/reports/metal_drc.rpt
 	$(MAKE) metal-check-spares
 	$(MAKE) metal-equivalence
+
+# slack of the paths through every net that the edit list changes, before
+# (1.3) and after (1.4), at SS and FF on the flow's extraction; clock nets
+# are left to the clock report
+METAL_TOUCHED = $(METAL_DIR)/reports/touched_paths.tsv
+
+.PHONY: metal-touched-paths
+metal-touched-paths: $(METAL_EDITS) $(SPARE_FINAL_DB) $(METAL_FINAL_DB) $(SCRIPT_DIR)/touched_paths.tcl
+	mkdir -p $(METAL_DIR)/reports $(METAL_DIR)/logs
+	awk '$$1 == "pin" {print $$5; if ($$4 != "-") print $$4}' $(METAL_EDITS) | grep -v '^clknet_' | sort -u > $(METAL_DIR)/reports/touched_nets.txt
+	for release in spare metal; do for corner in slow fast; do \
+	  INPUT_DB=$(ROOT)/build/$(DESIGN_NAME)_$$release/6_final.odb INPUT_SPEF=$(ROOT)/build/$(DESIGN_NAME)_$$release/6_final.spef \
+	  TOUCHED_LIB_FILES="$$(if [ $$corner = slow ]; then echo $(METAL_SLOW_LIB_FILES); else echo $(METAL_FAST_LIB_FILES); fi)" \
+	  TOUCHED_NETS=$(METAL_DIR)/reports/touched_nets.txt OUTPUT_TABLE=$(METAL_DIR)/reports/touched_$${release}_$$corner.tsv \
+	  $(route) $(SCRIPT_DIR)/touched_paths.tcl > $(METAL_DIR)/logs/touched_$${release}_$$corner.log 2>&1 || exit 1; done; done
+	{ printf '# net\tsetup_ss_1_3\tsetup_ss_1_4\thold_ss_1_3\thold_ss_1_4\tsetup_ff_1_3\tsetup_ff_1_4\thold_ff_1_3\thold_ff_1_4\n'; \
+	  paste $(METAL_DIR)/reports/touched_spare_slow.tsv $(METAL_DIR)/reports/touched_metal_slow.tsv \
+	    $(METAL_DIR)/reports/touched_spare_fast.tsv $(METAL_DIR)/reports/touched_metal_fast.tsv | \
+	  awk -F'\t' '!/^#/ {print $$1 "\t" $$3 "\t" $$7 "\t" $$4 "\t" $$8 "\t" $$11 "\t" $$15 "\t" $$12 "\t" $$16}'; } | tee $(METAL_TOUCHED)
+
+# the clock report names the new register (the spare flop that it is)
+CLOCK_REGISTERS = spare_x394_y016_flop

@@ -125,3 +125,20 @@ dict for {interface patterns} $interfaces {
     report_row "$interface ($name)" [dict keys $registers]
   }
 }
+
+# named registers against the mean of their clock
+if {[info exists ::env(CLOCK_REGISTERS)] && [llength $::env(CLOCK_REGISTERS)]} {
+  puts ""
+  puts "named registers"
+  puts [format "%-40s %9s %9s %9s" "" clock latency "to mean"]
+  foreach name $::env(CLOCK_REGISTERS) {
+    if {![dict exists $latency $name]} {
+      error "clock_report: $name is no register of a clock"
+    }
+    set clock [dict get $clock_of $name]
+    set values [lmap inst [dict keys [dict filter $clock_of value $clock]] {dict get $latency $inst}]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set value [dict get $latency $name]
+    puts [format "%-40s %9s %9.1f %+9.1f" $name $clock $value [expr {$value - $mean}]]
+  }
+}
