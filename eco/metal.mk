@@ -169,3 +169,10 @@ metal-touched-paths: $(METAL_EDITS) $(SPARE_FINAL_DB) $(METAL_FINAL_DB) $(SCRIPT
 
 # the clock report names the new register (the spare flop that it is)
 CLOCK_REGISTERS = spare_x394_y016_flop
+
+# sign-off's slack at the register inputs that the edit list moves, and at
+# core_rdata[14], whose inverter the read-back now drives, before and after
+metal-touched-endpoints:
+	python3 $(ROOT)/flow/touched_endpoints.py --edits $(METAL_EDITS) --before build/signoff/$(DESIGN_NAME)-spare/timing \
+	  --after build/signoff/$(DESIGN_NAME)-metal/timing --extra 'reg_port.core_rdata[14]$$_DFFE_PP_/D' \
+	  | tee $(METAL_DIR)/reports/touched_endpoints.tsv
