@@ -52,13 +52,13 @@ Runs
    * - ``+test=pairs``
      - Pairs of one bank every cycle, a changed stride learned again, allocation past a useful entry, decay of a component 6 entry, and a loop load whose number of instances in flight changes.
    * - ``+test=hazards``
-     - Retire with or one edge after a mismatching result, a younger instance mispredicting first, a confidence clear written while lookups and updates of its entry are in flight (on each lane), every write priority with the ``STATUS`` count, second results at gaps of 0, 1 and 3 edges, and retires before the result (``retire_before_result``).
+     - Retire with or one edge after a mismatching result, a younger instance mispredicting first, a confidence clear written while lookups and updates of its entry are in flight (on each lane), every write priority with the ``STATUS`` count, second results at gaps of 0, 1 and 3 edges, and retires before the result (``retire_before_result``). From release 1.4 also retires of freed IDs (``retire_of_free_id``) and clears of the other bank with a confident load in every ID (``clear_marks_own_bank``).
    * - ``+test=flush``
      - A full buffer and ID wrap, a flush with lookups in flight and a retire and a load at the flush edge, late results and results for free IDs, and random traffic with flushes.
    * - ``+test=registers``
-     - Reset values, every register with three patterns, a requester that holds ``reg_req`` up to three cycles after ``reg_ack``, ``reg_rst_n`` during traffic with abandoned accesses, and an access waiting through a core reset.
+     - Reset values, every register with three patterns, a requester that holds ``reg_req`` up to three cycles after ``reg_ack``, ``reg_rst_n`` during traffic with abandoned accesses, and an access waiting through a core reset. From release 1.4 also the timing of the first request after ``reg_rst_n`` (``register_port_release``).
    * - ``+test=mbist``
-     - TAP instructions, BYPASS and paused scans, memory BIST after training and the table clear after it, a TAP reset in traffic and during a run, memory BIST started during traffic, and a run with stuck bits (``mbist_stuck_bits``) followed by a clean run.
+     - TAP instructions, BYPASS and paused scans, memory BIST after training and the table clear after it, a TAP reset in traffic and during a run, memory BIST started during traffic, and a run with stuck bits (``mbist_stuck_bits``) followed by a clean run. From release 1.4 also runs started again as the last run ends (``mbist_restart_at_finish``).
    * - ``+test=reset``
      - Power-up with ``tck`` stopped, core resets in traffic with garbage on the inputs, core resets at the edge of scheduled writes (``core_reset_meets_writes``), a start bit written in core reset, a core reset aborting memory BIST, and the reset bypass in test mode.
 
@@ -230,6 +230,127 @@ Release 1.1 is tested by the same bench with eco/tb.patch applied to a copy (``m
 The bench passes with twelve runs in 5.1 s of Verilator (sign-off's ``bench`` check of ``signoff/coriander_eco.toml``), and the workload run still gives two predictions, verifications and updates a cycle, prediction latency 5, squash latency 3 and memory BIST in 1,398 cycles. Sign-off's mutants of the patched RTL (``signoff run signoff/coriander_eco.toml --only coverage,mutants``) caught 30 of 30 and 20 of 20 in control logic, and coverage reached 912 of 914 lines and 379 of 381 branches, the two misses being release 1.0's. That draw holds no mutant of the new logic, so further draws were taken with ``--seed``. In the draw of seed 2, the new logic's two mutants (the ``CONTROL`` address decode of the disable bits, and the no-provider term of the target choice) were caught, by ``+test=disable`` and ``+test=pairs``. An earlier form of the bench had let the first of these survive, a write to ``PROB_ZERO`` that also set the bits, and ``control_disable_field`` was added for it. The draw of seed 2 left five survivors in release 1.0 logic (a reset synchronizer stage without reset, a constant of the trainer's select, the bank compare of one entry's clear marking, the BIST finish flag and a trainer valid held at 1), which are not answered here.
 
 The bench cannot see the core edge at which a write lands, so it checks only that the bits switch once, inside the window, and that loads after ``reg_ack`` use them. A design that applied the bits one or two cycles later would pass. The younger of a pair of one bank at the switch is not reached, because the window case uses pairs in different banks. No case changes several ``CONTROL`` fields with loads in flight, and no case resets the core or the register port during a write of the bits.
+
+Release 1.4
+-----------
+
+Release 1.4 adds the allocation disable bit, ``CONTROL`` bit 14. The bench of release 1.1 is patched again by eco/metal/tb.patch, which ``make metal-sources`` applies after eco/tb.patch and eco/metal/rtl.patch. The register reads back bits 14:0, so the model masks writes with ``32'h0000_7FF1`` and ``control_disable_field`` expects that value after writing all ones.
+
+The model takes the bit at the retire. A retire of a live ID with its result carries the value in force, and its update requests neither the allocation nor the decay of its target when the value is 1. The provider update, the clear, the blacklist and the accuracy counters train as before, and a skipped allocation is counted as neither written nor dropped. The macro access checks follow the same decision, so an allocation or decay write that reaches a macro while the bit is set fails ``macro_written_by_scheduler``.
+
+A write that changes the bit opens a window when ``reg_req`` rises and closes it when the engine first sees ``reg_ack`` high. Retires accepted before the window use the old value and those after it the new one. Inside the window the model keeps every edge whose retires have an allocation or a decay at stake, in order, and holds the set of cut points that are still possible: a cut after the first j of these edges means that they used the old value and the rest the new, with both retires of one edge on the same side. The requests of an edge whose side is not known are kept aside at their write edge, as pending writes and pending drops. An open request ranks below every certain request on its macro, so it is either written alone or dropped. A lookup that reads a pending word is looked up under every possible cut, and the answer of the design removes the cuts that it does not fit. Once the side of an edge is known, its pending writes are applied in order and its drops are counted. The model fails the run when no cut remains, when a result, a retire or a table write meets an entry whose cut is still open, or when a new write of the bit begins before the last cut is known. The macro access checks judge nothing at an edge where an open request is due, because the access package has no optional write. ``STATUS`` reads allow the pending drops above the certain count.
+
+The random phases of ``disable_bits_in_random_traffic`` now also set and clear the bit between phases. The reorder buffer holds its retires while the bit is written, so no retire there waits for a cut. New cases were added to existing runs, and none was added as a run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - what it checks
+   * - ``control_allocation_field`` (disable)
+     - Bit 14 reads 0 after reset and reads back as written, set and cleared in four words that also set the other fields and bits 31:15. Those bits read 0, and the other fields are kept. Writes of ones and zeros to every other address leave the bit alone.
+   * - ``allocation_disabled_component_c`` (disable)
+     - Six cases. With only c - 1 and c enabled, x has a confident provider in c - 1 (none for c = 1) and a free target in c, and w has a target in c that the useful entry of y makes a decay. The bit is set and later cleared while trained loads of both banks are looked up, verified and retired in every cycle. In between, x and w mispredict twice in each bank, first as pairs of two banks and then as pairs of one bank, so that each lane retires an allocation and a decay in each bank. No allocation or decay is written, the provider is updated and cleared, the used mispredictions squash, the blacklist takes an entry and the accuracy counter is halved twice. After the clear, x still finds its target free and w the usefulness of y at 1, and one more misprediction each allocates and decays.
+   * - ``allocation_write_in_traffic`` (disable)
+     - Both directions. Fresh loads in pairs of two banks are accepted and retired at every edge through a write of the bit, each with an allocation at stake at an index of its own. A lookup of every load afterwards shows the value that its retire used. The cut must leave edges of the window on both sides, with two retires at each of the edges around it, and loads must have retired at the last edge before ``reg_req`` rose and at the first edge after ``reg_ack`` rose.
+   * - ``allocation_bit_reset`` (disable)
+     - ``reg_rst_n`` keeps the bit, and a read raised with the release shows it. A write raised with the release is performed. A write of the bit abandoned by ``reg_rst_n``, once before and once after ``reg_ack`` rose, is shown by the first read after the release, and a fresh load then trains by the value read. ``rst_n`` in traffic with the bit set clears it: a load accepted at the first edge of ``ren_ready`` allocates, and a read of ``CONTROL`` started at the next ``reg_clk`` edge returns ``32'h0000_0081``.
+   * - ``retire_of_free_id`` (hazards)
+     - A load at confidence 5 is retired and its freed ID is retired again at once, on lane 0 alone and then on both lanes. Its confidence must read 6.
+   * - ``clear_marks_own_bank`` (hazards)
+     - A confident load in bank 0 takes each of the 48 IDs in turn while a load of bank 1 with the same component, index and tag mispredicts, first on result lane 0 and then on lane 1. The clear of bank 1 must not mark the bank 0 entry, so the load stays used. The bit is set in this case, so that neither load moves to a longer component.
+   * - ``register_port_release`` (registers)
+     - A request raised with the release of ``reg_rst_n`` is acknowledged two ``reg_clk`` cycles (22 core edges within 2) later than one sent to a running port, because the port's reset is released on the second edge. The bench measured 66 and 44 core edges.
+   * - ``mbist_restart_at_finish`` (mbist)
+     - Ten runs started again near the end of the one before, one core edge later each time, over a range of ten edges around the end of March C-. ``tck`` is held low before the Update-DR of the start bit until the chosen core edge. Every new run must show ``STATUS`` bit 1 set 300 edges after its start, and the last must report done no earlier than 1,280 core cycles after its start.
+
+``allocation_write_in_traffic`` retired 150 loads in each direction. Of the 38 edges of the write with allocations at stake, the first 6 used the old value, so the core side performed the write about 6 core edges after ``reg_req`` rose and 32 before ``reg_ack`` was seen. The bench cannot see that edge, so a design that applied the bit up to about 30 edges later would still pass.
+
+Results
+~~~~~~~
+
+The bench passes with twelve runs in 6.0 s of Verilator (sign-off's ``bench`` check of ``signoff/coriander_metal.toml``, 54 s with the build), and in 5.0 s in the project's simulator with four threads. With the bit at 0 the workload run still gives two predictions, verifications and updates a cycle over 4,800 cycles, prediction latency 5, squash latency 3 and memory BIST in 1,398 cycles. The runs that grew are ``+test=disable`` (0.41 to 1.27 s), ``+test=hazards`` (0.10 to 0.99 s) and ``+test=mbist`` (0.81 to 0.96 s).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - check
+     - result
+     - bar
+   * - coverage, lines
+     - 914 of 916 (99.8%)
+     - 90%
+   * - coverage, branches
+     - 379 of 381 (99.5%)
+     - 90%
+   * - mutants, default draw, all
+     - 30 of 30 caught
+     - 26 of 30
+   * - mutants, default draw, control logic
+     - 20 of 20 caught
+     - 14 of 20
+
+Coverage and the default draw are from ``signoff run signoff/coriander_metal.toml --only coverage,mutants``, on this bench before two unused fields were removed from the model. The lines and branches not reached are release 1.0's, as before. The default draw holds no mutant of the new logic.
+
+Further draws were taken to reach the new logic (the register bit, its write, its read-back and its gating of allocation), with ``--only mutants --seed N``. None of the draws taken holds a mutant of it, so no test of this section was credited by a mutant of the new logic, and the search was stopped for time after seed 3. A form of the model that ignored the bit failed the bench, because the macro access checks saw no allocation write where the model had one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - draw
+     - all
+     - control logic
+     - survivors
+   * - default
+     - 30 of 30
+     - 20 of 20
+     - none
+   * - seed 1
+     - 27 of 30
+     - 20 of 20 (2 proved equivalent)
+     - 8 (a tag bit of the bank 1 issue), 11 (a blacklist wrapper's compare flag), 15 (the reset of the core acknowledge)
+   * - seed 2
+     - 29 of 30 (1 proved equivalent)
+     - 20 of 20
+     - 27, answered below
+   * - seed 3
+     - 28 of 30 (1 proved equivalent)
+     - 19 of 20
+     - 16 (the clock of one snapshot gate), 26 (the second issue term of the request valid), 105 (the reset of the accuracy counters)
+
+The survivors of seeds 1 and 3 lie in release 1.0 logic and are not answered here.
+
+The draw of seed 2 over the 1.4 RTL holds the same five survivors in release 1.0 logic that release 1.1 left unanswered (mutants 17, 27, 30, 98 and 99, with the 1.1 bench and the new register mask). Four are answered with tests and one with the argument below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - mutant
+     - change
+     - answer
+   * - 17
+     - the first stage of the ``reg_clk`` reset synchronizer is never reset
+     - The port leaves reset on the first ``reg_clk`` edge after ``reg_rst_n`` rises. Caught by ``register_port_release``.
+   * - 27
+     - the reset of the lane 0 retire select in the trainer (``stage1_select``) writes the lane 1 register instead
+     - Not caught. See below.
+   * - 30
+     - the bank compare of entry 2's clear marking held at 1
+     - A clear of the other bank with the same component and index marks entry 2, and its update writes confidence 0. Caught by ``clear_marks_own_bank`` on result lane 1. A first form of the case sent every clear on lane 0 and let it survive.
+   * - 98
+     - the start edge no longer clears the BIST finish pipeline
+     - A run started in the last two edges of March C- reports done at once and drops ``STATUS`` bit 1. Caught by ``mbist_restart_at_finish``.
+   * - 99
+     - the stage 2 valid of trainer lane 0 held at 1
+     - A retire of a freed ID on lane 0 reads the old owner's entry, whose result flag is still set, and trains it again. Caught by ``retire_of_free_id``.
+
+Mutant 27 leaves the lane 0 select of the trainer's buffer read holding its last value through a core reset, until the first edge after the release loads it again. That select only addresses the read mux of the track buffer, and what it reads is used in update cycle 2 only together with the stage 2 valid, which follows the stage 1 valid one edge later. Both valids are reset, so the read made with the held select reaches stage 2 at an edge where its valid is 0 and nothing trains from it. No output or register that the interface defines can change, and the mutant stays listed as a survivor.
+
+The cut of a write is found from allocations alone. A decay shows in no answer, so the cases keep decays out of the window of a write, and the random phases hold retires back during it. The window cases use pairs of two banks, so a pair of one bank at the cut is not reached. No case resets the core during a write of the bit, and the abandoned writes of ``allocation_bit_reset`` have no retire at stake in their window. The macro access checks are off at the 38 edges of each direction of ``allocation_write_in_traffic`` that have an open allocation due, and there the writes are checked only through the later lookups. ``mbist_restart_at_finish`` cannot tell from the design which of its ten starts fell in the last edges of March C-, and its range was set from the measured length of a run. Only the mutant shows that one did.
 
 Not checked
 -----------
