@@ -129,3 +129,40 @@ The component disable bits of release 1.1 changed the specification, so the chan
      - low
      - The clear is stated for a load with a provider, the kept entries are stated, and the write is said to be performed without waiting for lookups in flight.
      - bench run ``disable``, cases ``all_components_disabled`` (no squash, no clear, no table write) and ``component_c_disabled_bank_b`` (a re-enabled component hits its kept entry)
+
+Release 1.4
+-----------
+
+The allocation disable bit of release 1.4 (``CONTROL`` bit 14) changed the specification, so the change was reviewed the same way before the RTL change, by a reviewer who had no part in it and was given the requirements, doc/spec.rst and doc/interface.rst. The reviewer worked writes of the bit in mid-traffic with mispredictions that allocate and decay in every component, the first retire on both sides of the order rule (counted in edges from the Pipelines table and the register port's handshake), pairs at one edge, retires without a provider, the component disable bits, the drop count, each reset alone, an access in the first cycle after each reset, reads of the bit, writes to other registers, throughput and latency. The edge rule held in those cases: a write performed at edge n is first used by the retire accepted at edge n-1, which the interface's window from ``reg_req`` to ``reg_ack`` contains. The findings were about wording and one unstated bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 21
+     - With the bit set, a provider of usefulness 2 mispredicts and retires. The provider rule lowers its usefulness to 1, but the new text said that no entry has its usefulness lowered, which keeps it at 2.
+     - medium
+     - The rule names the allocation target only: no allocation target has its usefulness lowered, and the provider's usefulness is raised and lowered as before.
+     - bench run ``disable``, cases ``allocation_disabled_component_1`` to ``_6``: with the bit set the provider is updated and cleared and nothing is allocated or decayed, and after the bit is cleared the decay target still holds its usefulness
+   * - 22
+     - The release 1.1 rule of one switching load per ``CONTROL`` field, in request order, now also covered bit 14, so a load looked up before the write and retired after ``reg_ack`` would use the old value, while the new paragraph said it uses the new one.
+     - low
+     - The 1.1 rule names the fields that a lookup samples (bit 0 and bits 13:4). Bit 14 is sampled by the retire, and a load looked up before the write uses the value in force at its retire.
+     - the model takes the bit at the retire in every case, and ``allocation_write_in_traffic`` judges the cut by retire edge. No case holds one load from before ``reg_req`` rises until after ``reg_ack``.
+   * - 23
+     - A write of the bit abandoned by ``reg_rst_n`` never sees ``reg_ack``, so the window that the interface gave had no end, and the single-cut restriction was not stated for it.
+     - low
+     - The window closes when the first access after the release is acknowledged, there is still at most one cut, and a read of ``CONTROL`` shows whether the write was performed.
+     - bench run ``disable``, case ``allocation_bit_reset``: writes abandoned before and after ``reg_ack`` rose are settled by the first read after the release. No retire is at stake inside their window.
+   * - 24
+     - With the bit set, a mismatch that misses the blacklist still writes a victim way, while the interface said that the bit stops training from taking new entries.
+     - low
+     - The interface names the six tagged components, and says that the blacklist still takes victims and the accuracy table still trains.
+     - bench run ``disable``, cases ``allocation_disabled_component_1`` to ``_6``: the blacklist takes an entry and the accuracy counter is halved while the bit is set
+
+None of the fixes moved the edge at which the bit applies: it gates the allocation request as held in update cycle 2.
