@@ -360,8 +360,9 @@ check-scan-structure: $(CELL_LIB_FILES)
 	python3 $(CHECKS)/scan_structure.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) --libraries $(CELL_LIB_FILES) \
 	  $(if $(SPARE_FLOPS),--off-chain '$(SPARE_FLOPS)')
 
-# each own check seen to fail on planted faults
-check-faults:
+# each own check seen to fail on planted faults; the leakage faults are planted
+# in copies of the 1.2 tables, which the leakage report writes
+check-faults: $(LEAKAGE_TABLES_BEFORE) $(LEAKAGE_TABLES_AFTER)
 	sh tests/cases/floorplan_faults.sh $(BUILD_DIR)
 	FINAL_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) sh tests/cases/scan_shift_faults.sh
 	FINAL_NETLIST=$(FINAL_NETLIST) sh tests/cases/reset_x_faults.sh
