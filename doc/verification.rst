@@ -264,13 +264,15 @@ The random phases of ``disable_bits_in_random_traffic`` now also set and clear t
      - A request raised with the release of ``reg_rst_n`` is acknowledged two ``reg_clk`` cycles (22 core edges within 2) later than one sent to a running port, because the port's reset is released on the second edge. The bench measured 66 and 44 core edges.
    * - ``mbist_restart_at_finish`` (mbist)
      - Ten runs started again near the end of the one before, one core edge later each time, over a range of ten edges around the end of March C-. ``tck`` is held low before the Update-DR of the start bit until the chosen core edge. Every new run must show ``STATUS`` bit 1 set 300 edges after its start, and the last must report done no earlier than 1,280 core cycles after its start.
+   * - ``tap_unassigned_instructions`` (mbist)
+     - Each of the 13 instruction codes other than ``IDCODE``, ``MBIST_CTRL`` and ``MBIST_STATUS`` is loaded in turn, and 17 bits shifted through the data register must come out one ``tck`` late behind a captured 0. ``IDCODE`` is then loaded again and must read ``32'h1C0D_E001``.
 
 ``allocation_write_in_traffic`` retired 150 loads in each direction. Of the 38 edges of the write with allocations at stake, the first 6 used the old value, so the core side performed the write about 6 core edges after ``reg_req`` rose and 32 before ``reg_ack`` was seen. The bench cannot see that edge, so a design that applied the bit up to about 30 edges later would still pass.
 
 Results
 ~~~~~~~
 
-The bench passes with twelve runs in 6.0 s of Verilator (sign-off's ``bench`` check of ``signoff/coriander_metal.toml``, 54 s with the build), and in 5.0 s in the project's simulator with four threads. With the bit at 0 the workload run still gives two predictions, verifications and updates a cycle over 4,800 cycles, prediction latency 5, squash latency 3 and memory BIST in 1,398 cycles. The runs that grew are ``+test=disable`` (0.41 to 1.27 s), ``+test=hazards`` (0.10 to 0.99 s) and ``+test=mbist`` (0.81 to 0.96 s).
+The bench passes with twelve runs in 6.5 s of Verilator (sign-off's ``bench`` check of ``signoff/coriander_metal.toml``, 62 s with the build). Before ``tap_unassigned_instructions`` was added it ran in 6.0 s, and in 5.0 s in the project's simulator with four threads, which has not been run on the bench since. With the bit at 0 the workload run still gives two predictions, verifications and updates a cycle over 4,800 cycles, prediction latency 5, squash latency 3 and memory BIST in 1,398 cycles. The runs that grew are ``+test=disable`` (0.41 to 1.27 s), ``+test=hazards`` (0.10 to 0.99 s) and ``+test=mbist`` (0.81 to 1.45 s). ``tap_unassigned_instructions`` adds 10,187 core edges to the mbist run, which now ends at 46 us of simulated time instead of 37 us.
 
 .. list-table::
    :header-rows: 1
@@ -292,9 +294,9 @@ The bench passes with twelve runs in 6.0 s of Verilator (sign-off's ``bench`` ch
      - 20 of 20 caught
      - 14 of 20
 
-Coverage and the default draw are from ``signoff run signoff/coriander_metal.toml --only coverage,mutants``, on this bench before two unused fields were removed from the model. The lines and branches not reached are release 1.0's, as before. The default draw holds no mutant of the new logic.
+Coverage is from ``signoff run signoff/coriander_metal.toml --only coverage,mutants``, on this bench before two unused fields were removed from the model and before ``tap_unassigned_instructions`` was added. The default draw was taken again with ``--only mutants`` on the present bench and gives the same figures. The lines and branches not reached are release 1.0's, as before. The default draw holds no mutant of the new logic.
 
-Further draws were taken to reach the new logic (the register bit, its write, its read-back and its gating of allocation), with ``--only mutants --seed N``. None of the draws taken holds a mutant of it, so no test of this section was credited by a mutant of the new logic, and the search was stopped for time after seed 3. A form of the model that ignored the bit failed the bench, because the macro access checks saw no allocation write where the model had one.
+Further draws were taken to reach the new logic (the register bit, its write, its read-back and its gating of allocation), with ``--only mutants --seed N``. Seeds 1 to 9 hold no mutant of it. The draw of seed 7 failed the bar for all logic, with seven survivors in release 1.0 logic that are listed below and not answered. Seed 10 is the first draw that reaches the new logic. It catches 28 of 30, and 20 of 20 in control logic, and its mutant 1, which holds the ``ADDR_CONTROL`` match of the read-back (cvp_reg_port.sv:138) at 0, is caught by ``+test=reset``. That mutant sits on the line that the change rewrote, but it drops the whole ``CONTROL`` read rather than bit 14 alone. Seeds 11 and 12, drawn after it, hold no mutant of the new logic either, so no draw taken holds a mutant of the register's write or reset or of the allocation gate, and those rest on the cases above. A form of the model that ignored the bit failed the bench, because the macro access checks saw no allocation write where the model had one.
 
 .. list-table::
    :header-rows: 1
@@ -320,8 +322,24 @@ Further draws were taken to reach the new logic (the register bit, its write, it
      - 28 of 30 (1 proved equivalent)
      - 19 of 20
      - 16 (the clock of one snapshot gate), 26 (the second issue term of the request valid), 105 (the reset of the accuracy counters)
+   * - seeds 4 to 9
+     - 25 to 30 of 30
+     - 18 to 20 of 20
+     - none for seed 4, two to four for seeds 5, 6, 8 and 9, seven for seed 7
+   * - seed 10
+     - 28 of 30
+     - 20 of 20
+     - 3 and 4, answered below
 
-The survivors of seeds 1 and 3 lie in release 1.0 logic and are not answered here.
+The survivors of seeds 1 and 3 to 9 lie in release 1.0 logic and are not answered here. Those of seed 7, which took it below the bar (25 of 30, with 26 needed), are:
+
+* 0, the BIST read term of the compare pending flag of one value macro, inverted
+* 6, bit 1 of the provider index in the clear compare of trainer lane 0, inverted
+* 7, the clock of one entry's result gate, inverted
+* 18, the test mode input of the ``reg_clk`` reset synchronizer, held at 0
+* 26, the clear match of entry 31's mark, held at 0
+* 90, the range check of one blacklist macro, inverted
+* 105, the acknowledge term of the register port's core request, held at 1
 
 The draw of seed 2 over the 1.4 RTL holds the same five survivors in release 1.0 logic that release 1.1 left unanswered (mutants 17, 27, 30, 98 and 99, with the 1.1 bench and the new register mask). Four are answered with tests and one with the argument below.
 
@@ -349,6 +367,26 @@ The draw of seed 2 over the 1.4 RTL holds the same five survivors in release 1.0
      - A retire of a freed ID on lane 0 reads the old owner's entry, whose result flag is still set, and trains it again. Caught by ``retire_of_free_id``.
 
 Mutant 27 leaves the lane 0 select of the trainer's buffer read holding its last value through a core reset, until the first edge after the release loads it again. That select only addresses the read mux of the track buffer, and what it reads is used in update cycle 2 only together with the stage 2 valid, which follows the stage 1 valid one edge later. Both valids are reset, so the read made with the held select reaches stage 2 at an edge where its valid is 0 and nothing trains from it. No output or register that the interface defines can change, and the mutant stays listed as a survivor.
+
+The draw of seed 10 left two survivors in release 1.0 logic, which are answered as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - mutant
+     - change
+     - answer
+   * - 3
+     - bit 1 of the instruction held at 0 in the ``IDCODE`` decode of the TAP (cvp_tap.sv:124)
+     - Code ``4'b0011``, which the interface assigns to ``BYPASS``, selects ``IDCODE``. Caught by ``tap_unassigned_instructions``. The earlier bypass checks of ``tap_instructions`` loaded only ``4'b1111``, ``4'b0000``, ``4'b0010``, ``4'b0111`` and ``4'b1010``.
+   * - 4
+     - bit 6 of ``lsu_id_0`` held at 0 in the one-hot decode of the result ID (cvp_verify.sv:60)
+     - Not caught. See below.
+
+Mutant 4 makes a lane 0 result with an ID of 64 + i select entry i. IDs run from 0 to N-1 (47), so bit 6 of every ID that the interface defines is 0 and the decode of every such ID is unchanged. The interface defines no result with an ID of N or above. Its rule for a result of a free ID covers IDs of the buffer that are not live, and it says nothing of values beyond the buffer, so no test can be written against it. The mutant acts only on the select of this one decode, and the lane compare and the forwarding compares read ``lsu_id_0`` directly. No output or register that the interface defines can change for any input that it allows, and mutant 4 stays listed as a survivor.
+
+The draw of seed 10 taken again over the bench with ``tap_unassigned_instructions`` catches 29 of 30, and 20 of 20 in control logic. Mutant 3 is caught by ``+test=mbist`` and mutant 4 is the only survivor. The draw names only the first run that fails a mutant, and for mutant 1 this is now ``+test=registers``, whose ``register_reset_values`` reads ``CONTROL`` as 0 instead of ``32'h0000_0081``.
 
 The cut of a write is found from allocations alone. A decay shows in no answer, so the cases keep decays out of the window of a write, and the random phases hold retires back during it. The window cases use pairs of two banks, so a pair of one bank at the cut is not reached. No case resets the core during a write of the bit, and the abandoned writes of ``allocation_bit_reset`` have no retire at stake in their window. The macro access checks are off at the 38 edges of each direction of ``allocation_write_in_traffic`` that have an open allocation due, and there the writes are checked only through the later lookups. ``mbist_restart_at_finish`` cannot tell from the design which of its ten starts fell in the last edges of March C-, and its range was set from the measured length of a run. Only the mutant shows that one did.
 

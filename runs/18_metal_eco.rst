@@ -148,7 +148,7 @@ The new register hangs on ``clknet_leaf_174_clk``, the leaf of its nearest ordin
 Checks
 ------
 
-- Own checks on the 1.4 netlist and DEF (``make metal-checks``): scan shift through all 24 chains (17,012 flops), the four-state reset check on the 1.4 RTL and netlist, MBIST through the TAP with 28 of 28 macros passing, the cell mix (SLVT 1.7%, hold buffers 5.02% of cell area) and the scan structure, the 45 unused spare flops off every chain.
+- Own checks on the 1.4 netlist and DEF (``make metal-checks``): scan shift through all 24 chains (17,012 flops), the four-state reset check on the 1.4 RTL and netlist, MBIST through the TAP with 28 of 28 macros passing, the cell mix (SLVT 1.7%, hold buffers 5.01% of cell area) and the scan structure, the 45 unused spare flops off every chain.
 - Spare cells (``make metal-check-spares``): the 7 used spares wired as the list says, the other 499 as release 1.3 left them. What the next fix has left: 41 full groups; in the five used groups, x203_y043 and x208_y063 lack only the AND2, x295_y043 the buffer, x388_y042 the AO22, and x394_y016 the flop, AO22 and inverter. The farthest logic cell from a full group is now ``scan_in_buffer_0`` at 61.99 um, and 1,189 of 92,122 logic cells are more than 35 um from one.
 - Equivalence (``make metal-equivalence``): the 1.4 final netlist with the used spare flop taken out and its output tied so that bit 14 reads 0, unused spares left out, against 1.3's without its spares, registers paired, ``scan_en`` and ``test_mode`` held at 0: EQUIVALENT in 2.6 s (17,163 registers paired, 72,783 compare points).
 - Sign-off's equiv (against the 1.4 synthesized netlist) and rtl (against the 1.4 RTL) passed: the new register, named ``spare_x394_y016_flop`` in the layout and ``reg_port.alloc_disable`` in the RTL, was matched without a setting. frozen passed with the flop as its only exception (a new clock tree sink), and cells_added, cells_removed, cells_moved and cells_resized were all 0.
