@@ -142,6 +142,26 @@ Release 1.3 adds two more, which ``make signoff`` runs after the 1.3 sign-off ru
 
 tests/cases/spare_faults.sh plants a gap (one group removed), a spare flop stitched into a chain (in the DEF and in the chain file), a group missing a function, spare inputs on another group's tie and on VSS, a spare output on a logic net, a spare not ``FIXED``, a misnamed spare, a garbled line and an empty and a missing chain file. tests/cases/spare_equivalence_faults.sh turns one NAND2 of the 1.3 netlist into an AND2 and wires a spare inverter's output to a logic net. tests/cases/scan_structure_faults.sh also names a chained flop as a spare. Each is caught.
 
+Release 1.4 runs the five checks on the 1.4 netlist, DEF and chain order in build/coriander_metal (``make metal-checks``). The spare flops that the edit list uses are registers there, so the scan structure check takes the others as flops that must stay off every chain and the used ones back onto the chains. The spare cell check and the equivalence run gain a form of their own, and the leakage report compares release 1.4 with 1.1 under the same bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - method
+     - figures
+     - passes when
+   * - ``metal-check-spares``
+     - ``checks/spare_cells.py --edits`` reads the final DEF, the chain order file and the edit list of the metal ECO
+     - used spares and pins moved, full groups left, the free functions of each partly used group, the farthest logic cell from a full group
+     - every pin that the list moves is on the net that the list names, every other pin of a used spare and every pin of an unused one is as release 1.3 left it, a used spare is the function that its name gives, the used flop is on a chain and no unused spare is; the distance to a full group is reported, not judged
+   * - ``metal-equivalence``
+     - ``flow/strip_spares.py`` leaves the unused spares and their tie nets out of copies of the 1.3 and 1.4 final netlists, keeps the spares that the edit list uses, and takes the used spare flop out of the 1.4 copy with its output tied so that bit 14 reads 0; the equivalence checker compares the copies, registers paired, with ``scan_en`` and ``test_mode`` held at 0 and the chain outputs left out
+     - equivalent or not
+     - equivalent; no answer or a time-out fails
+
+tests/cases/metal_spare_faults.sh plants a used AND2's input on another net, its output left open, a logic pin put back on its old net, an unused OR2's input moved off its tie, an unused NOR2 driving logic, the used flop taken off its chain, an unused flop put on one, a listed spare with no pin moved, a spare listed with the wrong function, an unreadable edit line and a missing edit list, and checks that the scan structure check fails when the used flop is not given back to the chains. tests/cases/metal_equivalence_faults.sh holds the register at 1 instead of 0, turns the AND2 that gates lane 0's allocation into an OR2, leaves the buffer's line out of the edit list and wires an unused inverter of a used group to a logic net. Each is caught, and ``make metal-check-faults`` runs both.
+
 Counting rules
 --------------
 
