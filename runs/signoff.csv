@@ -59,6 +59,26 @@ coriander-leakage,setup_slack_ns,0.020069
 coriander-leakage,synth_cells,71166
 coriander-leakage,timed_endpoints,150614
 coriander-leakage,wire_length_um,1.11589e+06
+coriander-metal,bench_cycles,4800
+coriander-metal,bench_mbist_cycles,1398
+coriander-metal,bench_prediction_latency_cycles,5
+coriander-metal,bench_predictions_per_cycle,2
+coriander-metal,bench_squash_latency_cycles,3
+coriander-metal,bench_updates_per_cycle,2
+coriander-metal,bench_verifications_per_cycle,2
+coriander-metal,cell_area_um2,14562.9
+coriander-metal,core_area_um2,32152.2
+coriander-metal,die_area_um2,34249.4
+coriander-metal,excepted_endpoints,9494
+coriander-metal,exceptions,23
+coriander-metal,hold_slack_ns,0.006275
+coriander-metal,max_delays_ns,30.909
+coriander-metal,period_ns,0.909
+coriander-metal,power_mw,95.2553
+coriander-metal,setup_slack_ns,0.020022
+coriander-metal,synth_cells,70407
+coriander-metal,timed_endpoints,150622
+coriander-metal,wire_length_um,1.11673e+06
 coriander-spare,bench_cycles,4800
 coriander-spare,bench_mbist_cycles,1398
 coriander-spare,bench_prediction_latency_cycles,5
