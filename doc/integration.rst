@@ -9,7 +9,7 @@ Release 1.3, the layout of commit 357ca89, is release 1.2 with 46 groups of spar
 
 Sign-off's frozen check of the ECO configuration (signoff/coriander_eco.toml) held the ports, the pins, their order and the outline to the final DEF of release 1.0 and found no change, that of release 1.2 (signoff/coriander_leakage.toml) held them, the placement, the clock tree, the logic and every routing and via layer to the final DEF of release 1.1, and that of release 1.3 (signoff/coriander_spare.toml) held the ports, pins, pin order, outline, placement, logic and clock tree to the final DEF of release 1.2, but for the spares and the three moved registers. That of release 1.4 (signoff/coriander_metal.toml) holds the ports, pins, pin order, outline, placement, base layers and clock tree to the final DEF of release 1.3, with one exception, the spare flop ``spare_x394_y016_flop``, which became a sink of the clock tree. In the sign-off run of the 1.4 layout (runs/18_metal_eco.rst) it found no other change, and no cell was added, removed, moved or resized. The stage routed 22 nets again, and sign-off counts 163 nets rerouted, because the router also moved wires of their neighbours. A change of metal and vias moves no cell or pin, so the outline, the pin table, the supply pins, the bump plan and the clock tree's cells hold for all five releases. The scan chains hold for releases 1.0 to 1.3, and release 1.4 adds its register to chain 4 (Scan chains).
 
-The power, drop, leakage and timing figures below were measured on the 1.4 layout in build/coriander_metal, in the whole sign-off run of signoff/coriander_metal.toml on the working build (runs/18_metal_eco.rst) or by the script named with them. Other figures name the layout they were taken on. The generated tables of clock latency, port slack and scan chains need a passing sign-off run of the layout, and each caption names its release. The scripts are run again on each new layout (``make pins``, ``make utilization``, ``make clock-report``, ``make views``, ``make check-views``, ``make checks``, ``make integration-tables``, for 1.3 ``make spare-checks`` and ``make leakage-report``, and for 1.4 ``make metal-checks``, ``make metal-check-spares`` and ``make metal-leakage-report``).
+The power, drop, leakage and timing figures below were measured on the 1.4 layout in build/coriander_metal, in the whole sign-off run of commit 2a33f1d (runs/19_signoff_1_4.rst, which gave the same figures as the run of runs/18_metal_eco.rst) or by the script named with them. Other figures name the layout they were taken on. The generated tables of clock latency, port slack and scan chains need a passing sign-off run of the layout, and each caption names its release. The scripts are run again on each new layout (``make pins``, ``make utilization``, ``make clock-report``, ``make views``, ``make check-views``, ``make checks``, ``make integration-tables``, for 1.3 ``make spare-checks`` and ``make leakage-report``, and for 1.4 ``make metal-checks``, ``make metal-check-spares`` and ``make metal-leakage-report``).
 
 Outline
 -------
@@ -483,6 +483,6 @@ The port budgets, the clock latencies and the scan and reset figures do not rest
 Not checked
 ~~~~~~~~~~~
 
-The block has not yet been placed in a core, and the abstract, the timing views and the bump plan have not been used at a higher level. Orientations other than R0 have not been checked. The figures of the 1.4 layout come from a sign-off run of the working build that passed every check but its record check, which had no row for the new configuration yet (runs/18_metal_eco.rst). The models' combinational arcs, minimum period, pulse widths, pin capacitances and transition limits are not compared with the layout.
+The block has not yet been placed in a core, and the abstract, the timing views and the bump plan have not been used at a higher level. Orientations other than R0 have not been checked. The models' combinational arcs, minimum period, pulse widths, pin capacitances and transition limits are not compared with the layout.
 
 In the sign-off run of the 1.4 layout (runs/18_metal_eco.rst), sign-off's DRC, on the GDS merged with the layouts of all three flavours, left out 112,092 markers of the rules that stock blocks break too (112,060 for release 1.3, 111,971 for release 1.2, 112,040 for release 1.0). Its LVS traced the metal to the cells' pins without extracting devices, because the kit has no LVS deck. Both took the macros as black boxes with their LEF pins.

@@ -67,6 +67,9 @@ CLOCK_ROW = re.compile(r"^(\S+(?: \(\w+\))?)\s+(\d+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s
 COLUMNS = "registers mean min max skew".split()
 
 
+NAMED_ROW = re.compile(r"^(\S+)\s+(\w+)\s+(-?[\d.]+)\s+([-+][\d.]+)$")
+
+
 def read_clock_report(path, corner):
     if not os.path.isfile(path):
         raise Unreadable(f"{path}: no clock report")
@@ -80,10 +83,13 @@ def read_clock_report(path, corner):
         text = line.strip()
         if not text:
             continue
-        if text in ("registers of each clock", "port registers of each interface"):
+        if text in ("registers of each clock", "port registers of each interface", "named registers"):
             current = sections.setdefault(text, {})
-        elif text.split() == COLUMNS:
+        elif text.split() == COLUMNS or text.split() == ["clock", "latency", "to", "mean"]:
             continue
+        elif current is sections.get("named registers") and NAMED_ROW.match(text):
+            name, clock, latency, offset = NAMED_ROW.match(text).groups()
+            current[name] = (clock, float(latency), float(offset))
         elif current is not None and CLOCK_ROW.match(text):
             name, count, mean, low, high, skew = CLOCK_ROW.match(text).groups()
             current[name] = (int(count), float(mean), float(low), float(high), float(skew))
@@ -92,7 +98,7 @@ def read_clock_report(path, corner):
     for section in ("registers of each clock", "port registers of each interface"):
         if not sections.get(section):
             raise Unreadable(f"{path}: no rows under '{section}'")
-    return sections["registers of each clock"], sections["port registers of each interface"]
+    return sections["registers of each clock"], sections["port registers of each interface"], sections.get("named registers", {})
 
 
 def clock_label(name, clocks):
@@ -104,8 +110,8 @@ def clock_label(name, clocks):
 
 def clock_table(reports, report, folder, release):
     by_corner = {corner: read_clock_report(path, corner) for corner, path in reports.items()}
-    clocks, ports = by_corner["slow"]
-    for corner, (corner_clocks, corner_ports) in by_corner.items():
+    clocks, ports, named = by_corner["slow"]
+    for corner, (corner_clocks, corner_ports, _) in by_corner.items():
         for mine, theirs in ((clocks, corner_clocks), (ports, corner_ports)):
             if {name: row[0] for name, row in mine.items()} != {name: row[0] for name, row in theirs.items()}:
                 raise Unreadable(f"the {corner} clock report has other groups or counts than the slow one")
@@ -119,7 +125,7 @@ def clock_table(reports, report, folder, release):
     for name in order:
         row = [clock_label(name, clocks), f"{(clocks.get(name) or ports.get(name))[0]:,}"]
         for corner, _ in CORNERS:
-            corner_clocks, corner_ports = by_corner[corner]
+            corner_clocks, corner_ports, _ = by_corner[corner]
             figures = corner_clocks.get(name) or corner_ports[name]
             row += [number(figures[1]), number(figures[4])]
         rows.append(row)
@@ -135,7 +141,11 @@ def clock_table(reports, report, folder, release):
     text = (f"At SS the port registers of ``clk`` lie within {spread:.1f} ps of the mean latency "
             f"of all ``clk`` registers. Sign-off's timing of the same layout in the run ``{report['name']}``, "
             f"on its own extraction, puts the mean latency at SS at {spoken_list(arrivals)}, "
-            f"and the port registers of ``clk`` within {port_skew:.1f} ps of the mean.\n")
+            f"and the port registers of ``clk`` within {port_skew:.1f} ps of the mean.")
+    for name, (clock, latency, offset) in named.items():
+        text += (f" The register at ``{name}`` arrives at {latency:.1f} ps at SS, "
+                 f"{abs(offset):.1f} ps {'before' if offset < 0 else 'after'} the mean of ``{clock}``.")
+    text += "\n"
     return list_table(caption, [28, 10, 10, 10, 10, 10, 11, 11], rows) + "\n" + text
 
 
