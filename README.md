@@ -1,8 +1,12 @@
 # Coriander-VP
 
-Coriander-VP is the load value and stride predictor of one core of a wide out-of-order server. Rename sends it up to two loads a cycle with their PCs and path histories. It looks each load up in six tagged components of last values and strides (a context-based computational VTAGE after Ishii, 2018, without value compression), answers with a tracking buffer ID and, when confident, a predicted value, checks the load/store unit's results against the predictions, raises squashes on mispredictions, and trains on retirement. It is one flat level, `coriander`, in SystemVerilog, built for ASAP7 at 1.1 GHz with 28 SRAM macros, full scan, memory BIST and a TAP. Release 1.1 adds component disable bits (`CONTROL` bits 13:8), made as a functional ECO on the routed database of release 1.0. Release 1.2 cuts the standard cells' leakage at SS to a quarter by swapping cells to a higher threshold voltage on 1.1's routed database, with no cell, net or wire changed. Release 1.3 adds 46 groups of spare cells for later metal-only fixes and moves three registers of the 1.1 ECO off a clock leaf of clock gates, on 1.2's routed database.
+Coriander-VP is the load value and stride predictor of one core of a wide out-of-order server. Rename sends it up to two loads a cycle with their PCs and path histories. It looks each load up in six tagged components of last values and strides (a context-based computational VTAGE after Ishii, 2018, without value compression), answers with a tracking buffer ID and, when confident, a predicted value, checks the load/store unit's results against the predictions, raises squashes on mispredictions, and trains on retirement. It is one flat level, `coriander`, in SystemVerilog, built for ASAP7 at 1.1 GHz with 28 SRAM macros, full scan, memory BIST and a TAP. Release 1.1 adds component disable bits (`CONTROL` bits 13:8), made as a functional ECO on the routed database of release 1.0. Release 1.2 cuts the standard cells' leakage at SS to a quarter by swapping cells to a higher threshold voltage on 1.1's routed database, with no cell, net or wire changed. Release 1.3 adds 46 groups of spare cells for later metal-only fixes and moves three registers of the 1.1 ECO off a clock leaf of clock gates, on 1.2's routed database. Release 1.4 adds an allocation disable bit (`CONTROL` bit 14), made on 1.3's routed database as a metal-only ECO through seven of those spares.
 
-![routed layout of release 1.3, commit 357ca89](runs/layout.png)
+![routed layout of release 1.4, commit 2a33f1d](runs/layout.png)
+
+Spares used by release 1.4 (orange, labelled with what each became), the unused spares (green), the new nets (yellow) and the nets that gained or lost a pin (cyan), over the logic (blue) and the macros (grey) (`make metal-map`, from the final DEF of commit 2a33f1d).
+
+![spares used by release 1.4](runs/metal_map_1_4.png)
 
 Spare cells of release 1.3 (green) and the three moved registers with the five buffers of their repair (magenta), over the logic (blue) and the macros (grey) (`make spare-map`, from the final DEF of commit 357ca89).
 
@@ -13,43 +17,55 @@ Threshold voltage of each cell, release 1.1 (above) and release 1.2 (below): SLV
 ![threshold voltages of release 1.1](runs/vt_map_1_1.png)
 ![threshold voltages of release 1.2](runs/vt_map_1_2.png)
 
-The specification is doc/spec.rst (algorithm, pipelines, clocks, test), doc/interface.rst (ports, registers, resets and ordering rules) and doc/floorplan.rst (outline, macros, power grid). doc/integration.rst is the reference for the core's integration team (outline, pins, supply, clocks, budgets, resets, test and the hand-off files). doc/layout.rst describes the layout stages, doc/verification.rst the testbench and its results, doc/checks.rst the project's own checks, doc/protocol_model.rst the protocol models, and doc/design_review.rst the reviews of the plan and of the release 1.1 change. eco/ holds the ECO of release 1.1: the RTL and testbench patches, which make applies to copies of rtl/ and tb/ (both left as release 1.0 has them), the derivation of the netlist edits (eco/cones.py) and the ECO stage on the 1.0 final database (eco/eco.tcl); the threshold-voltage swap of release 1.2 (eco/vt_swap.tcl, its settings in eco/vt_swap.mk, its policy in doc/layout.rst, Leakage recovery); and the spare cells and clock repair of release 1.3 (eco/spare.tcl with eco/spare_sites.py, its settings in eco/spare.mk, its plan in doc/layout.rst, Spare cells and clock repair, and the list of groups in doc/spares.rst). runs/ keeps the table of runs (runs/runs.csv) and a record of each run that decided something. The tools and their versions are listed in tools/README.rst.
+The specification is doc/spec.rst (algorithm, pipelines, clocks, test), doc/interface.rst (ports, registers, resets and ordering rules) and doc/floorplan.rst (outline, macros, power grid). doc/integration.rst is the reference for the core's integration team (outline, pins, supply, clocks, budgets, resets, test and the hand-off files). doc/layout.rst describes the layout stages, doc/verification.rst the testbench and its results, doc/checks.rst the project's own checks, doc/protocol_model.rst the protocol models, and doc/design_review.rst the reviews of the plan and of the release 1.1 and 1.4 changes. eco/ holds the ECO of release 1.1: the RTL and testbench patches, which make applies to copies of rtl/ and tb/ (both left as release 1.0 has them), the derivation of the netlist edits (eco/cones.py) and the ECO stage on the 1.0 final database (eco/eco.tcl); the threshold-voltage swap of release 1.2 (eco/vt_swap.tcl, its settings in eco/vt_swap.mk, its policy in doc/layout.rst, Leakage recovery); and the spare cells and clock repair of release 1.3 (eco/spare.tcl with eco/spare_sites.py, its settings in eco/spare.mk, its plan in doc/layout.rst, Spare cells and clock repair, and the list of groups in doc/spares.rst); and the metal-only ECO of release 1.4 in eco/metal (its RTL and testbench patches and design description, applied after 1.1's), with the derivation of its edit list (eco/metal_edits.py), the stage (eco/metal.tcl) and its settings (eco/metal.mk), described in doc/layout.rst, Allocation disable by metal ECO. runs/ keeps the table of runs (runs/runs.csv) and a record of each run that decided something. The tools and their versions are listed in tools/README.rst.
 
 ## Status
 
-Signed off, release 1.3. The whole sign-off run of commit 357ca89, made by `make signoff SIGNOFF_FLAGS=--record` in one call from a clean checkout with build/ linked to an empty cache folder, rebuilt release 1.0 to GDS, applied the ECO of release 1.1, the swap of release 1.2 and the spare stage of release 1.3, and ended in SIGNOFF PASS for all four configurations: `signoff/coriander.toml` (28 checks), `signoff/coriander_eco.toml` (29), `signoff/coriander_leakage.toml` (29) and `signoff/coriander_spare.toml` (29), with the own checks passing on the four netlists and DEFs, the spare cell check, the leakage report (1.3's standard cells leak 26.0% of 1.1's at SS), the equivalence runs of 1.2 against 1.1 and of 1.3 against 1.2, the clock report, the views of the 1.3 layout and both view checks, and the final DEFs equal byte for byte to the checksums of runs/def_checksums.txt (runs/17_signoff_1_3.rst). The target took 142 minutes and needed no step by hand. The release run of the 1.3 configuration, `signoff run signoff/coriander_spare.toml --release` in the same checkout on the same build, ended in SIGNOFF PASS with 30 checks passed and nothing open, its record check finding the recorded figures again. signoff/pending is empty. runs/signoff.csv holds the recorded figures of all four configurations. The table and the pictures come from that run and that commit.
+Signed off, release 1.4. The whole sign-off run of commit 2a33f1d, made by `make signoff SIGNOFF_FLAGS=--record` in one call from a clean checkout with build/ linked to an empty cache folder, rebuilt release 1.0 to GDS, applied the ECO of release 1.1, the swap of release 1.2, the spare stage of release 1.3 and the metal stage of release 1.4, and ended in SIGNOFF PASS for all five configurations: `signoff/coriander.toml` (28 checks), `signoff/coriander_eco.toml` (29), `signoff/coriander_leakage.toml` (29), `signoff/coriander_spare.toml` (29) and `signoff/coriander_metal.toml` (29), with the own checks passing on the five netlists and DEFs, the spare cell checks, the leakage report (1.4's standard cells leak 26.0% of 1.1's at SS), the equivalence runs of 1.2 against 1.1, of 1.3 against 1.2 and of 1.4 (bit 14 held at 0) against 1.3, the clock report, the views of the 1.4 layout and the view checks with the integration notes check, and the five final DEFs equal byte for byte to the checksums of runs/def_checksums.txt (runs/19_signoff_1_4.rst). The target took 166 minutes and needed no step by hand. The release run of the 1.4 configuration, `signoff run signoff/coriander_metal.toml --release` in the same checkout on the same build, ended in SIGNOFF PASS with 30 checks passed and nothing open, its record check finding the recorded figures again. `make check-faults` passed as a whole on the same build, every one of its 91 planted faults caught. signoff/pending is empty. runs/signoff.csv holds the recorded figures of all five configurations. The table and the pictures come from that run and commit 2a33f1d; later commits change documents, the recorded figures and a document generator only.
 
-CI (.ci/run, which calls `make ci`) runs the function checks of all four configurations (the lock and design checks of 1.2 and 1.3, whose design and bench are release 1.1's, which run once), the 1.0 flow through detailed routing with its gates, the ECO stage on that routed database, the swap stage on the ECO's and the spare stage on the swap's, each with the gate on slack and router violations, the spare cell check and the equivalence runs of 1.2 against 1.1 and 1.3 against 1.2. It passed from a fresh clone of 357ca89 with an empty HOME in 26.6 minutes, while the whole sign-off run shared the machine's cores, so the spare stage runs in CI as well as in `make signoff`.
+CI (.ci/run, which calls `make ci`) runs the function checks of all five configurations (the lock and design checks of 1.2 and 1.3, whose design and bench are release 1.1's, and the lock, design and bench checks of 1.4), the 1.0 flow through detailed routing with its gates, the ECO stage on that routed database, the swap, spare and metal stages each on the one before, each with the gate on slack and router violations, the spare cell checks and the equivalence runs of 1.2 against 1.1, 1.3 against 1.2 and 1.4 against 1.3. It passed from a fresh clone of 2a33f1d with an empty HOME in 26.6 minutes, while the whole sign-off run shared the machine's cores, so the metal stage runs in CI as well as in `make signoff`.
 
-Open, and listed with the releases below: the routing margin aim of release 1.0 (gcell edges over the 10% reserve, runs/08_routing_margin.rst; 26 when the 1.3 layout is routed again at once, runs/16_spare_cells.rst), and the project's own equivalence run on the 1.1 netlist against the patched RTL, which ends with no answer. The three early-clocked registers of release 1.1 are repaired in release 1.3.
+Open, and listed with the releases below: the routing margin aim of release 1.0 (gcell edges over the 10% reserve, runs/08_routing_margin.rst; 26 on the 1.3 layout and 20 on 1.4 when routed again at once, the difference being the router's spread), the project's own equivalence run on the 1.1 netlist against the patched RTL, which ends with no answer, the thousand or so setup endpoints within 50 ps of zero at SS since release 1.2 (1,068 on 1.4), and the spares' reach of 35 um rather than 20 um, with their clearance from the straps kept by the 1.3 stage and not measured. Two mutants of release 1.0 logic stay survivors with a written argument (doc/verification.rst, Release 1.4), and no mutant draw taken holds a mutant of the 1.4 register's write or reset or of its allocation gate.
 
-| target (specification, and the release 1.3 change) | release 1.3 (spares), measured | release 1.2 (swap) | release 1.1 (ECO) | release 1.0 | run, commit |
-|---|---|---|---|---|---|
-| core clock 1.1 GHz at SS, 5% OCV, 27 ps setup and 8 ps hold uncertainty; 1.3: setup at SS not below 1.1's +18.4 ps, hold at FF not below 0 | setup +20.1 ps (func, capture, mbist at SS), hold +6.2 ps (at FF) | +20.1 ps, +7.9 ps | +18.4 ps, +5.1 ps | +34.5 ps, +4.6 ps | runs/17_signoff_1_3.rst, 357ca89 |
-| every mode closes: func, shift at 10 ns, capture, mbist | all four at SS and FF; shift setup +0.73 ns, hold +6.2 ps | shift +0.73 ns, +7.9 ps | +0.79 ns, +5.9 ps | hold +8.4 ps | runs/17, 357ca89 |
-| setup endpoints near zero at SS, recorded (func, capture and mbist) | 1 within 25 ps, 1,060 within 50 ps, of 37,459 | 2 and 1,040 | 2 and 38 | | runs/17, 357ca89 |
-| 1.3: spare groups all placed, every logic cell within the plan's distance (35 um), none on a chain | 46 full groups of 11 cells (506), every logic cell within 33.5 um, no spare on a chain | | | | own check spare cells, 357ca89 |
-| 1.3: the three early registers within 20 ps of the mean latency of `clk` at SS, skew of all `clk` registers at most 40 ps, port registers within 12.9 ps of the mean | within 2 ps (stage's timing); skew 32.1 ps (`make clock-report`), 28.5 ps (sign-off); port registers within 12.8 ps (sign-off) | 131.0 ps, 12.9 ps | 131.1 ps, 12.8 ps | 32.0 ps | runs/16, runs/17, 357ca89 |
-| standard-cell leakage at SS (0.63 V, 100 C) at most half of 1.1's | 0.4296 mW, 26.0% of 1.1's 1.6534 mW (TT: 0.0445 mW, 21.7%), spares and ties included | 0.4236 mW, 25.6% | 1.6534 mW | | own check leakage report, runs/17, 357ca89 |
-| power at TT on the workload not above 1.1's 97.65 mW | 95.25 mW | 95.25 mW | 97.65 mW | 97.51 mW | runs/17, 357ca89 |
-| 1.3: no cell of 1.2 moved, removed or changed; added at most the spares and ties plus 100 | 511 added (506 spares and ties, 5 buffers), 0 moved, removed or resized; frozen check pass | 0 added, 82,711 swapped | 675 added, 81 removed | | runs/17, 357ca89 |
-| router violations 0, routing margin (10% reserve on M2 to M7) | 0 violations; 26 gcell edges over the reserve when every net is routed again at once (1.2: 27) | 1.1's wires | the ECO routed incrementally | 13 edges one track over the reserve | runs/16, runs/17 |
-| about 80,000 placed instances | 92,621 placed cells (71,166 synthesized from the patched RTL) | 92,110 | the same | 91,516 (70,135) | runs/17, 357ca89 |
-| 5:1 strip at 63% utilization, die at most 34,250 um2 | 405.27 x 84.51 um die (34,249 um2), 69.76% routed | 69.57% | the same | 69.42% | runs/17, 357ca89 |
-| SLVT at most 28% of cells | 1.7% | 1.7% | 9.9% | 9.8% | own check cell mix, 357ca89 |
-| hold buffers under 7% of cell area | 5.01% | 5.03% | 5.03% | 5.03% | own check cell mix, 357ca89 |
-| 24 scan chains within 2%, lockups at crossings | 708 to 714 flops (0.84%), 2 of 2 crossings with a lockup latch, shift through all 24 chains | the same | the same | 708 to 709 | own checks scan structure and scan shift, 357ca89 |
-| two predictions, verifications and updates per cycle | 2.0, 2.0, 2.0 | the same | the same | the same | bench run workload, runs/17, 357ca89 |
-| prediction within 6 cycles, squash within 4 | 6 (5 when not a same-bank pair), 3 | the same | the same | the same | bench, runs/17, 357ca89 |
-| MBIST of all 28 macros within 2,000 cycles, through the TAP on the routed netlist | 1,406 cycles, 28 of 28 pass (1,398 in the RTL bench) | the same | the same | the same | own check MBIST, 357ca89 |
-| static IR drop at most 3% per rail at 1.25 times the workload's power | 1.53% on the worst rail at the workload's 95.25 mW, so 1.91% at 1.25 times | 1.45% (VDD), 1.53% (VSS) | 1.46%, 1.54% | the same | runs/17, 357ca89 |
-| clean DRC and LVS | 0 DRC markers beyond the stock rules, LVS pass | the same | the same | the same | runs/17, 357ca89 |
-| coverage 90% of lines and branches | 99.8% and 99.5% (1.1's bench on 1.1's RTL) | the same | the same | the same | runs/17, 357ca89 |
-| mutants | 100% of 30, 100% of 20 in control logic, drawn on the patched RTL | the same | the same | the same | runs/17, 357ca89 |
+| target (specification, and the release 1.4 change) | release 1.4 (metal ECO), measured | release 1.3 (spares) | release 1.2 (swap) | release 1.1 (ECO) | release 1.0 | run, commit |
+|---|---|---|---|---|---|---|
+| core clock 1.1 GHz at SS, 5% OCV, 27 ps setup and 8 ps hold uncertainty; 1.4: setup at SS not below 1.1's +18.4 ps, hold at FF not below 0 | setup +20.0 ps (func, capture, mbist at SS), hold +6.3 ps (at FF) | +20.1 ps, +6.2 ps | +20.1 ps, +7.9 ps | +18.4 ps, +5.1 ps | +34.5 ps, +4.6 ps | runs/19_signoff_1_4.rst, 2a33f1d |
+| every mode closes: func, shift at 10 ns, capture, mbist | all four at SS and FF; shift setup +0.73 ns, hold +6.3 ps | shift +0.73 ns, +6.2 ps | +0.73 ns, +7.9 ps | +0.79 ns, +5.9 ps | hold +8.4 ps | runs/19, 2a33f1d |
+| setup endpoints near zero at SS, recorded (func, capture and mbist) | 1 within 25 ps, 1,068 within 50 ps, of 37,461 | 1 and 1,060 | 2 and 1,040 | 2 and 38 | | runs/19, 2a33f1d |
+| 1.4: the paths that the change touches, at SS and FF before and after | the two allocation gates +329.8/+327.3 to +289.8/+268.7 ps setup at SS, hold at FF +53.9/+59.8 to +71.3/+86.0 ps; the new register +269.0 ps, +75.5 ps | | | | | runs/18_metal_eco.rst |
+| 1.4: metal and vias only, no cell added, removed, moved or resized, fill included | 0 of each; 7 spares used, 29 pins moved, 22 nets routed by the stage (163 rerouted per sign-off); frozen check with base layers pass | 511 added, 0 moved | 0 added, 82,711 swapped | 675 added, 81 removed | | runs/19, 2a33f1d |
+| 1.4: the new register within 20 ps of the mean latency of `clk` at SS, skew of all `clk` registers at most 40 ps, port registers within 12.9 ps | 5.3 ps before the mean; skew 32.1 ps (`make clock-report`), 28.5 ps (sign-off); port registers within 12.8 ps (sign-off) | 32.1 ps, 12.8 ps | 131.0 ps, 12.9 ps | 131.1 ps, 12.8 ps | 32.0 ps | runs/18, runs/19 |
+| 1.4: spares left for the next fix | 41 full groups of 46; farthest logic cell 62 um from a full group, 1,189 cells beyond 35 um | 46 full groups, every logic cell within 33.5 um | | | | own check spare cells, runs/18 |
+| standard-cell leakage at SS (0.63 V, 100 C) at most half of 1.1's | 0.4296 mW, 26.0% of 1.1's 1.6534 mW | 0.4296 mW, 26.0% | 0.4236 mW, 25.6% | 1.6534 mW | | own check leakage report, runs/19 |
+| power at TT on the workload not above 1.1's 97.65 mW | 95.26 mW | 95.25 mW | 95.25 mW | 97.65 mW | 97.51 mW | runs/19, 2a33f1d |
+| router violations 0, no overflow, routing margin (10% reserve on M2 to M7) | 0 violations, no congestion in the stage's global route; 20 gcell edges over the reserve when every net is routed again at once (1.3: 26, the router's spread) | 26 edges | 1.1's wires | the ECO routed incrementally | 13 edges one track over the reserve | runs/18, runs/19 |
+| about 80,000 placed instances | 92,621 placed cells (70,407 synthesized from the 1.4 RTL) | 92,621 | 92,110 | the same | 91,516 (70,135) | runs/19, 2a33f1d |
+| 5:1 strip at 63% utilization, die at most 34,250 um2 | 405.27 x 84.51 um die (34,249 um2), 69.76% routed | 69.76% | 69.57% | the same | 69.42% | runs/19, 2a33f1d |
+| SLVT at most 28% of cells | 1.7% | 1.7% | 1.7% | 9.9% | 9.8% | own check cell mix, 2a33f1d |
+| hold buffers under 7% of cell area | 5.01% | 5.01% | 5.03% | 5.03% | 5.03% | own check cell mix, 2a33f1d |
+| 24 scan chains within 2%, lockups at crossings | 708 to 714 flops (0.84%), the new register on chain 4, 2 of 2 crossings with a lockup latch, shift through all 24 chains | the same | the same | the same | 708 to 709 | own checks scan structure and scan shift, 2a33f1d |
+| two predictions, verifications and updates per cycle | 2.0, 2.0, 2.0 with bit 14 at 0 | the same | the same | the same | the same | bench run workload, runs/19, 2a33f1d |
+| prediction within 6 cycles, squash within 4 | 6 (5 when not a same-bank pair), 3 | the same | the same | the same | the same | bench, runs/19, 2a33f1d |
+| MBIST of all 28 macros within 2,000 cycles, through the TAP on the routed netlist | 1,406 cycles, 28 of 28 pass (1,398 in the RTL bench) | the same | the same | the same | the same | own check MBIST, 2a33f1d |
+| static IR drop at most 3% per rail at 1.25 times the workload's power | 1.53% on the worst rail at the workload's 95.26 mW, so 1.91% at 1.25 times | 1.53% | 1.45% (VDD), 1.53% (VSS) | 1.46%, 1.54% | the same | runs/19, 2a33f1d |
+| clean DRC and LVS | 0 DRC markers beyond the stock rules, LVS pass | the same | the same | the same | the same | runs/19, 2a33f1d |
+| coverage 90% of lines and branches | 99.8% and 99.5% (the 1.4 bench on the 1.4 RTL) | 1.1's bench on 1.1's RTL | the same | the same | the same | runs/19, 2a33f1d |
+| mutants | 100% of 30, 100% of 20 in control logic in the default draw; the draw of seed 10 reaches the new logic (doc/verification.rst, Release 1.4) | 100%, 100% | the same | the same | the same | runs/19, 2a33f1d |
 
-The power and IR figures rest on the typical-only macro views and are estimates, and so are the timing figures of paths through the macros. The leakage figures are the timer's with its default activity, standard cells only. The layout picture is the routed block of release 1.3, commit 357ca89.
+The power and IR figures rest on the typical-only macro views and are estimates, and so are the timing figures of paths through the macros. The leakage figures are the timer's with its default activity, standard cells only. The layout picture is the routed block of release 1.4, commit 2a33f1d.
 
 ## Releases
+
+### 1.4 (commit 2a33f1d)
+
+Release 1.4 adds `CONTROL` bit 14, allocation disable: while it is set, a retire allocates in no component and decays no allocation target, and everything else trains as before, so that a workload can run on a fixed set of entries (doc/spec.rst, Allocation disable; doc/interface.rst). With the bit at 0 the block behaves as release 1.3. The change to the specification was reviewed before the RTL change (doc/design_review.rst, Release 1.4). The patched RTL is synthesized on its own, eco/metal_edits.py derives the difference from 1.3's final netlist as an edit list mapped onto the spare functions, and eco/metal.tcl applies it on 1.3's final database and routes the changed nets incrementally (runs/18_metal_eco.rst). Seven spares became the register (a scan flop, with an AO22 and an inverter for its next state), the two lanes' allocation gates (AND2), the read-back (AO22) and a buffer on the register's 190 um route to the trainer. The register hangs on the nearest ordinary leaf of the `clk` tree and joins scan chain 4. No cell was added, removed, moved or resized, fill included. The 1.4 final netlist with the bit held at 0 is proved equal to 1.3's. `make signoff` applies the stage after the 1.3 spare stage, and `make views` builds the hand-off files from the 1.4 layout. The release rests on the whole sign-off run of commit 2a33f1d (runs/19_signoff_1_4.rst) and on the release run of `signoff/coriander_metal.toml` in the same checkout on the same build.
+
+Known weaknesses:
+
+- Those of release 1.3 and the earlier releases below, which a metal-only change keeps.
+- After this fix 41 full spare groups are left, and 1,189 logic cells are more than 35 um from one (the farthest, `scan_in_buffer_0`, 62 um). A later fix there takes the free cells of a partly used group or a longer detour.
+- The edit list's functions are found by simulation on drawn patterns; their proof is the equivalence run and sign-off's equiv and rtl checks, not the derivation.
+- The register's output runs 190 um to the trainer through one spare buffer. Its paths keep more than 260 ps at SS, but a later fix on that net has little drive to spare.
 
 ### 1.3 (commit 357ca89)
 
@@ -104,30 +120,34 @@ Known weaknesses:
 
 The tools the project needs are the sign-off command `signoff` (1.6d), the synthesis, layout, simulation and equivalence tools listed with their versions and steps in tools/README.rst, OpenROAD and KLayout for pictures and the GDS merge, and the ASAP7 platform of `$FLOW_HOME`. `build/` holds every generated file and may be a link to a cache folder.
 
-    make ci          # the test command: sign-off's function checks of the four releases, the flow to a routed block, the early
+    make ci          # the test command: sign-off's function checks of the five releases, the flow to a routed block, the early
                      # sign-off, equivalence of the final netlist, the floorplan and scan targets, the slack gate, the ECO stage,
-                     # the swap stage and the spare stage with their gates, the spare cell check, and the equivalence runs of
-                     # 1.2 against 1.1 and of 1.3 against 1.2
+                     # the swap stage, the spare stage and the metal stage with their gates, the spare cell checks of 1.3 and
+                     # 1.4, and the equivalence runs of 1.2 against 1.1, of 1.3 against 1.2 and of 1.4 against 1.3
     make eco-build   # release 1.1: the patched sources, their synthesis, the patch, the ECO on the 1.0 database, its GDS
     make eco-checks  # the own checks on the ECO's netlist and DEF and on the patched RTL
     make leakage-build   # release 1.2: the threshold-voltage swap on the 1.1 database, its finish and GDS
     make leakage-checks  # the own checks on the 1.2 netlist and DEF
     make spare-build     # release 1.3: the spare cells and clock repair on the 1.2 database, its finish and GDS
     make spare-checks    # the own checks on the 1.3 netlist and DEF, and the spare cell check
-    make leakage-report  # standard-cell leakage of 1.1, 1.2 and 1.3 at SS and TT, and the bound of half at SS
+    make metal-build     # release 1.4: the 1.4 sources and synthesis, the edit list, the metal stage on the 1.3 database, its finish and GDS
+    make metal-checks    # the own checks on the 1.4 netlist and DEF, and the spare cell check with the edit list
+    make metal-equivalence  # the 1.4 final netlist with bit 14 held at 0 against 1.3's
+    make metal-touched-paths metal-touched-endpoints metal-routing-margin   # the stage's paths and routing margin, before and after
+    make leakage-report  # standard-cell leakage of 1.1 to 1.4 at SS and TT, and the bound of half at SS
     make leakage-equivalence spare-equivalence   # the 1.2 final netlist against 1.1's, the 1.3 one against 1.2's
     make routing-margin  # the 1.2 and 1.3 layouts routed again in guides with the 10% reserve
     make leakage-guard GAP_SIGNOFF=build/signoff/coriander-eco/timing   # the guard band's measurement on 1.1
     make final gds   # synthesis to the routed database and the GDS
-    make views       # hand-off views of 1.3: abstract LEF, Liberty per corner, netlist, SPEF, the SDC of each mode, chain order
-    make check-views # the abstract and the timing models against the layout
-    make signoff     # the four releases: the whole sign-off runs, the own checks, the leakage report, the equivalence runs,
-                     # the clock report, the views of 1.3 and their checks, and the final DEFs against runs/def_checksums.txt,
+    make views       # hand-off views of 1.4: abstract LEF, Liberty per corner, netlist, SPEF, the SDC of each mode, chain order
+    make check-views # the abstract and the timing models against the layout, and the sections of the integration notes
+    make signoff     # the five releases: the whole sign-off runs, the own checks, the leakage report, the equivalence runs,
+                     # the clock report, the views of 1.4 and their checks, and the final DEFs against runs/def_checksums.txt,
                      # outside CI (SIGNOFF_FLAGS=--record writes runs/signoff.csv, SIGNOFF_FLAGS=--release applies the release bars)
     make checks      # the own checks on the final netlist
     make check-faults  # each own check seen to fail on planted faults
-    make pins utilization clock-report   # the integration figures of doc/integration.rst
-    make vt-map spare-map spare-table layout-picture   # the README's pictures and the list of spare groups
+    make pins utilization clock-report integration-tables   # the integration figures of doc/integration.rst
+    make vt-map spare-map metal-map metal-spare-table layout-picture   # the README's pictures and the list of spare groups
     make model       # the protocol models, outside CI
 
-Only `signoff run signoff/coriander.toml` for release 1.0, `signoff run signoff/coriander_eco.toml` for release 1.1, `signoff run signoff/coriander_leakage.toml` for release 1.2 and `signoff run signoff/coriander_spare.toml` for release 1.3, each ending in SIGNOFF PASS, sign the design off.
+Only `signoff run signoff/coriander.toml` for release 1.0, `signoff run signoff/coriander_eco.toml` for release 1.1, `signoff run signoff/coriander_leakage.toml` for release 1.2 `signoff run signoff/coriander_spare.toml` for release 1.3 and `signoff run signoff/coriander_metal.toml` for release 1.4, each ending in SIGNOFF PASS, sign the design off.
