@@ -37,3 +37,6 @@ spare trial clock move without buffers,16_spare_cells.rst,spare,-53.8,-4674,,,0,
 spare trial 46 groups and five buffers,16_spare_cells.rst,spare,20.1,0,6.2,26,0,14562.9,5.01,1.7,46 spare groups within 35 um of every logic cell; trial sign-off of the working build of 59d372a: all checks pass but frozen (two unmatched except patterns) and record (no row yet)
 whole sign-off 357ca89,17_signoff_1_3.rst,signoff,20.1,0,6.2,,0,14562.9,5.01,1.7,release 1.3 (coriander-spare) SIGNOFF PASS: 29 checks; coriander 28 and coriander-eco and coriander-leakage 29 each SIGNOFF PASS; own checks spare check leakage report equivalence views and DEF checksums pass; make signoff in one call 142 min
 release run 357ca89,17_signoff_1_3.rst,signoff,20.1,0,6.2,,0,14562.9,5.01,1.7,SIGNOFF PASS with --release: 30 checks; 22 of 22 items passed
+metal stage 7 spares,18_metal_eco.rst,metal,20.0,0,6.3,20,0,14562.9,5.01,1.7,allocation disable bit through 7 spares; 29 pins moved and 22 nets routed; no cell added moved or resized; whole sign-off of the working build of 7d1ab29: all checks pass but record (no row yet)
+whole sign-off 2a33f1d,19_signoff_1_4.rst,signoff,20.0,0,6.3,,0,14562.9,5.01,1.7,release 1.4 (coriander-metal) SIGNOFF PASS: 29 checks; coriander 28 and coriander-eco coriander-leakage coriander-spare 29 each SIGNOFF PASS; own checks spare checks leakage report equivalence views and DEF checksums pass; make signoff in one call 166 min
+release run 2a33f1d,19_signoff_1_4.rst,signoff,20.0,0,6.3,,0,14562.9,5.01,1.7,SIGNOFF PASS with --release at b22d441: 30 checks; 22 of 22 items passed; make check-faults 91 faults caught
