@@ -241,14 +241,14 @@ Retires and flushes
 
 The reorder buffer retires loads in order, up to two a cycle, lane 0 being the older. A retire names a live ID whose result has been accepted at the same edge or earlier, and its class on ``rob_level_k``. A retire frees the entry and trains the tables as the specification describes. A retire of a live ID whose result has not been accepted frees the entry and trains nothing. A retire of a free ID is ignored.
 
-``rob_flush`` frees every live entry from ``rob_flush_id`` up to the youngest allocated entry, in allocation order. The next allocation then takes ``rob_flush_id``. The reorder buffer names the oldest tracked load being removed, and sends no flush when there is none. A flush whose ``rob_flush_id`` is not live is ignored.
+``rob_flush`` frees every live entry from ``rob_flush_id`` up to the youngest allocated entry, in allocation order. The next allocation then takes ``rob_flush_id``. The reorder buffer names the oldest tracked load being removed, and sends no flush when there is none. A flush whose ``rob_flush_id`` is not live is ignored. A flush accepted at edge n frees its entries at edge n+1, and a result or retire of one of them accepted at edge n or n+1 is ignored as one of a free ID is: it frees nothing and does not stop the flush.
 
 Two rules bind the neighbours around a flush, because the block cannot tell them apart otherwise:
 
 * Rename sends no request from the cycle that the flush is decided until every earlier lookup has been answered, and the reorder buffer sends ``rob_flush`` only then. The hold ends at the flush edge: a request accepted at that edge is on the correct path and takes ``rob_flush_id``. A load whose response is still in flight has no ID known to the reorder buffer, and naming the next ID in order would free older live entries when the buffer is full.
 * The load/store unit returns no result for a flushed load at or after the flush edge. A late result would otherwise be compared against the new owner of the reused ID.
 
-A flush that nevertheless arrives with lookups in flight is applied in the cycle after the edge that accepts it. A flush accepted at edge n cancels every lookup answered at edge n+2 or later: they are answered with ``prd_tracked`` low, and their IDs are freed with the others. A lookup answered at edge n+1 was already in the response register and is answered as it was, although the flush frees its ID. When ``rob_flush_id`` names an answered load, every such lookup is younger than the flush point, and the reorder buffer discards its answer with the flushed loads.
+A flush that nevertheless arrives with lookups in flight is applied in the cycle after the edge that accepts it. A flush accepted at edge n cancels every lookup accepted before edge n that is answered at edge n+2 or later: they are answered with ``prd_tracked`` low, and their IDs are freed with the others. A lookup answered at edge n+1 was already in the response register and is answered as it was, although the flush frees its ID. When ``rob_flush_id`` names an answered load, every such lookup is younger than the flush point, and the reorder buffer discards its answer with the flushed loads.
 
 Register port
 -------------
@@ -283,7 +283,7 @@ The register port is a four-phase handshake on ``reg_clk``. The requester raises
      - ``STATUS``
      - read
      - ``32'h0000_0000``
-     - bit 0 tables ready, bit 1 memory BIST running, bits 31:16 dropped table writes (saturating)
+     - bit 0 tables ready, bit 1 memory BIST running (from the start of a run until its done flag is set), bits 31:16 dropped table writes (saturating)
    * - 4
      - ``SQUASHES``
      - read
@@ -315,9 +315,9 @@ Each domain has its own reset, and a reset of one domain alone does the followin
    * - reset
      - effect
    * - ``rst_n``
-     - ``ren_ready`` falls at once and rises at the 131st edge after the release, the first edge after the release counting as the first (two for the synchronizer, 128 for the table clear, one for the ready register). Every ID is freed and the first ID after the reset is 0. Lookups, results and retires in flight are dropped, no output pulses, and the core-side registers return to their reset values. After release every macro word is written to 0. The TAP goes to Test-Logic-Reset with IDCODE selected, the BIST start bit is cleared, and any memory BIST is aborted, after which ``MBIST_STATUS`` reads 0. A register access that is waiting for the core is held, and completes once the core has left reset (its write then lands in the reset values). A write that the core side performed before the reset, while ``reg_ack`` had not yet risen, is either acknowledged with its effect undone by the reset, or performed again after the release and before ``ren_ready`` rises. A read after the acknowledge shows which.
+     - ``ren_ready`` falls at once and rises at the 131st edge after the release, the first edge after the release counting as the first (two for the synchronizer, 128 for the table clear, one for the ready register). Every ID is freed and the first ID after the reset is 0. Lookups, results and retires in flight are dropped, no output pulses, and the core-side registers return to their reset values. After release every macro word is written to 0. The TAP goes to Test-Logic-Reset with IDCODE selected, the BIST start bit is cleared, and any memory BIST is aborted, after which ``MBIST_STATUS`` reads 0. A register access that is waiting for the core is held, and completes once the core has left reset (its write then lands in the reset values). An access that the core side performed before the reset is acknowledged and not performed again, and the reset undoes the effect of a write.
    * - ``reg_rst_n``
-     - ``reg_ack`` falls at once and the register port's own state is cleared. The core-side registers keep their values. An access in progress is abandoned; the requester must lower ``reg_req`` while ``reg_rst_n`` is asserted, and the core side completes its half of the handshake by itself. An abandoned write is performed at most once, before the first access after the release is acknowledged, and a read shows whether it was. The first request after release is served normally.
+     - ``reg_ack`` falls at once and the register port's own state is cleared. The core-side registers keep their values. An access in progress is abandoned; the requester must lower ``reg_req`` while ``reg_rst_n`` is asserted, and the core side completes its half of the handshake by itself. An abandoned write is performed at most once, before the first access after the release is acknowledged, and a read shows whether it was. The first request after release is served normally. While the register port's reset synchronizer holds it in reset (from ``reg_rst_n`` falling until two ``reg_clk`` edges after its release), its request into the core is held at 0, so a part whose ``reg_clk`` is stopped after ``reg_rst_n`` has been asserted accesses no register, whatever the port's flops held at power-up.
    * - TAP reset (``tms`` high for five ``tck`` edges)
      - The TAP goes to Test-Logic-Reset with IDCODE selected. The memory BIST start bit is cleared; a BIST already running finishes.
 
@@ -361,7 +361,7 @@ The TAP follows IEEE 1149.1 without TRST, with a 4-bit instruction register. It 
 
 The instruction register captures ``4'b0101`` in Capture-IR. Memory BIST starts on a rising edge of the start bit, seen in the core domain through a synchronizer after ``rst_n`` has been released. Writing start to 0 and then 1 starts a new run. A run zeroes nothing by itself: after March C- the tables are cleared again (128 cycles) before ``ren_ready`` rises. ``rst_n`` aborts a run. Done and fail pass to ``tck`` through synchronizers, and are cleared when a run starts. The fail bit and the macro flags are taken once, after the last compare and ahead of done, so they read 0 while a run is in progress. Macros are numbered in the order given in the specification. March C- on all 28 macros at once takes 1,280 cycles for the 128-word macros, and the run finishes within 1,300 core cycles of its start.
 
-Starting memory BIST during traffic ends prediction until the run and the table clear after it are over: ``ren_ready`` falls, responses already in flight are answered with ``prd_use`` low, and table writes of updates and clears in flight are dropped. ``prd_use`` of an answer given between the TAP's Update-DR of the start bit and the fall of ``ren_ready`` is free, because the start crosses into ``clk`` through a synchronizer. The loads accepted at the last edge at which ``ren_ready`` is high before the run may read no table, because memory BIST already holds the macros when their lookup would read. Their ``prd_value`` is then undefined, and so is what their retires write into the tables after the run. Results and retires keep being accepted and free their entries. Starting it while ``rst_n`` is asserted does nothing.
+Starting memory BIST during traffic ends prediction until the run and the table clear after it are over: ``ren_ready`` falls, responses still in flight after the first cycle with ``ren_ready`` low are answered with ``prd_use`` low, and table writes of updates and clears in flight are dropped. ``prd_use`` of an answer given between the TAP's Update-DR of the start bit and the first cycle with ``ren_ready`` low, that cycle included, is free, because the start crosses into ``clk`` through a synchronizer. The loads accepted at the last edge at which ``ren_ready`` is high before the run may read no table, because memory BIST already holds the macros when their lookup would read. Their ``prd_value`` is then undefined, and so is what their retires write into the tables after the run. Results and retires keep being accepted and free their entries. Memory BIST leaves the accuracy counters as they are, and retires during the run and the table clear after it still train them. Starting it while ``rst_n`` is asserted does nothing.
 
 Ordering rules
 --------------
@@ -376,19 +376,21 @@ Ordering rules
      - the younger is looked up one cycle later and answered one cycle later; ``ren_ready`` is low for the next cycle
    * - a lookup reading a word that an update is about to write
      - the lookup reads a macro word as it was before the edge that registers its read address; a write at that same edge or later is not seen
-   * - two updates to one word in one cycle
-     - the younger retire's write (lane 1) is kept and the older is dropped and counted
-   * - an update and a confidence clear to one macro in one cycle
-     - the clear is written and the update is dropped and counted; entries that read the old confidence are marked and later write confidence 0
-   * - two writes to different words of one macro in one cycle
-     - the first in the priority order of the specification is written, the others are dropped and counted
+   * - two requests of one kind (provider updates, allocations or decays, blacklist writes) to one word in one cycle
+     - the younger retire's request (lane 1) is kept and the older is dropped and counted
+   * - a confidence clear and an update, allocation or decay of the same word in one cycle
+     - one tag write with confidence 0 (specification, Write scheduling); nothing is dropped unless that write loses its macro
+   * - two blacklist writes of one way to the two entries of one macro word in one cycle
+     - one write of both halves; nothing is dropped unless that write loses its way
+   * - two or more writes left on one macro in one cycle after joining
+     - the requester that comes first in the macro's order is written and moves to the end of the order, and the others are dropped and counted (specification, Write scheduling)
    * - a result and a retire of one ID in the same cycle or the next
      - the trainer sees the result: its read is forwarded from verification
    * - a flush and an allocation in one cycle
      - the flush is applied first, and the new load takes ``rob_flush_id``
-   * - a flush and a result or retire of a flushed ID in one cycle
-     - not allowed (see the rules above); the result or retire is ignored
-   * - a flush and a result or retire of an older ID in one cycle
+   * - a result or retire of a flushed ID at the flush edge or the edge after
+     - ignored, and the flush is applied (a result there is not allowed, see the rules above)
+   * - a result or retire of an older ID at the flush edge or the edge after
      - both take effect
    * - a result for a free ID
      - ignored

@@ -92,7 +92,7 @@ Prediction
 
 Component c hits when it is enabled, its tag word is valid and its tag equals the load's tag. The provider is the hitting component with the longest history. With no hit the load has no provider, its value is 0 and it is not used. Otherwise the predicted value is the provider's last value plus its stride, sign-extended to 64 bits, modulo 2^64.
 
-The blacklist hits in way w when that way's entry at the load's index is valid with the load's tag; way 0 is taken when both hit. The load is blacklisted when a way hits with a counter of 8 or more. The prediction is used when all of these hold: the load is tracked, the provider's confidence is 7, the accuracy counter at the load's accuracy index is at or above ``CONTROL`` bits 7:4, the load is not blacklisted, the enable bit ``CONTROL`` bit 0 is set, and neither memory BIST nor the table clear after it is running.
+The blacklist hits in way w when that way's entry at the load's index is valid with the load's tag; way 0 is taken when both hit. The load is blacklisted when the counter of the taken way is 8 or more. The prediction is used when all of these hold: the load is tracked, the provider's confidence is 7, the accuracy counter at the load's accuracy index is at or above ``CONTROL`` bits 7:4, the load is not blacklisted, the enable bit ``CONTROL`` bit 0 is set, and neither memory BIST nor the table clear after it is running.
 
 The lookup also chooses the allocation target for training: the lowest-numbered enabled component above the provider (above 0 when there is none) whose entry at the load's index has usefulness 0. When every enabled component above the provider has nonzero usefulness, the target is the lowest-numbered enabled component above the provider, marked for decay. When no enabled component lies above the provider there is no target. The blacklist victim is the hitting way, or else the first way whose entry is invalid, or else the way with the smaller counter (way 0 on a tie).
 
@@ -112,16 +112,16 @@ A load that is already tracked when a bit changes trains as its lookup recorded:
 Verification
 ------------
 
-A result for a live ID is compared with the value in the entry. The entry then records that a result arrived, whether the values differed, and the difference actual minus predicted, taken exactly on the two values as signed 64-bit numbers and saturated to the 25-bit two's complement range. The actual value replaces the value in the entry. When the values differ and the load has a provider, the provider's confidence is cleared by a masked write of the tag macro, and a squash is raised if the prediction was used.
+A result for a live ID is compared with the value in the entry. The entry then records that a result arrived, whether the values differed, and the difference actual minus predicted, taken exactly on the two values as signed 64-bit numbers and saturated to the 25-bit two's complement range. The actual value replaces the value in the entry. When the values differ and the load has a provider, the provider's confidence is cleared by a masked write of the tag macro, and a squash is raised if the prediction was used. When that write is dropped (Write scheduling), the marking below still stops every update of the word in flight from raising the confidence, but a lookup that registers its read address after the clear edge reads the old confidence and may be used.
 
-A confidence clear is requested in verification cycle 2, scheduled with the updates in the next cycle, and written at result edge + 4, where it competes with the updates of retires accepted at the result edge. At the edge where it is written, everything whose provider is the cleared word (same bank, component and index) is marked:
+A confidence clear is requested in verification cycle 2, scheduled with the updates in the next cycle, and written at result edge + 4, where it meets the updates of retires accepted at the result edge, and a clear and a request of a retire for the same word are written as one (Write scheduling). At the edge where a clear is due, whether it is written alone, written with such a request or dropped, everything whose provider is the cleared word (same bank, component and index) is marked:
 
 * every live entry, including one whose retire is accepted at that edge,
 * a lookup snapshot written into the buffer at that edge,
 * every lookup that registered its read address at that edge or earlier and has not yet written the buffer (lookup cycles 2 to 4),
 * every update that read the buffer at that edge or earlier and has not yet written its macro, including one whose write is already registered.
 
-A marked update writes confidence 0. This keeps an update that read the old confidence from undoing the clear. Entries and lookups with another provider are not marked.
+A marked update writes confidence 0 and the snapshot's usefulness less 1 (saturating at 0), as a mismatch does, so that an update that read the old confidence cannot undo the clear. Entries and lookups with another provider are not marked.
 
 Training
 --------
@@ -149,21 +149,38 @@ The trainer reads the bit as held in update cycle 2, where the allocation reques
 
 With a provider, the accuracy counter at the load's accuracy index is incremented (saturating at 15) on a match and halved on a mismatch, at the edge that ends update cycle 2. Lane 0 is applied before lane 1 when both name one counter, and both lanes' forward probabilities use the counters as they were before that edge.
 
-With a provider, the blacklist is trained. When it hit, its counter is raised by 4 (saturating at 15) on a mismatch and lowered by 1 (saturating at 0) on a match. When it missed and the values differed, the victim way's entry is written with valid 1, the load's blacklist tag and a counter of 4. Both copies of the way are written, with the half of the word that the index selects.
+With a provider, the blacklist is trained. When it hit, its counter is raised by 4 (saturating at 15) on a mismatch and lowered by 1 (saturating at 0) on a match. A hit writes its entry even when the counter stays the same. When it missed and the values differed, the victim way's entry is written with valid 1, the load's blacklist tag and a counter of 4. Both copies of the way are written, with the half of the word that the index selects.
 
 The random bytes come from a 32-bit Fibonacci LFSR with the taps of x^32 + x^22 + x^2 + x + 1, whose new bit 0 is the XOR of bits 31, 21, 1 and 0 before the shift. It is loaded with 1 while the synchronized core reset is asserted, so it still holds 1 at the second edge after ``rst_n`` is released, and shifts left once every cycle after it. Update lane k takes bits 8k+7:8k of the LFSR value held in update cycle 2.
 
 Write scheduling
 ----------------
 
-Every table write is registered in update cycle 3 and written at the edge that ends update cycle 4. Each macro writes at most one word a cycle. Where several requests meet on one macro in one cycle, the first in this order is written and the others are dropped. Each dropped request adds 1 to ``STATUS`` bits 31:16, once for a request however many macros it loses (a blacklist write loses both copies of its way together):
+Every table write is registered in update cycle 3 and written at the edge that ends update cycle 4. Each macro writes at most one word a cycle. These requesters share the macros:
 
-1. confidence clear of result lane 0, then of result lane 1 (two clears of one word count once),
-2. provider update of retire lane 1, then of retire lane 0,
-3. allocation or decay of retire lane 1, then of retire lane 0,
-4. blacklist write of retire lane 1, then of retire lane 0.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
 
-The table clear after a reset or memory BIST, and memory BIST itself, own every write port while they run, and other requests are dropped without being counted.
+   * - macro
+     - requesters, in their order after the core reset
+   * - tag macro
+     - confidence clear of result lane 0, then of result lane 1, provider update of retire lane 1, then of retire lane 0, allocation or decay of retire lane 1, then of retire lane 0
+   * - value macro
+     - provider update of retire lane 1, then of retire lane 0, allocation of retire lane 1, then of retire lane 0
+   * - blacklist way (both copies)
+     - blacklist write of retire lane 1, then of retire lane 0
+
+Requests for one word (one bank, component and index, or one blacklist way and index) are joined first, in this order:
+
+1. Of two requests of one kind (provider updates, allocations or decays, blacklist writes) from both retire lanes for one word, the request of lane 1, the younger retire, is kept and that of lane 0 is dropped.
+2. Two clears of one word are one clear and count no drop.
+3. A clear goes with every request that is left for its word on the tag macro, and each of these then writes confidence 0: a provider update as a marked update does (Training), a decay with its confidence field written as 0, and an allocation as it stands. The clear is written when one of them is written, and dropped when all of them are. A clear with no such request competes in its own place.
+4. Two blacklist writes of one way for the two entries of one macro word are one write of both halves, in the place of lane 1's request.
+
+Where two or more requests remain on one macro, for one word or for different words, the requester that comes first in the macro's order is written, the others are dropped, and the written requester moves to the end of the order. A clear that goes with another request has no place of its own in this step and keeps its place in the order. A request that is alone on its macro leaves the order as it is. Each macro keeps its own order, so the value macro and the tag macro of one bank and component decide apart, and a provider update or an allocation can be written in one of them and dropped in the other. A requester that loses therefore wins at the latest at its fifth later meeting on a tag macro, its third on a value macro and its next on a blacklist way, however the meetings repeat. The bound is the requester's, a retire lane and a kind of request, so two loads that take one requester in turn share it.
+
+Each write that a request loses adds 1 to ``STATUS`` bits 31:16 (saturating): the value and the tag macro count apart, and the two copies of a blacklist way count as one. A dropped clear adds 1 as well. The table clear after a reset or memory BIST, and memory BIST itself, own every write port while they run. A request scheduled in update cycle 3 while either runs is dropped without being counted and changes no order. A request scheduled before a run whose write falls at an edge that the run owns is lost without being counted and keeps the order change of its scheduling.
 
 Pipelines
 ---------
@@ -211,7 +228,7 @@ The tables hold the last retired value, and a lookup does not see instances of t
 Reset and table clear
 ---------------------
 
-``rst_n`` and ``reg_rst_n`` each pass a two-stage synchronizer whose flops are cleared asynchronously, so the synchronized reset asserts at once and is released on the second edge. Every other flop resets synchronously from the synchronized reset, because no ASAP7 scan flop has an asynchronous reset. ``ren_ready`` and ``reg_ack`` are gated by the synchronized reset itself. In test mode the synchronizers are bypassed and the raw reset pins drive their outputs. The bypass mux is an inverter on ``test_mode`` and an AO22, instantiated from the kit in ``cvp_reset_sync`` and kept through synthesis and every repair, because the kit has no two-input mux and merged logic can join the raw reset to the synchronized one outside test mode.
+``rst_n`` and ``reg_rst_n`` each pass a two-stage synchronizer whose flops are cleared asynchronously, so the synchronized reset asserts at once and is released on the second edge. Every other flop resets synchronously from the synchronized reset, because no ASAP7 scan flop has an asynchronous reset, except on the core side of the register port. There the request synchronizer, the acknowledge and the read data are not reset by ``rst_n``. The acknowledge is set when the core performs an access and cleared once the synchronized request is low, and an access is performed only while the synchronized request is high, the acknowledge is low and the core is out of reset. An access performed before a core reset therefore stays acknowledged through it and is not performed again, and an access that was waiting is performed after the release. These flops settle within three ``clk`` edges of power-up, because the request into the core is held at 0 while the register port is in reset. ``ren_ready`` and ``reg_ack`` are gated by the synchronized reset itself. In test mode the synchronizers are bypassed and the raw reset pins drive their outputs. The bypass mux is an inverter on ``test_mode`` and an AO22, instantiated from the kit in ``cvp_reset_sync`` and kept through synthesis and every repair, because the kit has no two-input mux and merged logic can join the raw reset to the synchronized one outside test mode.
 
 After the core reset, and after every memory BIST run, the block writes 0 to every word of every macro, one address a cycle for 128 cycles (the 64-word macros take addresses 0 to 63), before ``ren_ready`` rises. No lookup reads an unwritten word. The BIST controller runs the clear through the same wrapper muxes as March C-.
 
@@ -279,7 +296,7 @@ Crossings
    * - ``reg_clk``
      - ``clk``
      - ``reg_req``
-     - two-stage synchronizer; address, write and data are held by the handshake
+     - two-stage synchronizer, gated by the register port's synchronized reset; address, write and data are held by the handshake
    * - ``clk``
      - ``reg_clk``
      - core acknowledge
