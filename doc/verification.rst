@@ -13,7 +13,7 @@ Every run starts with a power-on reset of both domains, during which nothing is 
 Reference model
 ---------------
 
-The model holds the 28 macros as arrays, the accuracy counters, the registers, the LFSR and the tracking buffer, and is stepped once for every core edge with the transfers that the bench presented at it. It follows the pipelines of the specification edge by edge. A lookup reads the tables at the edge after its acceptance (two edges after for the younger of a pair of one bank), a confidence clear is written four edges after its result, and an update changes the accuracy counters two edges and writes the macros four edges after its retire. Writes meeting on a macro are resolved in the scheduler's priority order and their drops counted, and every written clear marks the live entries and the updates with the same provider. Every answer, squash and level of ``ren_ready`` is therefore known exactly. The few outputs that depend on a crossing are checked within a window.
+The model holds the 28 macros as arrays, the accuracy counters, the registers, the LFSR and the tracking buffer, and is stepped once for every core edge with the transfers that the bench presented at it. It follows the pipelines of the specification edge by edge. A lookup reads the tables at the edge after its acceptance (two edges after for the younger of a pair of one bank), a confidence clear is written four edges after its result, and an update changes the accuracy counters two edges and writes the macros four edges after its retire. Writes are scheduled as the specification's write scheduler does (Write scheduling). Requests for one word are joined first: of two requests of one kind from both retire lanes the lane 1 request is kept, two clears of one word become one, the two entries of one blacklist word become one write of both halves, and a clear goes with every provider update, allocation or decay of its word. Each of the 12 value macros, 12 tag macros and 2 blacklist ways then writes the first of its requesters in its own order, kept from the core reset on, and the written requester moves to the end. Every lost write adds one to the dropped-write count, and so does a clear none of whose writes is written. Every clear due marks the live entries and the updates with the same provider, whether it is written or dropped. Every answer, squash and level of ``ren_ready`` is therefore known exactly. The few outputs that depend on a crossing are checked within a window.
 
 .. list-table::
    :header-rows: 1
@@ -50,17 +50,17 @@ Runs
    * - ``+test=random +seed=1`` to ``+seed=4``
      - 24 phases of 400 cycles with drawn delays of the load/store unit and the reorder buffer, pairs of one bank, flushes with and without a load at the flush edge, a full buffer, second results, results for free IDs, and loads retired without their result. Even seeds raise the accuracy threshold to 4 and ``PROB_ZERO`` to all ones. Register reads of ``STATUS`` and ``SQUASHES`` run during traffic.
    * - ``+test=pairs``
-     - Pairs of one bank every cycle, a changed stride learned again, allocation past a useful entry, decay of a component 6 entry, and a loop load whose number of instances in flight changes.
+     - Pairs of one bank every cycle, a changed stride learned again, allocation past a useful entry, decay of a component 6 entry, a loop load whose number of instances in flight changes, and a loop load whose retires meet the mismatching results of younger instances (``loop_retire_meets_result``).
    * - ``+test=hazards``
-     - Retire with or one edge after a mismatching result, a younger instance mispredicting first, a confidence clear written while lookups and updates of its entry are in flight (on each lane), every write priority with the ``STATUS`` count, second results at gaps of 0, 1 and 3 edges, and retires before the result (``retire_before_result``). From release 1.4 also retires of freed IDs (``retire_of_free_id``) and clears of the other bank with a confident load in every ID (``clear_marks_own_bank``).
+     - Retire with or one edge after a mismatching result, a younger instance mispredicting first, a confidence clear written while lookups and updates of its entry are in flight (on each lane), the write order and joins with the ``STATUS`` count, second results at gaps of 0, 1 and 3 edges, retires before the result (``retire_before_result``), retires of freed IDs (``retire_of_free_id``), clears of the other bank with a confident load in every ID (``clear_marks_own_bank``), and the cases of the write scheduler below.
    * - ``+test=flush``
-     - A full buffer and ID wrap, a flush with lookups in flight and a retire and a load at the flush edge, late results and results for free IDs, and random traffic with flushes.
+     - A full buffer and ID wrap, a flush with lookups in flight and a retire and a load at the flush edge, late results and results for free IDs, results and retires of flushed IDs at the flush edge and the edge after it, and random traffic with flushes.
    * - ``+test=registers``
-     - Reset values, every register with three patterns, a requester that holds ``reg_req`` up to three cycles after ``reg_ack``, ``reg_rst_n`` during traffic with abandoned accesses, and an access waiting through a core reset. From release 1.4 also the timing of the first request after ``reg_rst_n`` (``register_port_release``).
+     - Reset values, every register with three patterns, a requester that holds ``reg_req`` up to three cycles after ``reg_ack``, ``reg_rst_n`` during traffic with abandoned accesses, an access waiting through a core reset, the timing of the first request after ``reg_rst_n`` (``register_port_release``), and a read and a write whose acknowledge crosses into ``reg_clk`` during a short core reset.
    * - ``+test=mbist``
      - TAP instructions, BYPASS and paused scans, memory BIST after training and the table clear after it, a TAP reset in traffic and during a run, memory BIST started during traffic, and a run with stuck bits (``mbist_stuck_bits``) followed by a clean run. From release 1.4 also runs started again as the last run ends (``mbist_restart_at_finish``).
    * - ``+test=reset``
-     - Power-up with ``tck`` stopped, core resets in traffic with garbage on the inputs, core resets at the edge of scheduled writes (``core_reset_meets_writes``), a start bit written in core reset, a core reset aborting memory BIST, and the reset bypass in test mode.
+     - Power-up with ``tck`` stopped, a write held by the register port while ``reg_clk`` is stopped, core resets in traffic with garbage on the inputs, core resets at the edge of scheduled writes (``core_reset_meets_writes``), a start bit written in core reset, a core reset aborting memory BIST, and the reset bypass in test mode.
 
 ``retire_before_result`` trains a load to confidence 7, retires one instance before its result and then sends that result for the freed ID, and checks that the provider's value, confidence and usefulness are unchanged. It then retires two loads without a provider at one edge, one on each lane, with the other load's result at that edge, and checks that only the load with a result allocates an entry.
 
@@ -238,7 +238,7 @@ Release 1.4 adds the allocation disable bit, ``CONTROL`` bit 14. The bench of re
 
 The model takes the bit at the retire. A retire of a live ID with its result carries the value in force, and its update requests neither the allocation nor the decay of its target when the value is 1. The provider update, the clear, the blacklist and the accuracy counters train as before, and a skipped allocation is counted as neither written nor dropped. The macro access checks follow the same decision, so an allocation or decay write that reaches a macro while the bit is set fails ``macro_written_by_scheduler``.
 
-A write that changes the bit opens a window when ``reg_req`` rises and closes it when the engine first sees ``reg_ack`` high. Retires accepted before the window use the old value and those after it the new one. Inside the window the model keeps every edge whose retires have an allocation or a decay at stake, in order, and holds the set of cut points that are still possible: a cut after the first j of these edges means that they used the old value and the rest the new, with both retires of one edge on the same side. The requests of an edge whose side is not known are kept aside at their write edge, as pending writes and pending drops. An open request ranks below every certain request on its macro, so it is either written alone or dropped. A lookup that reads a pending word is looked up under every possible cut, and the answer of the design removes the cuts that it does not fit. Once the side of an edge is known, its pending writes are applied in order and its drops are counted. The model fails the run when no cut remains, when a result, a retire or a table write meets an entry whose cut is still open, or when a new write of the bit begins before the last cut is known. The macro access checks judge nothing at an edge where an open request is due, because the access package has no optional write. ``STATUS`` reads allow the pending drops above the certain count.
+A write that changes the bit opens a window when ``reg_req`` rises and closes it when the engine first sees ``reg_ack`` high. Retires accepted before the window use the old value and those after it the new one. Inside the window the model keeps every edge whose retires have an allocation or a decay at stake, in order, and holds the set of cut points that are still possible: a cut after the first j of these edges means that they used the old value and the rest the new, with both retires of one edge on the same side. The requests of an edge whose side is not known are kept aside at their write edge, as pending writes and pending drops. Each edge is scheduled once for every cut that is still possible, each on its own copy of the macro orders, and writes and drops that all cuts agree on take effect at once. A lookup that reads a pending word is looked up under every possible cut, and the answer of the design removes the cuts that it does not fit. Once the side of an edge is known, its pending writes are applied in order and its drops are counted. The model fails the run when no cut remains, when a result, a retire or a table write meets an entry whose cut is still open, or when a new write of the bit begins before the last cut is known. The macro access checks judge nothing at an edge where an open request is due, because the access package has no optional write. ``STATUS`` reads allow the pending drops above the certain count.
 
 The random phases of ``disable_bits_in_random_traffic`` now also set and clear the bit between phases. The reorder buffer holds its retires while the bit is written, so no retire there waits for a cut. New cases were added to existing runs, and none was added as a run:
 
@@ -389,6 +389,43 @@ Mutant 4 makes a lane 0 result with an ID of 64 + i select entry i. IDs run from
 The draw of seed 10 taken again over the bench with ``tap_unassigned_instructions`` catches 29 of 30, and 20 of 20 in control logic. Mutant 3 is caught by ``+test=mbist`` and mutant 4 is the only survivor. The draw names only the first run that fails a mutant, and for mutant 1 this is now ``+test=registers``, whose ``register_reset_values`` reads ``CONTROL`` as 0 instead of ``32'h0000_0081``.
 
 The cut of a write is found from allocations alone. A decay shows in no answer, so the cases keep decays out of the window of a write, and the random phases hold retires back during it. The window cases use pairs of two banks, so a pair of one bank at the cut is not reached. No case resets the core during a write of the bit, and the abandoned writes of ``allocation_bit_reset`` have no retire at stake in their window. The macro access checks are off at the 38 edges of each direction of ``allocation_write_in_traffic`` that have an open allocation due, and there the writes are checked only through the later lookups. ``mbist_restart_at_finish`` cannot tell from the design which of its ten starts fell in the last edges of March C-, and its range was set from the measured length of a run. Only the mutant shows that one did.
+
+Release 1.5
+-----------
+
+Release 1.5 mends five faults (doc/spec.rst, Write scheduling and Reset and table clear, and doc/interface.rst, Resets and Retires and flushes). The bench patch eco/fix/tb.patch brings the reference model to the new write scheduling and adds the cases below, each of which fails on the release 1.4 RTL and passes on the release 1.5 RTL. Every other case kept its expectation, except ``write_priorities``, which now follows the macros' order, and ``allocation_disabled_component_2`` to ``_6``, whose blacklist count takes only the blacklist writes that won their way.
+
+``write_priorities`` trains five loads of bank 0 with providers in component 2, on macros that have met no writes since the reset. Two updates of one word keep lane 1. A clear meets an update of another word and is written, because clears come first in the order after the reset. Two updates of different words then keep lane 1, and two clears of one word are one request. The meetings before have moved lane 0's clear behind lane 1's, so of two clears of different words lane 1 is written and lane 0 is dropped. The ``STATUS`` count must rise by the drops of each step.
+
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+
+   * - case
+     - what it checks
+   * - ``update_joins_clear`` (hazards)
+     - ``CONTROL`` is ``32'h0000_1F81``, so that component 6 alone provides. Twelve instances of one load, with values 12345 apart, are each accepted alone, answered at edge n+5 and given their result and retire at edge n+6, with 6 idle cycles after. The clear of each mismatch meets the update of the same retire on one word. From the third instance on, every answer must equal the actual value, and ``STATUS`` must count no dropped write.
+   * - ``loop_retire_meets_result`` (pairs)
+     - ``CONTROL`` is ``32'h0000_1F80``. A strided loop load is accepted every 5 cycles, its result comes 12 cycles after its answer and its retire 4 cycles after its result. After 60 instances it is accepted every 2 cycles, so that the retire of instance j meets the mismatching result of instance j+2. Every answer from the eleventh instance to the change must be right, and after the change the wrong answers must lie within the first 30 instances.
+   * - ``allocation_not_starved``, ``allocation_not_starved_lanes_swapped``, ``allocation_not_starved_both_new`` (hazards)
+     - X and Y of one bank have different component 1 indices, and Y has been trained alone to a provider in component 1 (not in the third case, where both start with no entry). X and Y are offered as a pair 30 times, X on lane 0 (lane 1 in the second case), with both results at one edge and both retires at the next. X's allocation meets Y's update or allocation on both component 1 macros every time. X must be predicted right from the seventh pair on.
+   * - ``order_rotation`` (hazards)
+     - Four loads of bank 1 with providers at four indices of component 1. In each of eight rounds the results of A and B mismatch on lanes 0 and 1 at the edge where D and E retire, so that two clears and two updates meet on the tag macro and two updates on the value macro. ``STATUS`` must count 32 dropped writes. D and E start at confidence 3 and win two of the eight tag writes, so each must be used at exactly its third lookup alone afterwards.
+   * - ``clear_joins_allocation``, ``clear_joins_decay`` (hazards)
+     - Components 3 to 6 are disabled. p is provided by component 2 at an index where q, provided by component 1, has its allocation target, with usefulness 0 (an allocation) or 1 (a decay). p's mismatching result and q's retire are accepted at one edge, so the clear meets the allocation or decay on one word. ``STATUS`` must count no dropped write. After the decay q's next miss must allocate the entry. Once q holds it, p must be predicted from its component 1 entry.
+   * - ``two_clears_join_update`` (hazards)
+     - A load trained to confidence 7 with a stride of 24, with allocation disabled. Its first instance mismatches by 40 and retires at the edge of the mismatching results of two more instances on both lanes. ``STATUS`` must count no dropped write, and the next lookup must predict with the stride of 64.
+   * - ``flushed_retire_after_flush``, ``flushed_result_at_flush``, ``flushed_result_after_flush``, ``flush_id_result_at_flush``, ``flush_id_retire_at_flush`` (flush)
+     - Four tracked loads a to d of a used context, where a's result matches. A flush names b at edge n. Then c retires at n+1 after its mismatching result (the next lookup must predict from a's retire alone), c's mismatching result comes at n or n+1, or b's at n (no squash, and the next lookup must be used), or b retires at n (the next load must take b's ID).
+   * - ``register_read_across_core_reset``, ``register_write_across_core_reset`` (registers)
+     - A read of ``STATUS`` or a write of ``CONTROL`` rises at a falling edge of ``reg_clk``, so the core performs it before the rising edge Ra 15 ns later. ``rst_n`` falls at about Ra + 12 ns and rises 2 to 3.5 ns later, in four steps of 0.5 ns, before the register side takes the read data at Ra + 20 ns. The read must return the word read before the reset. The write must be acknowledged and not performed again, so ``CONTROL`` must read its reset value after the reset.
+   * - ``register_port_clock_stopped``, ``register_port_held_in_reset`` (reset)
+     - A write of ``CONTROL`` (``32'h0000_27D0`` or ``32'h0000_6E01``) is raised while the core is in reset. ``reg_clk`` stops with the port waiting, and ``reg_rst_n`` is pulsed or held low. The core then leaves reset and trains a load to confidence 7, which must be used. When ``reg_clk`` runs again, registers 0 to 2 must read their reset values.
+
+
+The bench reaches no signal inside the design, so the random power-up state of the register port is not driven: the cases reach the same state through the ports, with a request raised in core reset and ``reg_clk`` stopped. The core side's read data are checked only through ``reg_rdata``, so a timing in which a second access reloads the word while the register side samples it is seen only as a wrong or a repeated access. No case puts a clear beside both a provider update and an allocation of its word, and the random runs reach a dropped clear and both halves of a blacklist word written together without a case that checks them at the ports.
 
 Not checked
 -----------
