@@ -59,14 +59,14 @@ Pipeline model
 * verification cycles 1 and 2, and the clear scheduled in cycle 3 and written at the end of cycle 4,
 * update cycles 1 to 4, with the write registered in cycle 3 and written at the end of cycle 4.
 
-It has only these forwards, marks and stalls:
+It has only these forwards, marks, stalls and joins:
 
 * the trainer's forward from the verification cycle 2 registers, in update cycle 1 for a retire one edge after the result and in update cycle 2 for a retire at the result edge,
 * the verification forward from its cycle 2 registers to a result of the same ID one edge later,
 * the mark of every entry live before the clear edge, including one retired at that edge and one whose snapshot is written at that edge,
 * the mark of every lookup that registered its read address at the clear edge or earlier and has not written the buffer,
 * the mark of every update in flight, from the one that reads the buffer at the clear edge to the one whose write is already registered,
-* the scheduler's priority of a clear over an update meeting it in cycle 3 (the update's tag write is dropped),
+* the scheduler's join of a clear and an update that meet in cycle 3 into one write of confidence 0, the update in its marked form,
 * ``ren_ready`` low for one cycle after a same-bank pair.
 
 Every prediction is 0 and a result is 0 or 1, so the difference is 1 exactly on a mismatch and travels on the same paths as the mismatch flag. The trainer always raises the confidence on a match.
@@ -80,7 +80,7 @@ Every prediction is 0 and a result is 0 or 1, so the difference is 1 exactly on 
    * - trainer sees the result
      - in update cycle 2, the value and mismatch flag equal those of the last result accepted at the retire edge or earlier
    * - clear not undone
-     - every update whose snapshot was read at or before a clear edge writes confidence 0, and no update writes the tag macro at a clear edge
+     - every update whose snapshot was read at or before a clear edge writes confidence 0, and an update written at a clear edge, joined with the clear, writes confidence 0
    * - compare
      - a result is compared with the predicted value, or with the value stored by the previous result of its ID
    * - table read
@@ -108,11 +108,11 @@ The models needed these decisions. The last column says whether the specificatio
    * - A second result of one ID one edge after the first is compared with the first result's value through a forward in verification.
      - no, the RTL has the forward
    * - The confidence clear is scheduled in verification cycle 3, against update cycle 3, and written at the edge that ends verification cycle 4.
-     - no, the specification gives only the request in cycle 2
+     - yes, the specification gives the request in verification cycle 2, the scheduling in the next cycle and the write at the result edge plus 4
    * - An entry retired at the clear edge, and an entry whose snapshot is written at the clear edge, are marked.
      - partly, "every live entry" leaves both edges open
-   * - The update that reads the buffer at the clear edge and the update whose write is already registered are marked. The update that writes at the clear edge was dropped in cycle 3.
-     - partly, "every update in flight"
+   * - The update that reads the buffer at the clear edge and the update whose write is already registered are marked. The update that writes at the clear edge met the clear in cycle 3 and is written with it as one write of confidence 0.
+     - partly, "every update in flight" leaves the boundaries open, and the join is stated
    * - The trainer forwards in update cycle 2 for a retire at the result edge, and in update cycle 1 for a retire one edge later.
      - partly, the pipeline table places the forward in update cycle 1 only
 
@@ -125,8 +125,7 @@ These rules are missing or ambiguous, and the bench needs them:
 2. Squash of a departed load. ``lsu_squash`` can name a load that was retired or flushed after its result was accepted. The reorder buffer must ignore it. The block relies on the squash latency (3) being below the prediction latency (5).
 3. Results of one ID. The verification forward for a second result one edge after the first, and the outcome of two results of one ID at one edge (the RTL compares lane 1 with lane 0's value), should be stated.
 4. Training after a second result. The entry's mismatch flag and difference are replaced by the second result, which compares with the first result's value. A replayed load whose first result mispredicted then trains as a match with a difference of 0, and only the mark keeps its confidence at 0. The specification should say whether the mismatch flag is sticky and whether the difference is taken against the prediction.
-5. Clear edge. The edge at which a confidence clear is written (result edge plus 4 in the model) should be given.
-6. Mark boundaries. The specification should name the boundary cases of the decisions above, and say that entries and lookups are marked only when the cleared word is their provider. For a lookup that registers its read address at the clear edge the provider is not yet known, so the match must be made once the provider is selected, against every clear written since the read.
+5. Mark boundaries. The specification should name the boundary cases of the decisions above, and say that entries and lookups are marked only when the cleared word is their provider. For a lookup that registers its read address at the clear edge the provider is not yet known, so the match must be made once the provider is selected, against every clear written since the read.
 
 Counterexamples
 ---------------
@@ -197,6 +196,9 @@ Each run below removes one rule from a model and finds the counterexample shown.
    * - ``no_mark_update_write``
      - as above
      - as above
+   * - ``no_join_clear``
+     - A's result at edge 5 matches. B's result at edge 6 mismatches, and A retires at that edge. A's update meets B's clear in cycle 3 and writes confidence 1 at the clear edge 10.
+     - mismatching result of one load and retire of an older matching load at one edge, both with one provider
    * - ``no_same_bank_bubble``
      - A same-bank pair at edge 0 and a load at edge 1. The younger of the pair and the new load register read addresses at edge 2.
      - back-to-back same-bank pairs, ``ren_ready`` low for one cycle
@@ -217,21 +219,21 @@ The figures are from one run of ``make -C model`` on 4 threads, and on one threa
    * - message model
      - 775,989
      - 4,626,873
-     - 25 s
+     - 23 s
    * - pipeline model
      - 7,817,895
      - 42,171,255
-     - 106 s
+     - 87 s
    * - message model, 5 loads and 3 lookups in flight (run once)
      - 3,760,986
      - 23,739,312
      - 153 s
 
-Both models pass every check, and every rule removal above fails within 140 s. The whole make takes about 8 minutes, and the times vary by some 10% from run to run.
+Both models pass every check, and every rule removal above fails within 125 s (``no_mark_lookup_read`` is the slowest). The whole make takes about 8 minutes, and the times vary by some 20% from run to run.
 
 What the models leave out
 -------------------------
 
-The message model leaves out the pipeline timing, the table contents and the confidence clear, the same-bank stall, resets and memory BIST. Results and retires arrive one at a time, which covers two of them at one edge in either order, except two results of one ID at one edge.
+The message model leaves out the pipeline timing, the table contents and the confidence clear, the same-bank stall, resets and memory BIST. Results and retires arrive one at a time, which covers two of them at one edge in either order, except two results of one ID at one edge. A flush is one step, so the flush edge and the edge after are not told apart. The block ignores a result or retire of a flushed ID at either edge, but the model does not reach that case, because its reorder buffer retires no load that it is flushing and, with the load/store unit rule in force, no result of a flushed load arrives.
 
-The pipeline model leaves out flushes, lane 1 of results and retires, allocation and decay writes (they write confidence 0 or the usefulness alone), the value macro and stride arithmetic, the random increment, the accuracy table and the blacklist, a full buffer (rename sends only when an entry is free), and other table words, so it cannot tell a mark of the wrong provider from a right one. A flush is safe to leave out under the interface rules: it meets no lookup in flight, and the verification writes of a result accepted before the flush edge land at the flush edge plus 1, before the fill of the ID's next owner at the flush edge plus 4 or later.
+The pipeline model leaves out flushes, lane 1 of results and retires, allocation and decay writes (they never raise the confidence, and a clear joined with one writes confidence 0), the value macro and stride arithmetic, the random increment, the accuracy table and the blacklist, a full buffer (rename sends only when an entry is free), and other table words, so it cannot tell a mark of the wrong provider from a right one. With one word and one retire lane no write loses its macro, so a dropped clear is not modelled. Such a clear marks as a written one does, and a lookup that registers its read address after its edge reads the old confidence. A flush is safe to leave out under the interface rules: it meets no lookup in flight, and the verification writes of a result accepted before the flush edge land at the flush edge plus 1, before the fill of the ID's next owner at the flush edge plus 4 or later. Results and retires of flushed IDs at the flush edge and the edge after are ignored, so they start no verification or update.

@@ -10,7 +10,7 @@ $(error $(RUMUR) not found, install the Debian package rumur)
 endif
 endif
 
-# each variant drops one neighbour rule, forward, mark or stall and must fail
+# each variant drops one neighbour rule, forward, mark, stall or join and must fail
 messages_variants := \
   rename_resumes_early \
   rename_never_holds \
@@ -33,7 +33,8 @@ pipeline_variants := \
   no_mark_update_read \
   no_mark_update_write \
   no_same_bank_bubble \
-  no_forward_result
+  no_forward_result \
+  no_join_clear
 
 rename_resumes_early := s/RENAME_HOLD : 2;/RENAME_HOLD : 1;/
 rename_never_holds := s/RENAME_HOLD : 2;/RENAME_HOLD : 0;/
@@ -56,6 +57,7 @@ no_mark_update_read := s/MARK_UPDATE_READ : true;/MARK_UPDATE_READ : false;/
 no_mark_update_write := s/MARK_UPDATE_WRITE : true;/MARK_UPDATE_WRITE : false;/
 no_same_bank_bubble := s/SAME_BANK_BUBBLE : true;/SAME_BANK_BUBBLE : false;/
 no_forward_result := s/FORWARD_RESULT : true;/FORWARD_RESULT : false;/
+no_join_clear := s/JOIN_CLEAR : true;/JOIN_CLEAR : false;/
 
 models := tracking_messages tracking_pipeline
 variants := \

@@ -5,7 +5,8 @@
 const
   ENTRIES : 3;
 
-  -- forwards, marks and stalls, switched off one at a time by the makefile
+  -- forwards, marks, stalls and the clear join, switched off one at a time by
+  -- the makefile
   FORWARD_SAME_EDGE : true;
   FORWARD_NEXT_EDGE : true;
   MARK_ENTRIES : true;
@@ -18,6 +19,7 @@ const
   MARK_UPDATE_WRITE : true;
   SAME_BANK_BUBBLE : true;
   FORWARD_RESULT : true;
+  JOIN_CLEAR : true;
 
 type
   Id : 0..ENTRIES-1;
@@ -65,7 +67,6 @@ type
     conf : Conf;
     mismatch : boolean;
     mark : boolean;
-    tag_write : boolean;
     -- ghost
     stale : boolean;
     truth_value : Value;
@@ -303,26 +304,28 @@ ruleset request : 0..2; result : 0..ENTRIES; actual : Value; retire : boolean do
       next_update[3].stale := computed.stale | clearing;
     endif;
 
-    -- update cycle 3, where a clear of the same macro goes first
+    -- update cycle 3, joined with a clear of the same word
     empty_update(next_update[4]);
     if update[3].valid then
       next_update[4] := update[3];
-      next_update[4].tag_write := !conf_clear[3];
-      cover "an update is dropped for a clear" conf_clear[3];
+      cover "an update is joined with a clear" conf_clear[3];
+      if conf_clear[3] & JOIN_CLEAR then
+        next_update[4].conf := 0;
+      endif;
       if clearing & MARK_UPDATES & MARK_UPDATE_WRITE then
         next_update[4].conf := 0;
       endif;
       next_update[4].stale := update[3].stale | clearing;
     endif;
 
-    -- table writes at this edge
-    if update[4].valid & update[4].tag_write then
-      assert !clearing "an update and a clear write the tag macro at one edge";
-      assert update[4].stale -> update[4].conf = 0 "an update that read the old confidence undoes a clear";
-      word := update[4].conf;
-    endif;
+    -- table write at this edge
     if clearing then
       word := 0;
+    endif;
+    if update[4].valid then
+      assert clearing -> update[4].conf = 0 "an update written at a clear edge raises the confidence";
+      assert update[4].stale -> update[4].conf = 0 "an update that read the old confidence undoes a clear";
+      word := update[4].conf;
     endif;
 
     -- marks on every entry live before the edge
