@@ -39,6 +39,7 @@ include eco/metal.mk
 include flow/integration.mk
 include eco/metal_checks.mk
 include flow/metal_map.mk
+include flow/fix.mk
 
 .PHONY: all synth floorplan pdn place scan cts groute route eco final gds views layout-picture picture model bench early early-netlist equivalence macro-views clean FORCE
 
@@ -211,12 +212,12 @@ $(FINAL_GDS): $(BUILD_DIR)/6_final.def $(SCRIPT_DIR)/gds.py
 	mv $(@:.gds=.part.gds) $@
 
 # hand-off views
-# They come from the layout of the newest release, 1.4's metal-only ECO,
-# and read the libraries of all three flavours. Each mode's
+# They come from the layout of the newest release, 1.5's, and read the
+# libraries of all three flavours. Each mode's
 # constraints are written with the tree's reference pins, and each corner's
 # timing model in a session of its own. The abstract and the chain order
 # come from the finished layout.
-HANDOFF_DIR = $(METAL_DIR)
+HANDOFF_DIR = $(FIX_DIR)
 HANDOFF_DB = $(HANDOFF_DIR)/6_final.odb
 HANDOFF_SPEF = $(HANDOFF_DIR)/6_final.spef
 HANDOFF_DEF = $(HANDOFF_DIR)/6_final.def
@@ -360,22 +361,23 @@ check-scan-structure: $(CELL_LIB_FILES)
 	python3 $(CHECKS)/scan_structure.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) --libraries $(CELL_LIB_FILES) \
 	  $(if $(SPARE_FLOPS),--off-chain '$(SPARE_FLOPS)')
 
-# each own check seen to fail on planted faults; the leakage faults are planted
-# in copies of the 1.2 tables, which the leakage report writes
-check-faults: $(LEAKAGE_TABLES_BEFORE) $(LEAKAGE_TABLES_AFTER)
-	sh tests/cases/floorplan_faults.sh $(BUILD_DIR)
-	FINAL_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) sh tests/cases/scan_shift_faults.sh
-	FINAL_NETLIST=$(FINAL_NETLIST) sh tests/cases/reset_x_faults.sh
-	FINAL_NETLIST=$(FINAL_NETLIST) sh tests/cases/mbist_faults.sh
-	FINAL_DEF=$(FINAL_DEF) sh tests/cases/cell_mix_faults.sh
-	FINAL_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) sh tests/cases/scan_structure_faults.sh
+# each own check seen to fail on planted faults, on release 1.5: the netlist
+# checks on its flow's final netlist, whose libraries are the flow's, the
+# leakage faults in copies of its leakage tables, and the equivalence and
+# spare faults on its swap and spare stages
+check-faults: fix-sources
+	sh tests/cases/floorplan_faults.sh $(FIX_FLOW_DIR)
+	FINAL_NETLIST=$(FIX_FLOW_DIR)/6_final.v SCAN_CHAINS=$(FIX_FLOW_DIR)/scan_chains.txt sh tests/cases/scan_shift_faults.sh
+	FINAL_NETLIST=$(FIX_FLOW_DIR)/6_final.v sh tests/cases/reset_x_faults.sh
+	FINAL_NETLIST=$(FIX_FLOW_DIR)/6_final.v sh tests/cases/mbist_faults.sh
+	FINAL_DEF=$(FIX_DIR)/6_final.def sh tests/cases/cell_mix_faults.sh
+	FINAL_NETLIST=$(FIX_FLOW_DIR)/6_final.v SCAN_CHAINS=$(FIX_FLOW_DIR)/scan_chains.txt sh tests/cases/scan_structure_faults.sh
 	$(MAKE) check-views-faults
-	sh tests/cases/leakage_faults.sh $(SWAP_DIR)/reports
-	sh tests/cases/swap_equivalence_faults.sh build
-	FINAL_DEF=$(SPARE_DIR)/6_final.def SCAN_CHAINS=$(SPARE_CHAINS) SC_LEF="$(SC_LEF)" MACRO_LEF="$(MACRO_LEF)" \
+	LEAKAGE_ADDED="$(SPARE_ADDED_CELLS)" sh tests/cases/leakage_faults.sh $(FIX_SWAP_DIR)/reports $(FIX_DIR)/reports/leakage_slow.tsv
+	STAGE_MAKE="$(fix_make)" sh tests/cases/swap_equivalence_faults.sh $(FIX_SWAP_DIR)
+	FINAL_DEF=$(FIX_DIR)/6_final.def SCAN_CHAINS=$(FIX_CHAINS) SC_LEF="$(SC_LEF)" MACRO_LEF="$(MACRO_LEF)" \
 	  sh tests/cases/spare_faults.sh
-	sh tests/cases/spare_equivalence_faults.sh build
-	$(MAKE) metal-check-faults
+	STAGE_MAKE="$(fix_make)" sh tests/cases/spare_equivalence_faults.sh $(FIX_DIR)
 
 # hand-off views against the layout
 # The timing model check times the hand-off layout flat at each corner first.
@@ -412,23 +414,16 @@ equivalence-final: $(FINAL_NETLIST)
 	$(check_final_equivalence)
 
 # continuous integration
-# The function checks (with coverage and mutants), the flow at full size through detailed routing, the
-# early sign-off of the placed design, equivalence of the final netlist, the
-# floorplan and scan targets, and the gate on slack and router violations.
-# Release 1.1 adds the function checks of the ECO's configuration and the
-# ECO stage on the routed release, with the same gate. Release 1.2 adds its
-# configuration's lock and design checks (its design and bench are 1.1's,
-# which eco-function runs), the swap stage with the same gate and the
-# equivalence of its netlist with 1.1's. Releases 1.3 and 1.4 add their
-# configurations' checks, their stages with the same gate, their spare cell
-# checks and the equivalence of each netlist with the release before.
+# The function checks of release 1.5 (with coverage and mutants), its flow
+# at full size through detailed routing with the early sign-off of the
+# placed design, equivalence of the final netlist, the floorplan and scan
+# targets and the gate on slack and router violations, then the swap and
+# spare stages with the same gate, the spare check and the equivalence runs.
+# Releases 1.0 to 1.4 build at commit e167506.
 CI_SIGNOFF_DIR = build/signoff-ci
 
-.PHONY: ci ci-function ci-flow equivalence-final
-ci: ci-function eco-function leakage-function spare-function metal-function ci-flow eco-ci-flow leakage-ci-flow spare-ci-flow metal-ci-flow
-
-ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_DIR)
+.PHONY: ci ci-flow equivalence-final
+ci: fix-function fix-ci-flow
 
 ci-flow: final $(MACRO_POWER_LIB_FILES)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF)
@@ -449,34 +444,21 @@ bumps: $(PDN_DB)
 	  cat $(BUILD_DIR)/bumps.toml; } > signoff/bumps.toml
 
 # whole sign-off
-# Release 1.0 is rebuilt from the checkout to GDS, the ECO of release 1.1 is
-# applied to it, the threshold-voltage swap of release 1.2 to that, and the
-# spare cells and clock repair of release 1.3 to 1.2, and the metal-only ECO
-# of release 1.4 to 1.3. The sign-off command and the own checks run on each;
-# 1.2 to 1.4 add their leakage against 1.1 and the equivalence of their final
-# netlists with the release before. The hand-off views are built from 1.4's
-# layout and checked against it, and the final DEFs are compared with the
-# released ones.
-# SIGNOFF_FLAGS passes --record or --release. Outside CI: it needs about
-# three hours and up to 36 GB.
+# Release 1.5 is built from the checkout to GDS: the flow on the patched
+# sources, the threshold-voltage swap and the spare stage. The sign-off
+# command and the own checks run on its final layout, with the leakage
+# report, the equivalence runs, the clock report, the hand-off views and
+# their checks, and the final DEF against runs/def_checksums.txt.
+# SIGNOFF_FLAGS passes --record or --release. Outside CI: it needs about an
+# hour and up to 36 GB.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
-signoff: final gds eco-build leakage-build spare-build metal-build $(MACRO_POWER_LIB_FILES)
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) checks
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) eco-checks
-	signoff run $(SWAP_CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) leakage-checks
-	signoff run $(SPARE_CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) spare-checks
-	signoff run $(METAL_CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) metal-checks
-	$(MAKE) leakage-report
-	$(MAKE) leakage-equivalence
-	$(MAKE) spare-equivalence
-	$(MAKE) metal-equivalence
+signoff: fix-build $(MACRO_POWER_LIB_FILES)
+	signoff run $(FIX_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) fix-checks
+	$(MAKE) fix-leakage-report
+	$(MAKE) fix-equivalence
 	$(MAKE) clock-report
 	$(MAKE) views
 	$(MAKE) check-views

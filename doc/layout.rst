@@ -216,6 +216,29 @@ Routing. The stage lifts dont-touch from the used spares and their nets for the 
 
 Checks. ``make metal-check-spares`` (checks/spare_cells.py with the edit list) fails where a used spare is not wired as the list says or an unused one is not as release 1.3 left it, and reports the full groups that are left. The own scan structure check takes the used flop back onto the chains. ``make metal-equivalence`` proves the 1.4 final netlist with the bit held at 0 equal to 1.3's in functional mode: both copies lose their unused spares, the used spare flop is taken out of the 1.4 copy and its output tied so that the bit reads 0, and ``scan_en`` and ``test_mode`` are held low, since the chains differ. ``make metal-touched-paths`` times every net that the list changed, before and after, at SS and FF.
 
+Release 1.5 layout
+------------------
+
+Release 1.5 mends five faults of the 1.4 RTL (doc/spec.rst, Write scheduling, Verification, Reset and table clear, and doc/interface.rst, Resets and Ordering rules) and is laid out anew from the patched sources rather than changed on 1.4's database, because the mends reach the write scheduler of both banks, the register port, the tracking buffer, the trainer and verification. The patch eco/fix/rtl.patch applies after release 1.1's and 1.4's patches to copies of rtl/ and tb/ in build/coriander_fix/src, and eco/fix/tb.patch brings the bench and the reference model to the release. flow/fix.mk runs three stages, each on the one before and each in a folder of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script and settings
+     - folder
+   * - synthesis to the final database, as for release 1.0
+     - flow/scripts, flow/config.mk
+     - build/coriander_fix/flow
+   * - threshold-voltage swap, as for release 1.2 (Leakage recovery)
+     - eco/vt_swap.tcl, eco/vt_swap.mk
+     - build/coriander_fix/leakage
+   * - spare cells, as for release 1.3 (Spare cells and clock repair), and the final stage and GDS merge
+     - eco/spare.tcl, eco/spare.mk
+     - build/coriander_fix
+
+The swap keeps the setup floor of release 1.2, 23.4 ps at SS in the stage's own timing. The spare stage moves no register: on the fresh clock tree no register shares a leaf with clock gates, which the stage reports, and its repair added no buffer. The stages of releases 1.1 and 1.4 (eco/eco.tcl, eco/metal.tcl) and their makefiles stay in the tree for those releases, which build at commit e167506, and are not part of the 1.5 build.
+
 Hand-off files
 --------------
 

@@ -125,9 +125,6 @@ $(METAL_DIR)/reports/leakage_%.tsv: $(METAL_FINAL_DB) $(METAL_DIR)/6_final.spef 
 	  OUTPUT_TABLE=$@ $(route) $(SCRIPT_DIR)/leakage.tcl > $(METAL_DIR)/logs/leakage_$*.log 2>&1 || \
 	  { tail -n 5 $(METAL_DIR)/logs/leakage_$*.log; exit 1; }
 
-# 1.4's final DEF joins the released ones in runs/def_checksums.txt
-RELEASE_DEFS += $(METAL_DIR)/6_final.def
-
 # routing margin before and after the stage
 .PHONY: metal-routing-margin
 metal-routing-margin: $(SPARE_FINAL_DB) $(METAL_FINAL_DB) $(SCRIPT_DIR)/routing_margin.tcl

@@ -2,6 +2,8 @@
 # final database. The stage changes cell masters only; release 1.1's final
 # database, DEF and netlist are its start and stay as they are.
 SWAP_DIR = $(ROOT)/build/$(DESIGN_NAME)_leakage
+# the layout that the stage starts from (release 1.5 names its own)
+SWAP_INPUT_DIR = $(ECO_DIR)
 SWAP_CONFIG = signoff/$(DESIGN_NAME)_leakage.toml
 SWAP_TABLE = $(SWAP_DIR)/vt_table.tsv
 SWAP_DB = $(SWAP_DIR)/5_5_swap.odb
@@ -48,14 +50,14 @@ $(SWAP_TABLE): $(SWAP_SLOW_LIB_FILES) $(ROOT)/eco/vt_table.py
 
 leakage-swap: $(SWAP_DB)
 
-$(SWAP_DIR)/stamps/swap.sha: $(ECO_FINAL_DB) $(ECO_DIR)/6_final.spef $(SWAP_TABLE) $(ROOT)/eco/vt_swap.tcl \
+$(SWAP_DIR)/stamps/swap.sha: $(SWAP_INPUT_DIR)/6_final.odb $(SWAP_INPUT_DIR)/6_final.spef $(SWAP_TABLE) $(ROOT)/eco/vt_swap.tcl \
   $(SCRIPT_DIR)/timing.tcl $(SDC_SOURCES) $(ROOT)/flow/config.mk $(SWAP_SLOW_LIB_FILES) $(SWAP_FAST_LIB_FILES) FORCE
 	@$(call update_stamp,$(SWAP_SETUP_TARGET_PS) $(SWAP_GUARD_PS) $(SWAP_HOLD_TARGET_PS) $(SWAP_ROUND_MARGINS_PS) \
 	  $(SWAP_GREEDY_PASSES) $(SWAP_KEEP_PATTERNS))
 
 $(SWAP_DB): $(SWAP_DIR)/stamps/swap.sha
 	mkdir -p $(SWAP_DIR)/logs $(SWAP_DIR)/reports
-	INPUT_DB=$(ECO_FINAL_DB) INPUT_SPEF=$(ECO_DIR)/6_final.spef OUTPUT_DB=$@ SWAP_TABLE=$(SWAP_TABLE) SWAP_LIST=$(SWAP_LIST) \
+	INPUT_DB=$(SWAP_INPUT_DIR)/6_final.odb INPUT_SPEF=$(SWAP_INPUT_DIR)/6_final.spef OUTPUT_DB=$@ SWAP_TABLE=$(SWAP_TABLE) SWAP_LIST=$(SWAP_LIST) \
 	  SWAP_SLOW_LIB_FILES="$(SWAP_SLOW_LIB_FILES)" SWAP_FAST_LIB_FILES="$(SWAP_FAST_LIB_FILES)" SCRIPT_DIR=$(SCRIPT_DIR) \
 	  $(route) $(ROOT)/eco/vt_swap.tcl 2>&1 | tee $(SWAP_DIR)/logs/5_5_swap.log
 
@@ -106,10 +108,10 @@ leakage-report: $(LEAKAGE_TABLES_BEFORE) $(LEAKAGE_TABLES_AFTER)
 	  --after $(foreach corner,$(LEAKAGE_CORNERS),$(corner)=$(SWAP_DIR)/reports/leakage_after_$(corner).tsv) \
 	  | tee $(SWAP_DIR)/reports/leakage.txt
 
-$(SWAP_DIR)/reports/leakage_before_%.tsv: $(ECO_FINAL_DB) $(ECO_DIR)/6_final.spef $(SCRIPT_DIR)/leakage.tcl \
+$(SWAP_DIR)/reports/leakage_before_%.tsv: $(SWAP_INPUT_DIR)/6_final.odb $(SWAP_INPUT_DIR)/6_final.spef $(SCRIPT_DIR)/leakage.tcl \
   $(SWAP_SLOW_LIB_FILES) $(SWAP_TYPICAL_LIB_FILES)
 	mkdir -p $(@D) $(SWAP_DIR)/logs
-	INPUT_DB=$(ECO_FINAL_DB) INPUT_SPEF=$(ECO_DIR)/6_final.spef LEAKAGE_LIB_FILES="$(leakage_libs_$*)" LEAKAGE_CORNER=$* \
+	INPUT_DB=$(SWAP_INPUT_DIR)/6_final.odb INPUT_SPEF=$(SWAP_INPUT_DIR)/6_final.spef LEAKAGE_LIB_FILES="$(leakage_libs_$*)" LEAKAGE_CORNER=$* \
 	  OUTPUT_TABLE=$@ $(route) $(SCRIPT_DIR)/leakage.tcl > $(SWAP_DIR)/logs/leakage_before_$*.log 2>&1 || \
 	  { tail -n 5 $(SWAP_DIR)/logs/leakage_before_$*.log; exit 1; }
 
@@ -130,8 +132,8 @@ leakage-checks: eco-sources
 SWAP_EQUIVALENCE_DIR = $(shell realpath -m $(SWAP_DIR))/equivalence
 
 .PHONY: leakage-equivalence
-leakage-equivalence: $(SWAP_DIR)/6_final.v $(ECO_DIR)/6_final.v
-	$(call check_swap_equivalence,$(ECO_DIR)/6_final.v,$(SWAP_DIR)/6_final.v,$(SWAP_EQUIVALENCE_DIR))
+leakage-equivalence: $(SWAP_DIR)/6_final.v $(SWAP_INPUT_DIR)/6_final.v
+	$(call check_swap_equivalence,$(SWAP_INPUT_DIR)/6_final.v,$(SWAP_DIR)/6_final.v,$(SWAP_EQUIVALENCE_DIR))
 
 # the swap's function checks, as CI runs them: the design is release 1.1's,
 # whose bench CI runs under eco-function
@@ -154,7 +156,7 @@ leakage-ci-flow: leakage-final
 .PHONY: leakage-equivalence-of
 leakage-equivalence-of:
 	test -f "$(CANDIDATE)" && test -n "$(EQUIVALENCE_FOLDER)"
-	$(call check_swap_equivalence,$(ECO_DIR)/6_final.v,$(CANDIDATE),$(EQUIVALENCE_FOLDER))
+	$(call check_swap_equivalence,$(SWAP_INPUT_DIR)/6_final.v,$(CANDIDATE),$(EQUIVALENCE_FOLDER))
 
 # The guard band's measurement: the stage's own setup slack on release 1.1's
 # final layout against sign-off's, endpoint by endpoint. GAP_SIGNOFF names

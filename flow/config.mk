@@ -20,6 +20,11 @@ BUILD_DIR = $(ROOT)/build/$(DESIGN_NAME)_track$(TRACK_ENTRIES)
 PACKAGE = $(BUILD_DIR)/rtl/cvp_pkg.sv
 endif
 export RTL_FILES = $(PACKAGE) $(filter-out $(ROOT)/rtl/cvp_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/*.sv)))
+# A later release lays out its patched copy of the sources, named by
+# FLOW_SOURCES, in a build folder of its own (flow/fix.mk).
+ifneq ($(FLOW_SOURCES),)
+RTL_FILES = $(FLOW_SOURCES)/cvp_pkg.sv $(filter-out $(FLOW_SOURCES)/cvp_pkg.sv,$(sort $(wildcard $(FLOW_SOURCES)/*.sv)))
+endif
 MACROS = fakeregfile_128x64 fakeregfile_64x64
 
 # constraints

@@ -2,12 +2,21 @@
 # Plants faults in copies of the leakage tables and expects checks/leakage.py
 # to fail on each: leakage above the bound, a line that does not parse, an
 # empty table, a missing table and an instance that only one release has.
-set -eu
+set -euf
 reports=${1:-build/coriander_leakage/reports}
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
+# LEAKAGE_ADDED names the cells that only the new release has (spares).
+added=${LEAKAGE_ADDED:-}
+leakage() {
+  if [ -n "$added" ]; then
+    python3 checks/leakage.py --corner slow --max-ratio 0.5 --added $added "$@"
+  else
+    python3 checks/leakage.py --corner slow --max-ratio 0.5 "$@"
+  fi
+}
 expect_fail() {
-  if python3 checks/leakage.py --corner slow --max-ratio 0.5 "$@" > "$work/out.txt" 2>&1; then
+  if leakage "$@" > "$work/out.txt" 2>&1; then
     echo "missed: $*"
     cat "$work/out.txt"
     exit 1
@@ -15,7 +24,14 @@ expect_fail() {
   echo "caught: $(grep '^FAIL' "$work/out.txt" | head -1)"
 }
 before="$reports/leakage_before_slow.tsv"
-after="$reports/leakage_after_slow.tsv"
+after=${2:-$reports/leakage_after_slow.tsv}
+
+# the tables as they stand pass
+if ! leakage --before slow="$before" --after slow="$after" > "$work/out.txt" 2>&1; then
+  echo "the unchanged tables fail already"
+  cat "$work/out.txt"
+  exit 1
+fi
 
 # every standard cell of the new release leaks as much as before
 expect_fail --before slow="$before" --after slow="$before"

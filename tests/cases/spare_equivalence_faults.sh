@@ -1,20 +1,22 @@
 #!/bin/sh
-# Plants faults in copies of the 1.3 final netlist and expects the
-# equivalence run against the 1.2 netlist to fail on each: a change of
+# Plants faults in copies of the final netlist with spares and expects the
+# equivalence run against the swapped netlist to fail on each: a change of
 # function (one NAND2 becomes an AND2 of the same size) and a spare inverter
 # whose output drives a logic net.
 set -eu
-build=${1:-build}
-work=$(realpath -m "$build/coriander_spare/equivalence_fault")
+# $1 is the stage folder, and STAGE_MAKE the make command that names its
+# release's folders.
+dir=${1:-build/coriander_spare}
+work=$(realpath -m "$dir/equivalence_fault")
 rm -rf "$work"
 mkdir -p "$work"
-netlist="$build/coriander_spare/6_final.v"
+netlist="$dir/6_final.v"
 
 # a change of function, which only the proof can find
 line=$(grep -n -m1 '^ *NAND2x2_ASAP7_75t_' "$netlist" | cut -d: -f1)
 test -n "$line"
 sed "${line}s/NAND2x2_/AND2x2_/" "$netlist" > "$work/function.v"
-if make -s spare-equivalence-of CANDIDATE="$work/function.v" EQUIVALENCE_FOLDER="$work/function" > "$work/function.txt" 2>&1; then
+if ${STAGE_MAKE:-make} -s spare-equivalence-of CANDIDATE="$work/function.v" EQUIVALENCE_FOLDER="$work/function" > "$work/function.txt" 2>&1; then
   echo "missed: a NAND2 made an AND2 at line $line passed"
   tail -n 5 "$work/function.txt"
   exit 1
@@ -32,7 +34,7 @@ target=$(grep -o -m1 '\.Y(_[0-9]*_)' "$netlist" | sed 's/\.Y(\(.*\))/\1/')
 test -n "$spare" && test -n "$target"
 sed "s/\(${spare} (\.A([^)]*)\)/\1, .Y(${target})/" "$netlist" > "$work/spare.v"
 grep -q "${spare} (.A([^)]*), .Y(${target})" "$work/spare.v"
-if make -s spare-equivalence-of CANDIDATE="$work/spare.v" EQUIVALENCE_FOLDER="$work/spare" > "$work/spare.txt" 2>&1; then
+if ${STAGE_MAKE:-make} -s spare-equivalence-of CANDIDATE="$work/spare.v" EQUIVALENCE_FOLDER="$work/spare" > "$work/spare.txt" 2>&1; then
   echo "missed: $spare driving $target passed"
   tail -n 5 "$work/spare.txt"
   exit 1
