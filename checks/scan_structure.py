@@ -226,11 +226,13 @@ def main():
             if not match:
                 continue
             stages += 1
-            partner = f"{match['unit']}.q{match['index'] or ''}{match['rest']}"
+            # Synthesis names each flop after its register and its own cell
+            # kind, so the two stages can end differently.
+            partner = f"{match['unit']}.q{match['index'] or ''}"
             following = plain(elements[position + 1]) if position + 1 < len(elements) else None
             if following is None:
                 misplaced.append(f"chain {index} ends on {plain(name)}")
-            elif following != partner:
+            elif not (following == partner or (following.startswith(partner) and re.match(r"[^\[\w]", following[len(partner)]))):
                 misplaced.append(f"chain {index} passes from {plain(name)} to {following}")
     check(stages > 0 and not misplaced, "scan/synchronizers",
           f"{stages - len(misplaced)} of {stages} synchronizer first stages feed only their own second stage"
