@@ -142,7 +142,7 @@ Release 1.3 adds two more, which ``make signoff`` runs after the 1.3 sign-off ru
 
 tests/cases/spare_faults.sh plants a gap (one group removed), a spare flop stitched into a chain (in the DEF and in the chain file), a group missing a function, spare inputs on another group's tie and on VSS, a spare output on a logic net, a spare not ``FIXED``, a misnamed spare, a garbled line and an empty and a missing chain file. tests/cases/spare_equivalence_faults.sh turns one NAND2 of the 1.3 netlist into an AND2 and wires a spare inverter's output to a logic net. tests/cases/scan_structure_faults.sh also names a chained flop as a spare. Each is caught.
 
-Release 1.4 runs the five checks on the 1.4 netlist, DEF and chain order in build/coriander_metal (``make metal-checks``). The spare flops that the edit list uses are registers there, so the scan structure check takes the others as flops that must stay off every chain and the used ones back onto the chains. The spare cell check and the equivalence run gain a form of their own, and the leakage report compares release 1.4 with 1.1 under the same bound.
+Release 1.4, which builds at commit e167506 and is no longer part of the build, ran the five checks on the 1.4 netlist, DEF and chain order in build/coriander_metal (``make metal-checks``). The spare flops that the edit list used are registers there, so the scan structure check took the others as flops that must stay off every chain and the used ones back onto the chains. The spare cell check and the equivalence run had a form of their own, and the leakage report compared release 1.4 with 1.1 under the same bound.
 
 .. list-table::
    :header-rows: 1
@@ -160,14 +160,16 @@ Release 1.4 runs the five checks on the 1.4 netlist, DEF and chain order in buil
      - equivalent or not
      - equivalent; no answer or a time-out fails
 
-tests/cases/metal_spare_faults.sh plants a used AND2's input on another net, its output left open, a logic pin put back on its old net, an unused OR2's input moved off its tie, an unused NOR2 driving logic, the used flop taken off its chain, an unused flop put on one, a listed spare with no pin moved, a spare listed with the wrong function, an unreadable edit line and a missing edit list, and checks that the scan structure check fails when the used flop is not given back to the chains. tests/cases/metal_equivalence_faults.sh holds the register at 1 instead of 0, turns the AND2 that gates lane 0's allocation into an OR2, leaves the buffer's line out of the edit list and wires an unused inverter of a used group to a logic net. Each is caught, and ``make metal-check-faults`` runs both.
+tests/cases/metal_spare_faults.sh plants a used AND2's input on another net, its output left open, a logic pin put back on its old net, an unused OR2's input moved off its tie, an unused NOR2 driving logic, the used flop taken off its chain, an unused flop put on one, a listed spare with no pin moved, a spare listed with the wrong function, an unreadable edit line and a missing edit list, and checks that the scan structure check fails when the used flop is not given back to the chains. tests/cases/metal_equivalence_faults.sh holds the register at 1 instead of 0, turns the AND2 that gates lane 0's allocation into an OR2, leaves the buffer's line out of the edit list and wires an unused inverter of a used group to a logic net. Each was caught, and ``make metal-check-faults`` ran both.
+
+Release 1.5 is laid out anew (doc/layout.rst, Release 1.5 layout), and its checks run on its own folders. ``make fix-checks`` runs the five checks on the final netlist, DEF and chain order in build/coriander_fix, with the spare flops off every chain, and the spare cell check. ``make fix-leakage-report`` compares the final layout with the flow's layout before the swap, spares counted as the instances that only the final layout holds, under the bound of half at SS. ``make fix-equivalence`` proves the flow's final netlist equal to the patched RTL (``equivalence-final``), the swapped netlist equal to the flow's (``leakage-equivalence``) and the final netlist without its spares equal to the swapped one (``spare-equivalence``). ``make check-faults`` plants its faults in the flow's final netlist for the netlist checks, whose models are the flow's libraries, in the final DEF for the cell mix and spare checks, in copies of the leakage tables (first checking that the unchanged tables pass, with the spares named as added), and in the swapped and final netlists for the two equivalence runs.
 
 Counting rules
 --------------
 
 The cells of the cell mix are the standard cell instances of the DEF. Macros and the cells without signal pins (taps, fillers and decaps) are not counted, in number or in area. Hold buffers are the instances whose names start with ``hold``, the prefix that the router's hold repair gives every buffer it inserts (``hold1``, ``hold2`` and so on). A hold buffer that is renamed later is therefore not counted.
 
-The scan structure check follows scan data through buffers and inverters, and a register's clock back through buffers, inverters and clock gates to ``clk``, ``reg_clk`` or ``tck``. A crossing is a pair of neighbouring flops on a chain with different clocks. It needs a latch between them that is transparent while its clock is low, on the clock of the launching flop (``DLLx1``). Synchronizer stages are found by name: the first stage of a synchronizer is ``<name>_sync.stage`` and its second stage ``<name>_sync.q``, with the same bit index. A first stage may stand on a chain only directly in front of its own second stage, so that its output feeds no other flop and no chain ends on it. The flops without scan must all be the stages of the reset synchronizers.
+The scan structure check follows scan data through buffers and inverters, and a register's clock back through buffers, inverters and clock gates to ``clk``, ``reg_clk`` or ``tck``. A crossing is a pair of neighbouring flops on a chain with different clocks. It needs a latch between them that is transparent while its clock is low, on the clock of the launching flop (``DLLx1``). Synchronizer stages are found by name: the first stage of a synchronizer is ``<name>_sync.stage`` and its second stage ``<name>_sync.q``, with the same bit index, whatever cell kind synthesis appends to each name. A first stage may stand on a chain only directly in front of its own second stage, so that its output feeds no other flop and no chain ends on it. The flops without scan must all be the stages of the reset synchronizers.
 
 In the shift simulation ``scan_in`` changes 1 ns after a falling edge and ``scan_out`` is read 1 ns before the rising edge. The expected delay and polarity of a chain come from a model of its flops in that order of events. A lockup latch adds no cycle, and a falling-edge flop adds one only at the head of a chain. Every scan flop inverts, because ``SDFH`` and ``SDFL`` have only ``QN``.
 

@@ -166,3 +166,93 @@ The allocation disable bit of release 1.4 (``CONTROL`` bit 14) changed the speci
      - bench run ``disable``, cases ``allocation_disabled_component_1`` to ``_6``: the blacklist takes an entry and the accuracy counter is halved while the bit is set
 
 None of the fixes moved the edge at which the bit applies: it gates the allocation request as held in update cycle 2.
+
+Release 1.5
+-----------
+
+The mends of release 1.5 changed the specification (Write scheduling, Verification, Reset and table clear, and the interface's Resets, Retires and flushes and Ordering rules), so the new text was reviewed before the RTL change by a reviewer who had no part in it and was given the requirements, the plan and both documents. The reviewer worked the failing cases edge by edge through the Pipelines table: a provider update meeting a clear of its word, an allocation meeting an update on one macro every iteration, three and more requesters meeting repeatedly, clears joined to decays and allocations, two clears with an update, a joined write that loses its macro, the drop count, the table clear owning the ports, a core reset during a register read, ``reg_clk`` stopped at power-up, and flushes with results and retires at the flush edge and the edge after. Throughput and latency were unaffected. Finding 26 is not fixed in the design and stays a known weakness of the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 25
+     - A clear alone on its word can lose to an update of another word by the order, and nothing was marked, so the word kept confidence 7 and in-flight updates could raise it again.
+     - high
+     - A clear marks at its edge whether it is written or dropped, so no update in flight undoes it. A lookup that registers its read address after the dropped clear reads the old confidence, which Verification now states.
+     - random runs reach dropped clears, and the model marks every clear due
+   * - 26
+     - The bound holds for a requester (a retire lane and a kind of request), not for a load: two loads that take one requester in turn can keep a third load's request from ever winning (four loads with only component 1 enabled).
+     - high
+     - Not changed in the design. Write scheduling states the bound as the requester's and says that loads sharing a requester share it. A bound for every load needs state for each word of a macro.
+     - listed as a weakness; no case drives that pattern
+   * - 27
+     - A provider update and an allocation or decay of one word from the two lanes, with no clear, had no outcome, because the order sentence named different words only.
+     - high
+     - The order decides every request left on a macro, for one word or for different words.
+     - model and RTL, in random traffic
+   * - 28
+     - The order of the join rules was open when a clear meets two provider updates of its word, and it was unstated whether a joined clear keeps its place.
+     - medium
+     - The lane rule comes first, then two clears, then the clear goes with every request left for its word, and a carried clear keeps its place in the order.
+     - ``two_clears_join_update``
+   * - 29
+     - Two blacklist writes for the two entries of one macro word were under the lane rule, so lane 0's entry could be dropped at every retire.
+     - high
+     - Both halves are written in one write in lane 1's place, and nothing is dropped.
+     - flush and random runs reach it; the model writes both halves
+   * - 30
+     - With a short acknowledge before any ``reg_clk`` edge, a core reset cleared the state that the rule of no second access needs.
+     - high
+     - Reset and table clear states that the core side's request synchronizer, acknowledge and read data are kept out of the core reset, and when an access is performed.
+     - ``register_read_across_core_reset``, ``register_write_across_core_reset``
+   * - 31
+     - It was unstated whether a request scheduled just before memory BIST takes the ports keeps its order change.
+     - medium
+     - A request scheduled while the tables are busy is dropped uncounted and changes no order; one scheduled before a run whose write the run owns is lost uncounted and keeps its order change.
+     - the model keeps the orders through ``mbist_in_traffic``
+   * - 32
+     - A flush at edge n cancelled, read literally, a load accepted at edge n, which takes ``rob_flush_id``.
+     - low
+     - The cancel names lookups accepted before edge n.
+     - ``flush_cancels_lookups_in_flight``
+   * - 33
+     - The ordering table gave the flushed-ID row for one cycle only and called a retire there not allowed.
+     - low
+     - The rows name the flush edge and the edge after, and say that the flush is applied.
+     - flush cases of release 1.5
+   * - 34
+     - The write of a marked or joined update was stated four times.
+     - low
+     - Training keeps the rule, and the other places refer to it.
+     - wording only
+   * - 35
+     - It was unstated that the value and the tag macro decide apart.
+     - low
+     - Write scheduling says so.
+     - wording only
+   * - 36
+     - The range of ``STATUS`` bit 1 was unclear in the register table.
+     - low
+     - Put in parentheses.
+     - wording only
+   * - 37
+     - The stopped ``reg_clk`` sentence relied on ``reg_rst_n`` having been asserted.
+     - low
+     - It says so.
+     - ``register_port_clock_stopped``
+   * - 38
+     - doc/protocol_model.rst, the pipeline model and doc/verification.rst still described the fixed priority.
+     - medium
+     - The pipeline model joins an update with a clear and has a variant that drops the join; the documents describe the order.
+     - ``make -C model``
+   * - 39
+     - The bench's allocation disable window ranked an open request below the certain ones, which no longer holds under the orders.
+     - medium
+     - The model schedules each edge under every open cut with its own copy of the orders.
+     - ``disable`` run
