@@ -39,6 +39,26 @@ coriander-eco,setup_slack_ns,0.018362
 coriander-eco,synth_cells,71166
 coriander-eco,timed_endpoints,150614
 coriander-eco,wire_length_um,1.11589e+06
+coriander-fix,bench_cycles,4800
+coriander-fix,bench_mbist_cycles,1398
+coriander-fix,bench_prediction_latency_cycles,5
+coriander-fix,bench_predictions_per_cycle,2
+coriander-fix,bench_squash_latency_cycles,3
+coriander-fix,bench_updates_per_cycle,2
+coriander-fix,bench_verifications_per_cycle,2
+coriander-fix,cell_area_um2,14757.3
+coriander-fix,core_area_um2,32152.2
+coriander-fix,die_area_um2,34249.4
+coriander-fix,excepted_endpoints,10538
+coriander-fix,exceptions,23
+coriander-fix,hold_slack_ns,0.009418
+coriander-fix,max_delays_ns,30.909
+coriander-fix,period_ns,0.909
+coriander-fix,power_mw,97.3909
+coriander-fix,setup_slack_ns,0.021683
+coriander-fix,synth_cells,72682
+coriander-fix,timed_endpoints,153230
+coriander-fix,wire_length_um,1.13997e+06
 coriander-leakage,bench_cycles,4800
 coriander-leakage,bench_mbist_cycles,1398
 coriander-leakage,bench_prediction_latency_cycles,5
