@@ -423,9 +423,14 @@ Release 1.5 mends five faults (doc/spec.rst, Write scheduling and Reset and tabl
      - A read of ``STATUS`` or a write of ``CONTROL`` rises at a falling edge of ``reg_clk``, so the core performs it before the rising edge Ra 15 ns later. ``rst_n`` falls at about Ra + 12 ns and rises 2 to 3.5 ns later, in four steps of 0.5 ns, before the register side takes the read data at Ra + 20 ns. The read must return the word read before the reset. The write must be acknowledged and not performed again, so ``CONTROL`` must read its reset value after the reset.
    * - ``register_port_clock_stopped``, ``register_port_held_in_reset`` (reset)
      - A write of ``CONTROL`` (``32'h0000_27D0`` or ``32'h0000_6E01``) is raised while the core is in reset. ``reg_clk`` stops with the port waiting, and ``reg_rst_n`` is pulsed or held low. The core then leaves reset and trains a load to confidence 7, which must be used. When ``reg_clk`` runs again, registers 0 to 2 must read their reset values.
+   * - ``scheduler_sweep`` (hazards)
+     - Each of the 12 bank and component pairs is taken in turn, with ``CONTROL`` bits 13:8 leaving that component alone enabled, so that it provides every hit and is the target of every allocation. Four loads are allocated there: two providers and two loads whose results mismatch to raise the clears of result lanes 0 and 1. The first provider takes the free index with the most bits set, and every allocation comes from a new load at a free index within those bits, so that a write of two requests at once lands in the provider's word and shows at its next lookup. Every pair of requesters that can share a macro meets alone on it twice in a row, so that each order of the pair is taken: the 13 pairs of the tag macro and the 4 pairs of the value macro. The provider update and the allocation of one retire lane never share a macro, because the allocation target lies above the provider. Each new load is looked up once more after its meeting, and each provider must then be predicted with its own value. ``STATUS`` must count one dropped write for each meeting with a clear and two for each other meeting, 34 for each component.
+   * - ``allocations_at_clear_end`` (mbist)
+     - Forty new loads at distinct component 1 indices are looked up and given their results. Memory BIST is started through the TAP, and from 12 edges before the earliest end of the table clear one load retires on lane 0 at every edge, until 6 edges after ``ren_ready`` rises. An allocation scheduled while the clear runs must be dropped without a count, so ``STATUS`` must not change. The load whose allocation was scheduled in the last busy cycle is then checked at the ports: two meetings of a clear with one allocation lane put that lane behind the other on the tag macro, and a new load R at the same word retires on the lane that is behind on the value macro, beside a second new load. R's tag is written and its value dropped, so R must hit in component 1 with the value 0 that the clear left.
 
+The reference model drops every request written at an edge that follows a busy cycle, that is a request scheduled in update cycle 3 while memory BIST or the table clear runs. A request scheduled in the cycle before a run starts is scheduled as usual, with its order change and its counted drops, and its write is lost to the run. 
 
-The bench reaches no signal inside the design, so the random power-up state of the register port is not driven: the cases reach the same state through the ports, with a request raised in core reset and ``reg_clk`` stopped. The core side's read data are checked only through ``reg_rdata``, so a timing in which a second access reloads the word while the register side samples it is seen only as a wrong or a repeated access. No case puts a clear beside both a provider update and an allocation of its word, and the random runs reach a dropped clear and both halves of a blacklist word written together without a case that checks them at the ports.
+The bench reaches no signal inside the design, so the random power-up state of the register port is not driven: the cases reach the same state through the ports, with a request raised in core reset and ``reg_clk`` stopped. The core side's read data are checked only through ``reg_rdata``, so a timing in which a second access reloads the word while the register side samples it is seen only as a wrong or a repeated access. No case puts a clear beside both a provider update and an allocation of its word, and the random runs reach a dropped clear and both halves of a blacklist word written together without a case that checks them at the ports. The sweep takes clears, provider updates and allocations on every tag and value macro, but not decays or the blacklist ways, and the end of the table clear is checked after memory BIST, not after a core reset. In the project's simulator an error of the macro access checks is printed but does not fail the run (Verilator stops at it), so every case that relies on them also checks at the ports.
 
 Not checked
 -----------
