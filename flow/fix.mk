@@ -93,7 +93,7 @@ CLOCK_REGISTERS =
 # integration notes (generated, committed with their generators)
 .PHONY: fix-spare-map fix-spare-table
 fix-spare-map: $(ROOT)/flow/spare_map.py $(ROOT)/flow/vt_map.py
-	cd $(ROOT)/flow && python3 spare_map.py --def $(FIX_DIR)/6_final.def --lef $(SC_LEF) $(MACRO_LEF) -o $(ROOT)/runs/spare_map_1_5.png
+	cd $(ROOT)/flow && python3 spare_map.py --def $(FIX_DIR)/6_final.def --lef $(SC_LEF) $(MACRO_LEF) --moved -o $(ROOT)/runs/spare_map_1_5.png
 
 fix-spare-table: $(ROOT)/flow/spare_table.py
 	python3 $(ROOT)/flow/spare_table.py $(FIX_DIR)/6_final.def -o doc/spares.rst
