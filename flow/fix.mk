@@ -96,4 +96,4 @@ fix-spare-map: $(ROOT)/flow/spare_map.py $(ROOT)/flow/vt_map.py
 	cd $(ROOT)/flow && python3 spare_map.py --def $(FIX_DIR)/6_final.def --lef $(SC_LEF) $(MACRO_LEF) --moved -o $(ROOT)/runs/spare_map_1_5.png
 
 fix-spare-table: $(ROOT)/flow/spare_table.py
-	python3 $(ROOT)/flow/spare_table.py $(FIX_DIR)/6_final.def -o doc/spares.rst
+	python3 $(ROOT)/flow/spare_table.py $(FIX_DIR)/6_final.def --release 1.5 --target fix-spare-table -o doc/spares.rst

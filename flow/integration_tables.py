@@ -8,7 +8,7 @@ import os
 import re
 import sys
 
-RELEASES = {"coriander_spare": "1.3", "coriander_metal": "1.4"}
+RELEASES = {"coriander_spare": "1.3", "coriander_metal": "1.4", "coriander_fix": "1.5"}
 CORNERS = [("slow", "SS"), ("typical", "TT"), ("fast", "FF")]
 CLOCK_LABELS = {
     "rename": "rename ports",
