@@ -40,3 +40,7 @@ release run 357ca89,17_signoff_1_3.rst,signoff,20.1,0,6.2,,0,14562.9,5.01,1.7,SI
 metal stage 7 spares,18_metal_eco.rst,metal,20.0,0,6.3,20,0,14562.9,5.01,1.7,allocation disable bit through 7 spares; 29 pins moved and 22 nets routed; no cell added moved or resized; whole sign-off of the working build of 7d1ab29: all checks pass but record (no row yet)
 whole sign-off 2a33f1d,19_signoff_1_4.rst,signoff,20.0,0,6.3,,0,14562.9,5.01,1.7,release 1.4 (coriander-metal) SIGNOFF PASS: 29 checks; coriander 28 and coriander-eco coriander-leakage coriander-spare 29 each SIGNOFF PASS; own checks spare checks leakage report equivalence views and DEF checksums pass; make signoff in one call 166 min
 release run 2a33f1d,19_signoff_1_4.rst,signoff,20.0,0,6.3,,0,14562.9,5.01,1.7,SIGNOFF PASS with --release at b22d441: 30 checks; 22 of 22 items passed; make check-faults 91 faults caught
+trial 1.4 sources laid out anew,20_mends_1_5.rst,fix,,,,,0,,,,flow swap and spare stages of flow/fix.mk on the 1.4 sources in 25 min; timing met; leakage 24.4% of the layout before the swap; 42 spare groups within 32.67 um
+release 1.5 layout 308a76c,20_mends_1_5.rst,fix,,,,29,0,14721.5,4.79,1.6,mended RTL laid out anew; 72710 cells synthesized; flow timing met; 82978 cells swapped; 42 spare groups; own checks pass but scan structure (synchronizer names) fixed in 2c3bc58
+whole sign-off 2c3bc58,21_signoff_1_5.rst,signoff,21.7,0,9.4,29,0,14757.3,4.78,1.6,release 1.5 (coriander-fix) SIGNOFF PASS: 28 checks; own checks spare check leakage report equivalence views and DEF checksum pass; make signoff in one call 58 min
+release run 9f70717,21_signoff_1_5.rst,signoff,21.7,0,9.4,29,0,14757.3,4.78,1.6,SIGNOFF PASS with --release: 29 checks; record 22 of 22; bench with scheduler_sweep and allocations_at_clear_end

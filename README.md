@@ -1,60 +1,68 @@
 # Coriander-VP
 
-Coriander-VP is the load value and stride predictor of one core of a wide out-of-order server. Rename sends it up to two loads a cycle with their PCs and path histories. It looks each load up in six tagged components of last values and strides (a context-based computational VTAGE after Ishii, 2018, without value compression), answers with a tracking buffer ID and, when confident, a predicted value, checks the load/store unit's results against the predictions, raises squashes on mispredictions, and trains on retirement. It is one flat level, `coriander`, in SystemVerilog, built for ASAP7 at 1.1 GHz with 28 SRAM macros, full scan, memory BIST and a TAP. Release 1.1 adds component disable bits (`CONTROL` bits 13:8), made as a functional ECO on the routed database of release 1.0. Release 1.2 cuts the standard cells' leakage at SS to a quarter by swapping cells to a higher threshold voltage on 1.1's routed database, with no cell, net or wire changed. Release 1.3 adds 46 groups of spare cells for later metal-only fixes and moves three registers of the 1.1 ECO off a clock leaf of clock gates, on 1.2's routed database. Release 1.4 adds an allocation disable bit (`CONTROL` bit 14), made on 1.3's routed database as a metal-only ECO through seven of those spares.
+Coriander-VP is the load value and stride predictor of one core of a wide out-of-order server. Rename sends it up to two loads a cycle with their PCs and path histories. It looks each load up in six tagged components of last values and strides (a context-based computational VTAGE after Ishii, 2018, without value compression), answers with a tracking buffer ID and, when confident, a predicted value, checks the load/store unit's results against the predictions, raises squashes on mispredictions, and trains on retirement. It is one flat level, `coriander`, in SystemVerilog, built for ASAP7 at 1.1 GHz with 28 SRAM macros, full scan, memory BIST and a TAP. Release 1.1 adds component disable bits (`CONTROL` bits 13:8), made as a functional ECO on the routed database of release 1.0. Release 1.2 cuts the standard cells' leakage at SS to a quarter by swapping cells to a higher threshold voltage on 1.1's routed database, with no cell, net or wire changed. Release 1.3 adds 46 groups of spare cells for later metal-only fixes and moves three registers of the 1.1 ECO off a clock leaf of clock gates, on 1.2's routed database. Release 1.4 adds an allocation disable bit (`CONTROL` bit 14), made on 1.3's routed database as a metal-only ECO through seven of those spares. Release 1.5 mends five faults of 1.4's RTL (table writes lost to a fixed order, the register port's reset behaviour, flushed IDs) and is laid out anew from the patched sources, with the threshold-voltage swap and the spare cells of releases 1.2 and 1.3 as stages of its flow.
 
-![routed layout of release 1.4, commit 2a33f1d](runs/layout.png)
+![routed layout of release 1.5, commit 2c3bc58](runs/layout.png)
 
-Spares used by release 1.4 (orange, labelled with what each became), the unused spares (green), the new nets (yellow) and the nets that gained or lost a pin (cyan), over the logic (blue) and the macros (grey) (`make metal-map`, from the final DEF of commit 2a33f1d).
+Spare cells of release 1.5 (green), over the logic (blue) and the macros (grey) (`make fix-spare-map`, from the final DEF of commit 2c3bc58).
 
-![spares used by release 1.4](runs/metal_map_1_4.png)
+![spare cells of release 1.5](runs/spare_map_1_5.png)
 
-Spare cells of release 1.3 (green) and the three moved registers with the five buffers of their repair (magenta), over the logic (blue) and the macros (grey) (`make spare-map`, from the final DEF of commit 357ca89).
-
-![spare cells of release 1.3](runs/spare_map_1_3.png)
-
-Threshold voltage of each cell, release 1.1 (above) and release 1.2 (below): SLVT red, LVT amber, RVT blue, macros grey, taps, fillers and decaps dark grey (`make vt-map`, from the final DEFs of the run of commit f941479).
-
-![threshold voltages of release 1.1](runs/vt_map_1_1.png)
-![threshold voltages of release 1.2](runs/vt_map_1_2.png)
-
-The specification is doc/spec.rst (algorithm, pipelines, clocks, test), doc/interface.rst (ports, registers, resets and ordering rules) and doc/floorplan.rst (outline, macros, power grid). doc/integration.rst is the reference for the core's integration team (outline, pins, supply, clocks, budgets, resets, test and the hand-off files). doc/layout.rst describes the layout stages, doc/verification.rst the testbench and its results, doc/checks.rst the project's own checks, doc/protocol_model.rst the protocol models, and doc/design_review.rst the reviews of the plan and of the release 1.1 and 1.4 changes. eco/ holds the ECO of release 1.1: the RTL and testbench patches, which make applies to copies of rtl/ and tb/ (both left as release 1.0 has them), the derivation of the netlist edits (eco/cones.py) and the ECO stage on the 1.0 final database (eco/eco.tcl); the threshold-voltage swap of release 1.2 (eco/vt_swap.tcl, its settings in eco/vt_swap.mk, its policy in doc/layout.rst, Leakage recovery); and the spare cells and clock repair of release 1.3 (eco/spare.tcl with eco/spare_sites.py, its settings in eco/spare.mk, its plan in doc/layout.rst, Spare cells and clock repair, and the list of groups in doc/spares.rst); and the metal-only ECO of release 1.4 in eco/metal (its RTL and testbench patches and design description, applied after 1.1's), with the derivation of its edit list (eco/metal_edits.py), the stage (eco/metal.tcl) and its settings (eco/metal.mk), described in doc/layout.rst, Allocation disable by metal ECO. runs/ keeps the table of runs (runs/runs.csv) and a record of each run that decided something. The tools and their versions are listed in tools/README.rst.
+The specification is doc/spec.rst (algorithm, pipelines, clocks, test), doc/interface.rst (ports, registers, resets and ordering rules) and doc/floorplan.rst (outline, macros, power grid). doc/integration.rst is the reference for the core's integration team (outline, pins, supply, clocks, budgets, resets, test and the hand-off files). doc/layout.rst describes the layout stages, doc/verification.rst the testbench and its results, doc/checks.rst the project's own checks, doc/protocol_model.rst the protocol models, and doc/design_review.rst the reviews of the plan and of the changes of releases 1.1, 1.4 and 1.5. eco/ holds the RTL and testbench patches of the later releases, which make applies to copies of rtl/ and tb/ (both left as release 1.0 has them): eco/*.patch of release 1.1, eco/metal/*.patch of release 1.4 and eco/fix/*.patch of release 1.5, with each release's design description. flow/fix.mk builds release 1.5: the release 1.0 flow on the patched sources, the threshold-voltage swap (eco/vt_swap.tcl, eco/vt_swap.mk) and the spare stage (eco/spare.tcl, eco/spare_sites.py, eco/spare.mk). The ECO stage of release 1.1 (eco/eco.tcl, eco/cones.py, eco/eco.mk) and the metal stage of release 1.4 (eco/metal.tcl, eco/metal_edits.py, eco/metal.mk, eco/metal_checks.mk) stay in the tree but are not part of the build or CI; releases 1.0 to 1.4 build and sign off at commit e167506. runs/ keeps the table of runs (runs/runs.csv) and a record of each run that decided something. The tools and their versions are listed in tools/README.rst.
 
 ## Status
 
-Signed off, release 1.4. The whole sign-off run of commit 2a33f1d, made by `make signoff SIGNOFF_FLAGS=--record` in one call from a clean checkout with build/ linked to an empty cache folder, rebuilt release 1.0 to GDS, applied the ECO of release 1.1, the swap of release 1.2, the spare stage of release 1.3 and the metal stage of release 1.4, and ended in SIGNOFF PASS for all five configurations: `signoff/coriander.toml` (28 checks), `signoff/coriander_eco.toml` (29), `signoff/coriander_leakage.toml` (29), `signoff/coriander_spare.toml` (29) and `signoff/coriander_metal.toml` (29), with the own checks passing on the five netlists and DEFs, the spare cell checks, the leakage report (1.4's standard cells leak 26.0% of 1.1's at SS), the equivalence runs of 1.2 against 1.1, of 1.3 against 1.2 and of 1.4 (bit 14 held at 0) against 1.3, the clock report, the views of the 1.4 layout and the view checks with the integration notes check, and the five final DEFs equal byte for byte to the checksums of runs/def_checksums.txt (runs/19_signoff_1_4.rst). The target took 166 minutes and needed no step by hand. The release run of the 1.4 configuration, `signoff run signoff/coriander_metal.toml --release` in the same checkout on the same build, ended in SIGNOFF PASS with 30 checks passed and nothing open, its record check finding the recorded figures again. `make check-faults` passed as a whole on the same build, every one of its 91 planted faults caught. signoff/pending is empty. runs/signoff.csv holds the recorded figures of all five configurations. The table and the pictures come from that run and commit 2a33f1d; later commits change documents, the recorded figures and a document generator only.
+Signed off, release 1.5. The whole sign-off run of commit 2c3bc58, made by `make signoff SIGNOFF_FLAGS=--record` in one call from a clean checkout with build/ linked to an empty cache folder, patched the sources, laid release 1.5 out to GDS through the flow, the swap and the spare stage, and ended in SIGNOFF PASS for `signoff/coriander_fix.toml` (28 checks, the record check not applicable while recording), with the own checks passing on the final netlist and DEF, the spare cell check, the leakage report (the standard cells leak 26.2% at SS of the flow's layout before the swap), the equivalence runs of the final netlist against the RTL, of the swapped netlist against the flow's and of the final netlist without spares against the swapped one, the clock report, the views and the view checks with the integration notes check, and the final DEF equal byte for byte to runs/def_checksums.txt (runs/21_signoff_1_5.rst). The target took 58 minutes and needed no step by hand. The bench then gained two cases for three mutants that extra draws left alive (commit 14df411). The release run, `signoff run signoff/coriander_fix.toml --release` in the same checkout on the same build at commit 9f70717, with the new bench, ended in SIGNOFF PASS with 29 checks passed and nothing open, its record check finding the recorded figures again (22 of 22). `make check-faults` passed as a whole on the working build, all 74 of its planted faults caught. signoff/pending is empty. runs/signoff.csv holds the recorded figures. The table and the pictures come from the run of commit 2c3bc58, whose final DEF the working build of commit 308a76c matched byte for byte; later commits change the bench, documents, the recorded figures and two document generators.
 
-CI (.ci/run, which calls `make ci`) runs the function checks of all five configurations (the lock and design checks of 1.2 and 1.3, whose design and bench are release 1.1's, and the lock, design and bench checks of 1.4), the 1.0 flow through detailed routing with its gates, the ECO stage on that routed database, the swap, spare and metal stages each on the one before, each with the gate on slack and router violations, the spare cell checks and the equivalence runs of 1.2 against 1.1, 1.3 against 1.2 and 1.4 against 1.3. It passed from a fresh clone of 2a33f1d with an empty HOME in 26.6 minutes, while the whole sign-off run shared the machine's cores, so the metal stage runs in CI as well as in `make signoff`.
+CI (.ci/run, which calls `make ci`) runs sign-off's function checks of release 1.5 (lock, design, bench, coverage and mutants), its flow through detailed routing with the early sign-off, the equivalence of the flow's final netlist with the RTL, the floorplan and scan targets and the gate on slack and router violations, then the swap and spare stages with the same gate, the spare cell check and the equivalence runs of each netlist with the one before. From a fresh clone of 9f70717 with an empty HOME it passed the function checks, the flow and its gates, the swap with its gate and equivalence run, and stopped at the spare stage's gate, which wanted a second router report that the stage writes only when its repair routes nets again; the gate was mended in commit d5a2ac5, and CI of that commit is reported below the table once it has run.
 
-Open, and listed with the releases below: the routing margin aim of release 1.0 (gcell edges over the 10% reserve, runs/08_routing_margin.rst; 26 on the 1.3 layout and 20 on 1.4 when routed again at once, the difference being the router's spread), the project's own equivalence run on the 1.1 netlist against the patched RTL, which ends with no answer, the thousand or so setup endpoints within 50 ps of zero at SS since release 1.2 (1,068 on 1.4), and the spares' reach of 35 um rather than 20 um, with their clearance from the straps kept by the 1.3 stage and not measured. Two mutants of release 1.0 logic stay survivors with a written argument (doc/verification.rst, Release 1.4), and no mutant draw taken holds a mutant of the 1.4 register's write or reset or of its allocation gate.
+Open, and listed with the release below: the pins of release 1.5 are placed anew (every port on its old edge and layer, 705 of 726 pins at a new position along the edge), so the core's floorplan must take the 1.5 abstract; the bound of the write order holds per requester, so two loads that take one requester in turn share it (doc/design_review.rst, finding 26); 1,797 setup endpoints lie within 50 ps of zero at SS (13 within 25 ps), against 1,068 and 1 in release 1.4; and the routing margin aim of release 1.0 (29 gcell edges one track over the 10% reserve in the flow's global route). The earlier releases' open items that a new layout does not carry (the metal ECO's spare reach, the 1.1 ECO's own equivalence run) belong to releases that no longer build.
 
-| target (specification, and the release 1.4 change) | release 1.4 (metal ECO), measured | release 1.3 (spares) | release 1.2 (swap) | release 1.1 (ECO) | release 1.0 | run, commit |
-|---|---|---|---|---|---|---|
-| core clock 1.1 GHz at SS, 5% OCV, 27 ps setup and 8 ps hold uncertainty; 1.4: setup at SS not below 1.1's +18.4 ps, hold at FF not below 0 | setup +20.0 ps (func, capture, mbist at SS), hold +6.3 ps (at FF) | +20.1 ps, +6.2 ps | +20.1 ps, +7.9 ps | +18.4 ps, +5.1 ps | +34.5 ps, +4.6 ps | runs/19_signoff_1_4.rst, 2a33f1d |
-| every mode closes: func, shift at 10 ns, capture, mbist | all four at SS and FF; shift setup +0.73 ns, hold +6.3 ps | shift +0.73 ns, +6.2 ps | +0.73 ns, +7.9 ps | +0.79 ns, +5.9 ps | hold +8.4 ps | runs/19, 2a33f1d |
-| setup endpoints near zero at SS, recorded (func, capture and mbist) | 1 within 25 ps, 1,068 within 50 ps, of 37,461 | 1 and 1,060 | 2 and 1,040 | 2 and 38 | | runs/19, 2a33f1d |
-| 1.4: the paths that the change touches, at SS and FF before and after | the two allocation gates +329.8/+327.3 to +289.8/+268.7 ps setup at SS, hold at FF +53.9/+59.8 to +71.3/+86.0 ps; the new register +269.0 ps, +75.5 ps | | | | | runs/18_metal_eco.rst |
-| 1.4: metal and vias only, no cell added, removed, moved or resized, fill included | 0 of each; 7 spares used, 29 pins moved, 22 nets routed by the stage (163 rerouted per sign-off); frozen check with base layers pass | 511 added, 0 moved | 0 added, 82,711 swapped | 675 added, 81 removed | | runs/19, 2a33f1d |
-| 1.4: the new register within 20 ps of the mean latency of `clk` at SS, skew of all `clk` registers at most 40 ps, port registers within 12.9 ps | 5.3 ps before the mean; skew 32.1 ps (`make clock-report`), 28.5 ps (sign-off); port registers within 12.8 ps (sign-off) | 32.1 ps, 12.8 ps | 131.0 ps, 12.9 ps | 131.1 ps, 12.8 ps | 32.0 ps | runs/18, runs/19 |
-| 1.4: spares left for the next fix | 41 full groups of 46; farthest logic cell 62 um from a full group, 1,189 cells beyond 35 um | 46 full groups, every logic cell within 33.5 um | | | | own check spare cells, runs/18 |
-| standard-cell leakage at SS (0.63 V, 100 C) at most half of 1.1's | 0.4296 mW, 26.0% of 1.1's 1.6534 mW | 0.4296 mW, 26.0% | 0.4236 mW, 25.6% | 1.6534 mW | | own check leakage report, runs/19 |
-| power at TT on the workload not above 1.1's 97.65 mW | 95.26 mW | 95.25 mW | 95.25 mW | 97.65 mW | 97.51 mW | runs/19, 2a33f1d |
-| router violations 0, no overflow, routing margin (10% reserve on M2 to M7) | 0 violations, no congestion in the stage's global route; 20 gcell edges over the reserve when every net is routed again at once (1.3: 26, the router's spread) | 26 edges | 1.1's wires | the ECO routed incrementally | 13 edges one track over the reserve | runs/18, runs/19 |
-| about 80,000 placed instances | 92,621 placed cells (70,407 synthesized from the 1.4 RTL) | 92,621 | 92,110 | the same | 91,516 (70,135) | runs/19, 2a33f1d |
-| 5:1 strip at 63% utilization, die at most 34,250 um2 | 405.27 x 84.51 um die (34,249 um2), 69.76% routed | 69.76% | 69.57% | the same | 69.42% | runs/19, 2a33f1d |
-| SLVT at most 28% of cells | 1.7% | 1.7% | 1.7% | 9.9% | 9.8% | own check cell mix, 2a33f1d |
-| hold buffers under 7% of cell area | 5.01% | 5.01% | 5.03% | 5.03% | 5.03% | own check cell mix, 2a33f1d |
-| 24 scan chains within 2%, lockups at crossings | 708 to 714 flops (0.84%), the new register on chain 4, 2 of 2 crossings with a lockup latch, shift through all 24 chains | the same | the same | the same | 708 to 709 | own checks scan structure and scan shift, 2a33f1d |
-| two predictions, verifications and updates per cycle | 2.0, 2.0, 2.0 with bit 14 at 0 | the same | the same | the same | the same | bench run workload, runs/19, 2a33f1d |
-| prediction within 6 cycles, squash within 4 | 6 (5 when not a same-bank pair), 3 | the same | the same | the same | the same | bench, runs/19, 2a33f1d |
-| MBIST of all 28 macros within 2,000 cycles, through the TAP on the routed netlist | 1,406 cycles, 28 of 28 pass (1,398 in the RTL bench) | the same | the same | the same | the same | own check MBIST, 2a33f1d |
-| static IR drop at most 3% per rail at 1.25 times the workload's power | 1.53% on the worst rail at the workload's 95.26 mW, so 1.91% at 1.25 times | 1.53% | 1.45% (VDD), 1.53% (VSS) | 1.46%, 1.54% | the same | runs/19, 2a33f1d |
-| clean DRC and LVS | 0 DRC markers beyond the stock rules, LVS pass | the same | the same | the same | the same | runs/19, 2a33f1d |
-| coverage 90% of lines and branches | 99.8% and 99.5% (the 1.4 bench on the 1.4 RTL) | 1.1's bench on 1.1's RTL | the same | the same | the same | runs/19, 2a33f1d |
-| mutants | 100% of 30, 100% of 20 in control logic in the default draw; the draw of seed 10 reaches the new logic (doc/verification.rst, Release 1.4) | 100%, 100% | the same | the same | the same | runs/19, 2a33f1d |
+| target (specification, and the release 1.5 change) | release 1.5, measured | release 1.4 (metal ECO) | run, commit |
+|---|---|---|---|
+| the five faults mended, each with a bench case that fails on 1.4 and passes on 1.5 | 19 cases of the faults and 2 of the scheduler; all fail on the 1.4 RTL, all twelve runs pass on 1.5 in both simulators | | runs/20_mends_1_5.rst |
+| core clock 1.1 GHz at SS, 5% OCV, 27 ps setup and 8 ps hold uncertainty | setup +21.7 ps (func, capture, mbist at SS), hold +9.4 ps (at FF) | +20.0 ps, +6.3 ps | runs/21_signoff_1_5.rst, 2c3bc58 |
+| every mode closes: func, shift at 10 ns, capture, mbist | all four at SS, TT and FF; shift setup +0.77 ns | shift +0.73 ns | runs/21, 2c3bc58 |
+| setup endpoints near zero at SS, recorded (func, capture and mbist) | 13 within 25 ps, 1,797 within 50 ps, of 38,309 | 1 and 1,068 of 37,461 | runs/21, 2c3bc58 |
+| clock skew of `clk` registers, port registers near the mean | skew 36.2 ps (sign-off), 35.2 ps (`make clock-report`); port registers within 13.8 ps | 28.5 ps, 32.1 ps; 12.8 ps | runs/21, 2c3bc58 |
+| spares for later metal fixes, every logic cell within 35 um of a full group | 42 full groups (462 cells), every logic cell within 33.85 um | 41 of 46 full, 1,189 cells beyond 35 um | own check spare cells, 2c3bc58 |
+| standard-cell leakage at SS (0.63 V, 100 C) at most half of the layout before the swap | 0.4410 mW, 26.2% of 1.6841 mW (26.7% of release 1.1's 1.6534 mW) | 0.4296 mW, 26.0% of 1.1's | own check leakage report, 2c3bc58 |
+| power at TT on the workload not above 1.1's 97.65 mW | 97.39 mW | 95.26 mW | runs/21, 2c3bc58 |
+| router violations 0, no overflow, routing margin (10% reserve on M2 to M7) | 0 violations; 29 gcell edges one track over the reserve in the flow's global route, none short of tracks | 20 edges when routed again | runs/20, runs/21 |
+| about 80,000 placed instances | 93,778 placed cells (72,682 synthesized) | 92,621 (70,407) | runs/21, 2c3bc58 |
+| 5:1 strip at 63% utilization, die at most 34,250 um2 | 405.27 x 84.51 um die (34,249 um2), 70.36% routed | 69.76% | runs/21, 2c3bc58 |
+| SLVT at most 28% of cells | 1.6% | 1.7% | own check cell mix, 2c3bc58 |
+| hold buffers under 7% of cell area | 4.78% | 5.01% | own check cell mix, 2c3bc58 |
+| 24 scan chains within 2%, lockups at crossings | 722 to 723 flops (0.14%), 2 of 2 crossings with a lockup latch, shift through all 24 chains | 708 to 714 | own checks scan structure and scan shift, 2c3bc58 |
+| two predictions, verifications and updates per cycle | 2.0, 2.0, 2.0 | the same | bench run workload, runs/21, 2c3bc58 |
+| prediction within 6 cycles, squash within 4 | 6 (5 when not a same-bank pair), 3 | the same | bench, runs/21, 2c3bc58 |
+| MBIST of all 28 macros within 2,000 cycles, through the TAP on the routed netlist | 1,406 cycles, 28 of 28 pass (1,398 in the RTL bench) | the same | own check MBIST, 2c3bc58 |
+| static IR drop at most 3% per rail at 1.25 times the workload's power | 1.81% on the worst rail (VSS) at the workload's 97.39 mW, so 2.27% at 1.25 times | 1.53% | runs/21, 2c3bc58 |
+| clean DRC and LVS | 0 DRC markers beyond the stock rules, LVS pass | the same | runs/21, 2c3bc58 |
+| coverage 90% of lines and branches | 99.8% and 99.5% | the same | runs/21, 2c3bc58 |
+| mutants | 100% of 30, 100% of 20 in control logic in the default draw; the draws of seeds 1 to 3 pass their bars, and two later cases killed two of their three survivors in the new scheduler; one (a value macro grant term, seed 3) and five in release 1.0 logic survive | 100%, 100% | runs/21 |
 
-The power and IR figures rest on the typical-only macro views and are estimates, and so are the timing figures of paths through the macros. The leakage figures are the timer's with its default activity, standard cells only. The layout picture is the routed block of release 1.4, commit 2a33f1d.
+The power and IR figures rest on the typical-only macro views and are estimates, and so are the timing figures of paths through the macros. The leakage figures are the timer's with its default activity, standard cells only. The layout picture is the routed block of release 1.5, commit 2c3bc58.
 
 ## Releases
+
+Releases 1.0 to 1.4 build and sign off at commit e167506: the make targets that their sections name are those of that commit.
+
+### 1.5 (commit 9f70717, layout of commit 2c3bc58)
+
+Release 1.5 mends five faults of release 1.4 that were seen at the ports (runs/20_mends_1_5.rst): a provider update lost its tag write to a confidence clear of the same word, so a changed stride was never relearned; a fixed write order dropped the same request every time, so a load could never be allocated; with `reg_clk` stopped, random power-up state of the register port could write a register; a short core reset during a register read let the core read again while the register side sampled the data; and results and retires of IDs being flushed were not ignored at the flush edge and the edge after. The write scheduler now joins requests for one word (a clear and an update, allocation or decay of its word are one write at confidence 0) and decides the rest by an order per macro, least recently written first (doc/spec.rst, Write scheduling). The register port's request into the core is gated by its synchronized reset, and the core side's request synchronizer and acknowledge stay through a core reset (doc/spec.rst, Reset and table clear). The change to the specification was reviewed before the RTL change (doc/design_review.rst, Release 1.5). The patched RTL (eco/fix/rtl.patch after the patches of 1.1 and 1.4) is laid out anew by flow/fix.mk, because the mends reach the write scheduler of both banks, the register port, the tracking buffer, the trainer and verification (doc/layout.rst, Release 1.5 layout). No port, register field or reset value changes. The release rests on the whole sign-off run of commit 2c3bc58 (runs/21_signoff_1_5.rst) and on the release run of `signoff/coriander_fix.toml` at commit 9f70717 in the same checkout on the same build.
+
+Known weaknesses:
+
+- The pins are placed anew: each port keeps its edge and layer, but 705 of the 726 pins stand at a new position along the edge (doc/pins.rst), so the core's floorplan must take the 1.5 abstract. A layout that holds the pins of release 1.4 is not made.
+- The order's bound is a requester's (a retire lane and a kind of request): two loads that take one requester in turn share it, so one can still lose every meeting to a third (doc/design_review.rst, finding 26).
+- A clear that loses its macro still marks every update of its word in flight, but a lookup that reads the word after the clear edge sees the old confidence and may be used (doc/spec.rst, Verification).
+- 1,797 setup endpoints lie within 50 ps of zero at SS (13 within 25 ps), more than in 1.4, because the swap takes every endpoint down to its floor of 23.4 ps in the stage's timing.
+- The skew of `clk` registers is 36.2 ps in sign-off (28.5 ps in 1.4), from the fresh clock tree; the port registers are within 13.8 ps.
+- Power is 97.39 mW, 0.26 mW below the bound of release 1.1's figure.
+- The bench reaches no signal inside the design: the register port's random power-up state is reached through the ports, and the short core reset during a read is seen as a wrong or a repeated access, not as the metastable word of the fault. The sweep of the write scheduler takes no decays or blacklist ways, and the end of the table clear is checked after memory BIST only. In the project's simulator an error of the bench's macro access checks does not fail the run (Verilator stops at it); the cases that rely on them also check at the ports.
+- The mutant draw of seed 3 keeps a survivor in the new scheduler, `value_meet[43]` stuck at 0 in a value macro's grant, which the sweep was written to kill and does not in sign-off's run, and five survivors of seeds 1 and 3 lie in logic of release 1.0 (the request queue's tag, the blacklist macro wrappers, a clock gate's clock); none is answered yet (runs/21_signoff_1_5.rst).
+- The routing margin aim of release 1.0 stays open: the flow's global route ends with 29 gcell edges one track over the 10% reserve.
 
 ### 1.4 (commit 2a33f1d)
 
@@ -120,34 +128,22 @@ Known weaknesses:
 
 The tools the project needs are the sign-off command `signoff` (1.6d), the synthesis, layout, simulation and equivalence tools listed with their versions and steps in tools/README.rst, OpenROAD and KLayout for pictures and the GDS merge, and the ASAP7 platform of `$FLOW_HOME`. `build/` holds every generated file and may be a link to a cache folder.
 
-    make ci          # the test command: sign-off's function checks of the five releases, the flow to a routed block, the early
-                     # sign-off, equivalence of the final netlist, the floorplan and scan targets, the slack gate, the ECO stage,
-                     # the swap stage, the spare stage and the metal stage with their gates, the spare cell checks of 1.3 and
-                     # 1.4, and the equivalence runs of 1.2 against 1.1, of 1.3 against 1.2 and of 1.4 against 1.3
-    make eco-build   # release 1.1: the patched sources, their synthesis, the patch, the ECO on the 1.0 database, its GDS
-    make eco-checks  # the own checks on the ECO's netlist and DEF and on the patched RTL
-    make leakage-build   # release 1.2: the threshold-voltage swap on the 1.1 database, its finish and GDS
-    make leakage-checks  # the own checks on the 1.2 netlist and DEF
-    make spare-build     # release 1.3: the spare cells and clock repair on the 1.2 database, its finish and GDS
-    make spare-checks    # the own checks on the 1.3 netlist and DEF, and the spare cell check
-    make metal-build     # release 1.4: the 1.4 sources and synthesis, the edit list, the metal stage on the 1.3 database, its finish and GDS
-    make metal-checks    # the own checks on the 1.4 netlist and DEF, and the spare cell check with the edit list
-    make metal-equivalence  # the 1.4 final netlist with bit 14 held at 0 against 1.3's
-    make metal-touched-paths metal-touched-endpoints metal-routing-margin   # the stage's paths and routing margin, before and after
-    make leakage-report  # standard-cell leakage of 1.1 to 1.4 at SS and TT, and the bound of half at SS
-    make leakage-equivalence spare-equivalence   # the 1.2 final netlist against 1.1's, the 1.3 one against 1.2's
-    make routing-margin  # the 1.2 and 1.3 layouts routed again in guides with the 10% reserve
-    make leakage-guard GAP_SIGNOFF=build/signoff/coriander-eco/timing   # the guard band's measurement on 1.1
-    make final gds   # synthesis to the routed database and the GDS
-    make views       # hand-off views of 1.4: abstract LEF, Liberty per corner, netlist, SPEF, the SDC of each mode, chain order
+    make ci          # the test command: sign-off's function checks of release 1.5 (with coverage and mutants), its flow to a
+                     # routed block with the early sign-off, equivalence of the flow's final netlist, the floorplan and scan
+                     # targets and the slack gate, then the swap and spare stages with their gates, the spare cell check and
+                     # the equivalence runs of the swapped netlist and of the final netlist without spares
+    make fix-build   # release 1.5: the patched sources, the flow to the routed block, the swap, the spare stage, the GDS
+    make fix-checks  # the own checks on the 1.5 netlist and DEF, and the spare cell check
+    make fix-leakage-report   # standard-cell leakage at SS and TT against the layout before the swap, bound of half at SS
+    make fix-equivalence      # the flow's final netlist against the RTL, the swapped one against it, the final one without spares
+    make views       # hand-off views of 1.5: abstract LEF, Liberty per corner, netlist, SPEF, the SDC of each mode, chain order
     make check-views # the abstract and the timing models against the layout, and the sections of the integration notes
-    make signoff     # the five releases: the whole sign-off runs, the own checks, the leakage report, the equivalence runs,
-                     # the clock report, the views of 1.4 and their checks, and the final DEFs against runs/def_checksums.txt,
+    make signoff     # release 1.5: the build, the whole sign-off run, the own checks, the leakage report, the equivalence
+                     # runs, the clock report, the views and their checks, and the final DEF against runs/def_checksums.txt,
                      # outside CI (SIGNOFF_FLAGS=--record writes runs/signoff.csv, SIGNOFF_FLAGS=--release applies the release bars)
-    make checks      # the own checks on the final netlist
-    make check-faults  # each own check seen to fail on planted faults
+    make check-faults  # each own check seen to fail on planted faults, on the 1.5 build
     make pins utilization clock-report integration-tables   # the integration figures of doc/integration.rst
-    make vt-map spare-map metal-map metal-spare-table layout-picture   # the README's pictures and the list of spare groups
+    make fix-spare-map fix-spare-table layout-picture   # the README's pictures and the list of spare groups
     make model       # the protocol models, outside CI
 
-Only `signoff run signoff/coriander.toml` for release 1.0, `signoff run signoff/coriander_eco.toml` for release 1.1, `signoff run signoff/coriander_leakage.toml` for release 1.2 `signoff run signoff/coriander_spare.toml` for release 1.3 and `signoff run signoff/coriander_metal.toml` for release 1.4, each ending in SIGNOFF PASS, sign the design off.
+Only `signoff run signoff/coriander_fix.toml` ending in SIGNOFF PASS signs release 1.5 off. The configurations of releases 1.0 to 1.4 (signoff/coriander.toml, coriander_eco.toml, coriander_leakage.toml, coriander_spare.toml, coriander_metal.toml) are those of their commits and are run at commit e167506.
