@@ -12,7 +12,7 @@ The specification is doc/spec.rst (algorithm, pipelines, clocks, test), doc/inte
 
 ## Status
 
-Signed off, release 1.5. The whole sign-off run of commit 2c3bc58, made by `make signoff SIGNOFF_FLAGS=--record` in one call from a clean checkout with build/ linked to an empty cache folder, patched the sources, laid release 1.5 out to GDS through the flow, the swap and the spare stage, and ended in SIGNOFF PASS for `signoff/coriander_fix.toml` (28 checks, the record check not applicable while recording), with the own checks passing on the final netlist and DEF, the spare cell check, the leakage report (the standard cells leak 26.2% at SS of the flow's layout before the swap), the equivalence runs of the final netlist against the RTL, of the swapped netlist against the flow's and of the final netlist without spares against the swapped one, the clock report, the views and the view checks with the integration notes check, and the final DEF equal byte for byte to runs/def_checksums.txt (runs/21_signoff_1_5.rst). The target took 58 minutes and needed no step by hand. The bench then gained two cases for three mutants that extra draws left alive (commit 14df411). The release run, `signoff run signoff/coriander_fix.toml --release` in the same checkout on the same build at commit 9f70717, with the new bench, ended in SIGNOFF PASS with 29 checks passed and nothing open, its record check finding the recorded figures again (22 of 22). `make check-faults` passed as a whole on the working build, all 74 of its planted faults caught. signoff/pending is empty. runs/signoff.csv holds the recorded figures. The table and the pictures come from the run of commit 2c3bc58, whose final DEF the working build of commit 308a76c matched byte for byte; later commits change the bench, documents, the recorded figures and two document generators.
+Signed off, release 1.5. The whole sign-off run of commit 2c3bc58, made by `make signoff SIGNOFF_FLAGS=--record` in one call from a clean checkout with build/ linked to an empty cache folder, patched the sources, laid release 1.5 out to GDS through the flow, the swap and the spare stage, and ended in SIGNOFF PASS for `signoff/coriander_fix.toml` (28 checks, the record check not applicable while recording), with the own checks passing on the final netlist and DEF, the spare cell check, the leakage report (the standard cells leak 26.2% at SS of the flow's layout before the swap), the equivalence runs of the final netlist against the RTL, of the swapped netlist against the flow's and of the final netlist without spares against the swapped one, the clock report, the views and the view checks with the integration notes check, and the final DEF equal byte for byte to runs/def_checksums.txt (runs/21_signoff_1_5.rst). The target took 58 minutes and needed no step by hand. The bench then gained two cases for three mutants that extra draws left alive (commit 14df411). The release run, `signoff run signoff/coriander_fix.toml --release` in the same checkout on the same build at commit 9f70717, with the new bench, ended in SIGNOFF PASS with 29 checks passed and nothing open, its record check finding the recorded figures again (22 of 22). `make check-faults` passed as a whole on the working build, all 74 of its planted faults caught. signoff/pending is empty. runs/signoff.csv holds the recorded figures. The table and the pictures come from the run of commit 2c3bc58, whose final DEF the working build of commit 308a76c matched byte for byte; later commits change the bench, documents, the recorded figures, two document generators and the CI gate of the spare stage.
 
 CI (.ci/run, which calls `make ci`) runs sign-off's function checks of release 1.5 (lock, design, bench, coverage and mutants), its flow through detailed routing with the early sign-off, the equivalence of the flow's final netlist with the RTL, the floorplan and scan targets and the gate on slack and router violations, then the swap and spare stages with the same gate, the spare cell check and the equivalence runs of each netlist with the one before. It passed from a fresh clone of commit d5a2ac5 with an empty HOME in 30 minutes. CI of 9f70717 had stopped at the spare stage's gate, which wanted a second router report that the stage writes only when its repair routes nets again; commit d5a2ac5 mended the gate.
 
