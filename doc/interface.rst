@@ -376,14 +376,18 @@ Ordering rules
      - the younger is looked up one cycle later and answered one cycle later; ``ren_ready`` is low for the next cycle
    * - a lookup reading a word that an update is about to write
      - the lookup reads a macro word as it was before the edge that registers its read address; a write at that same edge or later is not seen
-   * - two requests of one kind (provider updates, allocations or decays, blacklist writes) to one word in one cycle
+   * - two provider updates or two decays of one word in one cycle
      - the younger retire's request (lane 1) is kept and the older is dropped and counted
+   * - an allocation and a decay of one word in one cycle
+     - the allocation is kept and the decay is dropped and counted
+   * - two allocations of one word, or two blacklist writes of one entry, in one cycle
+     - one is kept, chosen by bit 23 of the LFSR in the cycle in which they are scheduled, and the other is dropped and counted (specification, Write scheduling)
    * - a confidence clear and an update, allocation or decay of the same word in one cycle
      - one tag write with confidence 0 (specification, Write scheduling); nothing is dropped unless that write loses its macro
    * - two blacklist writes of one way to the two entries of one macro word in one cycle
      - one write of both halves; nothing is dropped unless that write loses its way
    * - two or more writes left on one macro in one cycle after joining
-     - the requester that comes first in the macro's order is written and moves to the end of the order, and the others are dropped and counted (specification, Write scheduling)
+     - one is written, chosen by bits 22:17 of the LFSR in the cycle in which they are scheduled, and the others are dropped and counted (specification, Write scheduling). The choice keeps no state.
    * - a result and a retire of one ID in the same cycle or the next
      - the trainer sees the result: its read is forwarded from verification
    * - a flush and an allocation in one cycle

@@ -156,31 +156,52 @@ The random bytes come from a 32-bit Fibonacci LFSR with the taps of x^32 + x^22 
 Write scheduling
 ----------------
 
-Every table write is registered in update cycle 3 and written at the edge that ends update cycle 4. Each macro writes at most one word a cycle. These requesters share the macros:
+Every table write is registered in update cycle 3 and written at the edge that ends update cycle 4. Each macro writes at most one word a cycle. The requests of a tag or a value macro have these places:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 10 50 40
 
-   * - macro
-     - requesters, in their order after the core reset
-   * - tag macro
-     - confidence clear of result lane 0, then of result lane 1, provider update of retire lane 1, then of retire lane 0, allocation or decay of retire lane 1, then of retire lane 0
-   * - value macro
-     - provider update of retire lane 1, then of retire lane 0, allocation of retire lane 1, then of retire lane 0
-   * - blacklist way (both copies)
-     - blacklist write of retire lane 1, then of retire lane 0
+   * - place
+     - tag macro
+     - value macro
+   * - 0
+     - confidence clear of result lane 0
+     - none
+   * - 1
+     - confidence clear of result lane 1
+     - none
+   * - 2
+     - provider update of retire lane 1
+     - provider update of retire lane 1
+   * - 3
+     - provider update of retire lane 0
+     - provider update of retire lane 0
+   * - 4
+     - allocation or decay of retire lane 1
+     - allocation of retire lane 1
+   * - 5
+     - allocation or decay of retire lane 0
+     - allocation of retire lane 0
 
-Requests for one word (one bank, component and index, or one blacklist way and index) are joined first, in this order:
+A blacklist way (both copies) takes the blacklist writes of retire lanes 1 and 0.
 
-1. Of two requests of one kind (provider updates, allocations or decays, blacklist writes) from both retire lanes for one word, the request of lane 1, the younger retire, is kept and that of lane 0 is dropped.
-2. Two clears of one word are one clear and count no drop.
-3. A clear goes with every request that is left for its word on the tag macro, and each of these then writes confidence 0: a provider update as a marked update does (Training), a decay with its confidence field written as 0, and an allocation as it stands. The clear is written when one of them is written, and dropped when all of them are. A clear with no such request competes in its own place.
-4. Two blacklist writes of one way for the two entries of one macro word are one write of both halves, in the place of lane 1's request.
+The choices below take bits of the LFSR (Training) in the cycle in which the requests are scheduled, update cycle 3. Bits 23:17 of the value held then are bits 22:16 of the value held in update cycle 2, whose bits 15:0 the update lanes take, so no choice shares a bit with the random bytes of the same updates. Requests for one word (one bank, component and index, or one blacklist way and index) are joined first, in this order:
 
-Where two or more requests remain on one macro, for one word or for different words, the requester that comes first in the macro's order is written, the others are dropped, and the written requester moves to the end of the order. A clear that goes with another request has no place of its own in this step and keeps its place in the order. A request that is alone on its macro leaves the order as it is. Each macro keeps its own order, so the value macro and the tag macro of one bank and component decide apart, and a provider update or an allocation can be written in one of them and dropped in the other. A requester that loses therefore wins at the latest at its fifth later meeting on a tag macro, its third on a value macro and its next on a blacklist way, however the meetings repeat. The bound is the requester's, a retire lane and a kind of request, so two loads that take one requester in turn share it.
+1. Of two provider updates of one word from both retire lanes, the request of lane 1, the younger retire, is kept and that of lane 0 is dropped. Both update the same entry from the same read. Of two decays of one word, lane 1's is kept in the same way.
+2. Of an allocation and a decay of one word from the two retire lanes, the allocation is kept and the decay is dropped, because the allocation replaces the entry that the decay would lower.
+3. Of two allocations of one word from both retire lanes, and of two blacklist writes of one way for the same entry (index and half), lane 1's request is kept when bit 23 is 0 and lane 0's when it is 1.
+4. Two clears of one word are one clear in place 0 and count no drop.
+5. A clear goes with every request that is left for its word on the tag macro, and each of these then writes confidence 0. A provider update does so as a marked update does (Training), a decay with its confidence field written as 0, and an allocation as it stands. The clear is written when one of them is written, and dropped when all of them are. A clear with no such request competes in its own place.
+6. Two blacklist writes of one way for the two entries of one macro word are one write of both halves, in the place of lane 1's request.
 
-Each write that a request loses adds 1 to ``STATUS`` bits 31:16 (saturating): the value and the tag macro count apart, and the two copies of a blacklist way count as one. A dropped clear adds 1 as well. The table clear after a reset or memory BIST, and memory BIST itself, own every write port while they run. A request scheduled in update cycle 3 while either runs is dropped without being counted and changes no order. A request scheduled before a run whose write falls at an edge that the run owns is lost without being counted and keeps the order change of its scheduling.
+Where two or more requests remain on one macro, for one word or for different words, one of them is written and the others are dropped. The lead L is bits 20:17 taken modulo 6. On a tag or a value macro the places are searched from L, upwards (L, L + 1, and from 5 to 0) when bit 21 is 0 and downwards (L, L - 1, and from 0 to 5) when it is 1, and the first place that holds a request is written. On a blacklist way, lane 1's write is kept when bit 22 is 0 and lane 0's when it is 1. A clear that goes with another request has no place of its own in this step, and the joined write takes the place of the provider update, allocation or decay.
+
+All 24 tag and value macros take the same lead and direction. The requests of a value macro are those of its tag macro without the clears and decays, in the same places. A tag write that is written therefore always has its value write written with it. A value write is written without its tag write where a clear or a decay takes the tag macro, and for an allocation the load's value then replaces the value of the entry that keeps the word.
+
+A request left after joining is written at least whenever L is its own place, for 6 of the 32 values of bits 21:17 in places 0 to 3 and for 4 in places 4 and 5. Of two requests on one macro each is written for 15 to 17 of the 32 values. A blacklist write that meets another is written for one of the two values of bit 22, and each of two allocations or blacklist writes of one entry for one of the two values of bit 23. A joined clear is written with its request. The choice keeps no state, so a request has no bound on the number of meetings it can lose in a row. The LFSR runs through its sequence of 2^32 - 1 values from the core reset on whatever the traffic, and only traffic timed to that sequence can drop a load's request at every meeting.
+
+Each write that a request loses adds 1 to ``STATUS`` bits 31:16 (saturating): the value and the tag macro count apart, and the two copies of a blacklist way count as one. A dropped clear adds 1 as well. The table clear after a reset or memory BIST, and memory BIST itself, own every write port while they run. A request scheduled in update cycle 3 while either runs is dropped without being counted. A request scheduled before a run whose write falls at an edge that the run owns is lost without being counted.
 
 Pipelines
 ---------
