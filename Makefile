@@ -85,12 +85,16 @@ $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha
 # floorplan
 floorplan: $(FLOORPLAN_DB)
 
-$(STAMP_DIR)/floorplan.sha: $(SYNTH_NETLIST) $(SCRIPT_DIR)/floorplan.tcl $(SDC_SOURCES) $(ROOT)/flow/config.mk $(LIB_FILES) FORCE
+# PIN_FILE holds the pins of an earlier layout as place_pin commands
+# (flow/pin_file.py); left empty, the pin placer places them.
+PIN_FILE ?=
+
+$(STAMP_DIR)/floorplan.sha: $(SYNTH_NETLIST) $(SCRIPT_DIR)/floorplan.tcl $(SDC_SOURCES) $(ROOT)/flow/config.mk $(LIB_FILES) $(PIN_FILE) FORCE
 	@$(call update_stamp,)
 
 $(FLOORPLAN_DB): $(STAMP_DIR)/floorplan.sha
 	mkdir -p $(LOG_DIR) $(REPORT_DIR)
-	INPUT_NETLIST=$(SYNTH_NETLIST) OUTPUT_DB=$@ OUTPUT_DEF=$(BUILD_DIR)/2_floorplan.def \
+	INPUT_NETLIST=$(SYNTH_NETLIST) OUTPUT_DB=$@ OUTPUT_DEF=$(BUILD_DIR)/2_floorplan.def PIN_FILE=$(PIN_FILE) \
 	  $(route) $(SCRIPT_DIR)/floorplan.tcl 2>&1 | tee $(LOG_DIR)/2_floorplan.log
 
 # power grid
@@ -212,7 +216,7 @@ $(FINAL_GDS): $(BUILD_DIR)/6_final.def $(SCRIPT_DIR)/gds.py
 	mv $(@:.gds=.part.gds) $@
 
 # hand-off views
-# They come from the layout of the newest release, 1.5's, and read the
+# They come from the layout of the newest release, 1.6's, and read the
 # libraries of all three flavours. Each mode's
 # constraints are written with the tree's reference pins, and each corner's
 # timing model in a session of its own. The abstract and the chain order
@@ -361,7 +365,7 @@ check-scan-structure: $(CELL_LIB_FILES)
 	python3 $(CHECKS)/scan_structure.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) --libraries $(CELL_LIB_FILES) \
 	  $(if $(SPARE_FLOPS),--off-chain '$(SPARE_FLOPS)')
 
-# each own check seen to fail on planted faults, on release 1.5: the netlist
+# each own check seen to fail on planted faults, on release 1.6: the netlist
 # checks on its flow's final netlist, whose libraries are the flow's, the
 # leakage faults in copies of its leakage tables, and the equivalence and
 # spare faults on its swap and spare stages
@@ -378,6 +382,7 @@ check-faults: fix-sources
 	FINAL_DEF=$(FIX_DIR)/6_final.def SCAN_CHAINS=$(FIX_CHAINS) SC_LEF="$(SC_LEF)" MACRO_LEF="$(MACRO_LEF)" \
 	  sh tests/cases/spare_faults.sh
 	STAGE_MAKE="$(fix_make)" sh tests/cases/spare_equivalence_faults.sh $(FIX_DIR)
+	FINAL_DEF=$(FIX_DIR)/6_final.def sh tests/cases/pin_file_faults.sh
 
 # hand-off views against the layout
 # The timing model check times the hand-off layout flat at each corner first.
@@ -414,12 +419,13 @@ equivalence-final: $(FINAL_NETLIST)
 	$(check_final_equivalence)
 
 # continuous integration
-# The function checks of release 1.5 (with coverage and mutants), its flow
+# The function checks of release 1.6 (with coverage and mutants), its flow
 # at full size through detailed routing with the early sign-off of the
 # placed design, equivalence of the final netlist, the floorplan and scan
 # targets and the gate on slack and router violations, then the swap and
-# spare stages with the same gate, the spare check and the equivalence runs.
-# Releases 1.0 to 1.4 build at commit e167506.
+# spare stages with the same gate, the spare check, the held pins and the
+# equivalence runs.
+# Releases 1.0 to 1.4 build at commit e167506 and release 1.5 at 8c795e3.
 CI_SIGNOFF_DIR = build/signoff-ci
 
 .PHONY: ci ci-flow equivalence-final
@@ -444,7 +450,7 @@ bumps: $(PDN_DB)
 	  cat $(BUILD_DIR)/bumps.toml; } > signoff/bumps.toml
 
 # whole sign-off
-# Release 1.5 is built from the checkout to GDS: the flow on the patched
+# Release 1.6 is built from the checkout to GDS: the flow on the patched
 # sources, the threshold-voltage swap and the spare stage. The sign-off
 # command and the own checks run on its final layout, with the leakage
 # report, the equivalence runs, the clock report, the hand-off views and

@@ -249,10 +249,16 @@ set_io_pin_constraint -pin_names {rob_*} -region left:*
 set_io_pin_constraint -pin_names {reg_* tck tms tdi tdo scan_* test_mode} -region right:*
 
 # The core clock and reset enter together at the middle of the south edge,
-# under the root of the tree.
-place_pin -pin_name clk -layer $::env(IO_PLACER_V) -location [list $middle 0] -force_to_die_boundary
-place_pin -pin_name rst_n -layer $::env(IO_PLACER_V) -location [list [expr {$middle + 1.0}] 0] \
-  -force_to_die_boundary
+# under the root of the tree. A layout that keeps an earlier release's pins
+# takes them from its pin file, and only the scan ports are placed here,
+# since they follow the chains.
+if {$::env(PIN_FILE) ne ""} {
+  source $::env(PIN_FILE)
+} else {
+  place_pin -pin_name clk -layer $::env(IO_PLACER_V) -location [list $middle 0] -force_to_die_boundary
+  place_pin -pin_name rst_n -layer $::env(IO_PLACER_V) -location [list [expr {$middle + 1.0}] 0] \
+    -force_to_die_boundary
+}
 place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
 
 # scan flops
