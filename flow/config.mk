@@ -120,9 +120,11 @@ export FILL_CELLS = $(foreach vt,L SL R,$(addsuffix _ASAP7_75t_$(vt),$(FILL_MAST
 
 # routed repair
 # ECO_PARASITICS names a folder with sign-off's SS.spef and FF.spef; left
-# empty, the repair extracts its own.
+# empty, the repair extracts its own. The setup margin lifts every endpoint
+# above the threshold-voltage swap's floor of 23.4 ps at SS, since the swap
+# can keep an endpoint that starts below it only at what it had.
 export ECO_PARASITICS ?=
-export ECO_SETUP_MARGIN = 0
+export ECO_SETUP_MARGIN = 25
 export ECO_HOLD_MARGIN = 3
 
 # finish
