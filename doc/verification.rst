@@ -13,7 +13,7 @@ Every run starts with a power-on reset of both domains, during which nothing is 
 Reference model
 ---------------
 
-The model holds the 28 macros as arrays, the accuracy counters, the registers, the LFSR and the tracking buffer, and is stepped once for every core edge with the transfers that the bench presented at it. It follows the pipelines of the specification edge by edge. A lookup reads the tables at the edge after its acceptance (two edges after for the younger of a pair of one bank), a confidence clear is written four edges after its result, and an update changes the accuracy counters two edges and writes the macros four edges after its retire. Writes are scheduled as the specification's write scheduler does (Write scheduling). Requests for one word are joined first: of two requests of one kind from both retire lanes the lane 1 request is kept, two clears of one word become one, the two entries of one blacklist word become one write of both halves, and a clear goes with every provider update, allocation or decay of its word. Each of the 12 value macros, 12 tag macros and 2 blacklist ways then writes the first of its requesters in its own order, kept from the core reset on, and the written requester moves to the end. Every lost write adds one to the dropped-write count, and so does a clear none of whose writes is written. Every clear due marks the live entries and the updates with the same provider, whether it is written or dropped. Every answer, squash and level of ``ren_ready`` is therefore known exactly. The few outputs that depend on a crossing are checked within a window.
+The model holds the 28 macros as arrays, the accuracy counters, the registers, the LFSR and the tracking buffer, and is stepped once for every core edge with the transfers that the bench presented at it. It follows the pipelines of the specification edge by edge. A lookup reads the tables at the edge after its acceptance (two edges after for the younger of a pair of one bank), a confidence clear is written four edges after its result, and an update changes the accuracy counters two edges and writes the macros four edges after its retire. Writes are scheduled as the specification's write scheduler does (Write scheduling). Requests for one word are joined first, and the write left on each macro is then chosen from bits 23:17 of the LFSR in the scheduling cycle, as Release 1.6 below describes. Every clear due marks the live entries and the updates with the same provider, whether it is written or dropped. Every answer, squash and level of ``ren_ready`` is therefore known exactly. The few outputs that depend on a crossing are checked within a window.
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +52,7 @@ Runs
    * - ``+test=pairs``
      - Pairs of one bank every cycle, a changed stride learned again, allocation past a useful entry, decay of a component 6 entry, a loop load whose number of instances in flight changes, and a loop load whose retires meet the mismatching results of younger instances (``loop_retire_meets_result``).
    * - ``+test=hazards``
-     - Retire with or one edge after a mismatching result, a younger instance mispredicting first, a confidence clear written while lookups and updates of its entry are in flight (on each lane), the write order and joins with the ``STATUS`` count, second results at gaps of 0, 1 and 3 edges, retires before the result (``retire_before_result``), retires of freed IDs (``retire_of_free_id``), clears of the other bank with a confident load in every ID (``clear_marks_own_bank``), and the cases of the write scheduler below.
+     - Retire with or one edge after a mismatching result, a younger instance mispredicting first, a confidence clear written while lookups and updates of its entry are in flight (on each lane), the write choice and joins with the ``STATUS`` count, second results at gaps of 0, 1 and 3 edges, retires before the result (``retire_before_result``), retires of freed IDs (``retire_of_free_id``), clears of the other bank with a confident load in every ID (``clear_marks_own_bank``), and the cases of the write scheduler below.
    * - ``+test=flush``
      - A full buffer and ID wrap, a flush with lookups in flight and a retire and a load at the flush edge, late results and results for free IDs, results and retires of flushed IDs at the flush edge and the edge after it, and random traffic with flushes.
    * - ``+test=registers``
@@ -238,7 +238,7 @@ Release 1.4 adds the allocation disable bit, ``CONTROL`` bit 14. The bench of re
 
 The model takes the bit at the retire. A retire of a live ID with its result carries the value in force, and its update requests neither the allocation nor the decay of its target when the value is 1. The provider update, the clear, the blacklist and the accuracy counters train as before, and a skipped allocation is counted as neither written nor dropped. The macro access checks follow the same decision, so an allocation or decay write that reaches a macro while the bit is set fails ``macro_written_by_scheduler``.
 
-A write that changes the bit opens a window when ``reg_req`` rises and closes it when the engine first sees ``reg_ack`` high. Retires accepted before the window use the old value and those after it the new one. Inside the window the model keeps every edge whose retires have an allocation or a decay at stake, in order, and holds the set of cut points that are still possible: a cut after the first j of these edges means that they used the old value and the rest the new, with both retires of one edge on the same side. The requests of an edge whose side is not known are kept aside at their write edge, as pending writes and pending drops. Each edge is scheduled once for every cut that is still possible, each on its own copy of the macro orders, and writes and drops that all cuts agree on take effect at once. A lookup that reads a pending word is looked up under every possible cut, and the answer of the design removes the cuts that it does not fit. Once the side of an edge is known, its pending writes are applied in order and its drops are counted. The model fails the run when no cut remains, when a result, a retire or a table write meets an entry whose cut is still open, or when a new write of the bit begins before the last cut is known. The macro access checks judge nothing at an edge where an open request is due, because the access package has no optional write. ``STATUS`` reads allow the pending drops above the certain count.
+A write that changes the bit opens a window when ``reg_req`` rises and closes it when the engine first sees ``reg_ack`` high. Retires accepted before the window use the old value and those after it the new one. Inside the window the model keeps every edge whose retires have an allocation or a decay at stake, in order, and holds the set of cut points that are still possible: a cut after the first j of these edges means that they used the old value and the rest the new, with both retires of one edge on the same side. The requests of an edge whose side is not known are kept aside at their write edge, as pending writes and pending drops. Each edge is scheduled once for every cut that is still possible, with the allocations and decays that the cut leaves in, and writes and drops that all cuts agree on take effect at once. A lookup that reads a pending word is looked up under every possible cut, and the answer of the design removes the cuts that it does not fit. Once the side of an edge is known, its pending writes are applied in order and its drops are counted. The model fails the run when no cut remains, when a result, a retire or a table write meets an entry whose cut is still open, or when a new write of the bit begins before the last cut is known. The macro access checks judge nothing at an edge where an open request is due, because the access package has no optional write. ``STATUS`` reads allow the pending drops above the certain count.
 
 The random phases of ``disable_bits_in_random_traffic`` now also set and clear the bit between phases. The reorder buffer holds its retires while the bit is written, so no retire there waits for a cut. New cases were added to existing runs, and none was added as a run:
 
@@ -393,10 +393,7 @@ The cut of a write is found from allocations alone. A decay shows in no answer, 
 Release 1.5
 -----------
 
-Release 1.5 mends five faults (doc/spec.rst, Write scheduling and Reset and table clear, and doc/interface.rst, Resets and Retires and flushes). The bench patch eco/fix/tb.patch brings the reference model to the new write scheduling and adds the cases below, each of which fails on the release 1.4 RTL and passes on the release 1.5 RTL. Every other case kept its expectation, except ``write_priorities``, which now follows the macros' order, and ``allocation_disabled_component_2`` to ``_6``, whose blacklist count takes only the blacklist writes that won their way.
-
-``write_priorities`` trains five loads of bank 0 with providers in component 2, on macros that have met no writes since the reset. Two updates of one word keep lane 1. A clear meets an update of another word and is written, because clears come first in the order after the reset. Two updates of different words then keep lane 1, and two clears of one word are one request. The meetings before have moved lane 0's clear behind lane 1's, so of two clears of different words lane 1 is written and lane 0 is dropped. The ``STATUS`` count must rise by the drops of each step.
-
+Release 1.5 mends five faults (doc/spec.rst, Write scheduling and Reset and table clear, and doc/interface.rst, Resets and Retires and flushes). The bench patch eco/fix/tb.patch brings the reference model to the new write scheduling and adds the cases below, each of which fails on the release 1.4 RTL and passes on the release 1.5 RTL. The cases of the write scheduler among them were written again for the choice of release 1.6 and are described there, with ``write_priorities`` and the blacklist count of ``allocation_disabled_component_2`` to ``_6``.
 
 .. list-table::
    :header-rows: 1
@@ -409,10 +406,6 @@ Release 1.5 mends five faults (doc/spec.rst, Write scheduling and Reset and tabl
      - ``CONTROL`` is ``32'h0000_1F81``, so that component 6 alone provides. Twelve instances of one load, with values 12345 apart, are each accepted alone, answered at edge n+5 and given their result and retire at edge n+6, with 6 idle cycles after. The clear of each mismatch meets the update of the same retire on one word. From the third instance on, every answer must equal the actual value, and ``STATUS`` must count no dropped write.
    * - ``loop_retire_meets_result`` (pairs)
      - ``CONTROL`` is ``32'h0000_1F80``. A strided loop load is accepted every 5 cycles, its result comes 12 cycles after its answer and its retire 4 cycles after its result. After 60 instances it is accepted every 2 cycles, so that the retire of instance j meets the mismatching result of instance j+2. Every answer from the eleventh instance to the change must be right, and after the change the wrong answers must lie within the first 30 instances.
-   * - ``allocation_not_starved``, ``allocation_not_starved_lanes_swapped``, ``allocation_not_starved_both_new`` (hazards)
-     - X and Y of one bank have different component 1 indices, and Y has been trained alone to a provider in component 1 (not in the third case, where both start with no entry). X and Y are offered as a pair 30 times, X on lane 0 (lane 1 in the second case), with both results at one edge and both retires at the next. X's allocation meets Y's update or allocation on both component 1 macros every time. X must be predicted right from the seventh pair on.
-   * - ``order_rotation`` (hazards)
-     - Four loads of bank 1 with providers at four indices of component 1. In each of eight rounds the results of A and B mismatch on lanes 0 and 1 at the edge where D and E retire, so that two clears and two updates meet on the tag macro and two updates on the value macro. ``STATUS`` must count 32 dropped writes. D and E start at confidence 3 and win two of the eight tag writes, so each must be used at exactly its third lookup alone afterwards.
    * - ``clear_joins_allocation``, ``clear_joins_decay`` (hazards)
      - Components 3 to 6 are disabled. p is provided by component 2 at an index where q, provided by component 1, has its allocation target, with usefulness 0 (an allocation) or 1 (a decay). p's mismatching result and q's retire are accepted at one edge, so the clear meets the allocation or decay on one word. ``STATUS`` must count no dropped write. After the decay q's next miss must allocate the entry. Once q holds it, p must be predicted from its component 1 entry.
    * - ``two_clears_join_update`` (hazards)
@@ -423,14 +416,127 @@ Release 1.5 mends five faults (doc/spec.rst, Write scheduling and Reset and tabl
      - A read of ``STATUS`` or a write of ``CONTROL`` rises at a falling edge of ``reg_clk``, so the core performs it before the rising edge Ra 15 ns later. ``rst_n`` falls at about Ra + 12 ns and rises 2 to 3.5 ns later, in four steps of 0.5 ns, before the register side takes the read data at Ra + 20 ns. The read must return the word read before the reset. The write must be acknowledged and not performed again, so ``CONTROL`` must read its reset value after the reset.
    * - ``register_port_clock_stopped``, ``register_port_held_in_reset`` (reset)
      - A write of ``CONTROL`` (``32'h0000_27D0`` or ``32'h0000_6E01``) is raised while the core is in reset. ``reg_clk`` stops with the port waiting, and ``reg_rst_n`` is pulsed or held low. The core then leaves reset and trains a load to confidence 7, which must be used. When ``reg_clk`` runs again, registers 0 to 2 must read their reset values.
+
+The bench reaches no signal inside the design, so the random power-up state of the register port is not driven: the cases reach the same state through the ports, with a request raised in core reset and ``reg_clk`` stopped. The core side's read data are checked only through ``reg_rdata``, so a timing in which a second access reloads the word while the register side samples it is seen only as a wrong or a repeated access. No case puts a clear beside both a provider update and an allocation of its word, and the random runs reach a dropped clear without a case that checks it at the ports. The end of the table clear is checked after memory BIST, not after a core reset. In the project's simulator an error of the macro access checks is printed but does not fail the run (Verilator stops at it), so every case that relies on them also checks at the ports.
+
+Release 1.6
+-----------
+
+The bench patch eco/fair/tb.patch, applied after eco/fix/tb.patch, brings the bench to release 1.6, which chooses the write among requests that meet on a macro from bits 23:17 of the LFSR value held in the scheduling cycle, update cycle 3, and keeps no state between cycles (doc/spec.rst, Write scheduling, and doc/interface.rst, Ordering rules). The reference model follows that rule, and the cases below steer or follow the lead, the search direction and the choice bits of each meeting, including the joins of requests for one word.
+
+
+Requests for one word are joined first. Of two provider updates or two decays of one word from both retire lanes, lane 1's request is kept. Of an allocation and a decay of one word, the allocation is kept and the decay is dropped, whichever lane each comes from. Of two allocations of one word, and of two blacklist writes of one entry (one way, index and half), lane 1's request is kept when bit 23 is 0 and lane 0's when it is 1. Two clears of one word become one clear in place 0, the two entries of one blacklist word become one write of both halves in lane 1's place, and a clear goes with every provider update, allocation or decay of its word that is left, in that request's place. Each of the 12 value macros and 12 tag macros then writes the request found first from the lead L, which is bits 20:17 taken modulo 6. The places are searched upwards from L when bit 21 is 0 and downwards when it is 1, wrapping between 5 and 0. Each of the 2 blacklist ways keeps lane 1's write when bit 22 is 0 and lane 0's when it is 1. Every request dropped in a join or in the choice adds one to the dropped-write count, and so does a clear none of whose writes is written.
+
+The model steps its LFSR once at every edge and keeps the value of the cycle before, so at the edge where a write is due it takes the value of the cycle in which the write was scheduled. The scheduler keeps no state, so each cut of a write of ``CONTROL`` bit 14 is scheduled with the allocations and decays that the cut leaves in and the LFSR value of that edge, and a cut that is never found leaves nothing behind once its pending writes and drops have settled.
+
+The model drops every request written at an edge that follows a busy cycle, that is a request scheduled in update cycle 3 while memory BIST or the table clear runs. A request scheduled in the cycle before a run starts is scheduled as usual, with its counted drops, and its write is lost to the run.
+
+
+The bench knows the outcome of every meeting before it is scheduled. It steps a copy of the model's LFSR to the scheduling cycle of the results and retires that it is about to present, and a case that needs a given outcome idles until bits 23:17 of that cycle take a value of the set that gives it. The case fails when no such value comes within 2,000 cycles. A case that does not wait computes the outcome of each meeting from the same bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - what it checks
+   * - ``load_not_starved`` (hazards, first after the power-on reset)
+     - Registers at their reset values except ``PROB_ZERO`` (``32'hFFFF_FFFF``). Y of bank 0 is trained alone three times to a provider in component 1. X (a constant value, no entry) on lane 0 and Y on lane 1 are then offered as a pair, with both results at the edge after Y's answer, both retires at the next edge and six idle cycles. The same follows with Z(k), a new load at a free component 1 index, in place of X. This is repeated 60 times. The allocation on lane 0 (place 5) meets Y's provider update (place 2) on both component 1 macros, so it is written for 15 of the 32 values of bits 21:17 (leads 3 to 5 upwards, leads 5, 0 and 1 downwards). X must answer 0 up to the iteration after its first written meeting and its value from then on, and each Z(k) is looked up again and must hit with its value exactly when its meeting was written. X's first written meeting must come within its first eight. The LFSR runs through a fixed sequence from the power-on reset and the case's timing is fixed, so the bits of every meeting are fixed, and in this bench X is written at its first meeting (bits 21:17 of ``5'b10101``, lead 5 downwards) in both simulators.
+   * - ``write_priorities`` (hazards)
+     - Five loads of bank 0 with providers in component 2. Two updates of one word keep lane 1. A clear (place 0) meets an update of another word (place 3) with bits that write the clear, so the update's confidence stays. Two updates of different words meet with bits that write lane 1 (place 2). Two clears of one word are one request. Two clears of different words meet with bits that write lane 1 (place 1), and lane 0's is dropped. The ``STATUS`` count must rise by the drops of each step.
+   * - ``allocation_not_starved``, ``allocation_not_starved_lanes_swapped``, ``allocation_not_starved_both_new`` (hazards)
+     - X and Y of one bank have different component 1 indices, and Y has been trained alone to a provider in component 1 (not in the third case, where both start with no entry). X and Y are offered as a pair 30 times, X on lane 0 (lane 1 in the second case), with both results at one edge and both retires at the next. From bits 21:17 of each meeting and the places of a provider update (3 minus the lane) and of an allocation (5 minus the lane), the case follows whether X's and Y's requests were written. Every answer of X and Y must be 0 before its first written meeting and its value after it, and X must be written within the 30 pairs.
+   * - ``order_rotation`` (hazards)
+     - Four loads of bank 1 with providers at four indices of component 1. In each of twelve rounds the results of A and B mismatch on lanes 0 and 1 at the edge where D and E retire, so that two clears and two updates (places 0 to 3) meet on the tag macro and two updates on the value macro. The rounds take each lead once in each direction. ``STATUS`` must count 48 dropped writes. D (place 3) is written at lead 3 in both directions and at leads 4 and 5 downwards, and E (place 2) at lead 2 in both. D starts at confidence 1 and E at 3, so both reach 5 and each must be used at exactly its third lookup alone afterwards.
+   * - ``allocation_meets_decay`` (hazards)
+     - Component 1 alone is enabled, and a word of bank 0 has an owner. In each of 24 meetings a new load X is looked up while the owner has usefulness 0, so X allocates the word, and a new load N of the same index is looked up while the owner has usefulness 1, so N decays it. The owner is raised by a matching retire and lowered again by a mismatching one. X and N retire at one edge, X on lane 0 and N on lane 1 in the first 12 meetings (the pattern of a new load decaying X's target at every pair), and the other way round in the rest. Each lane assignment takes every lead in both directions, with bit 23 at both values. X must hit with its value at the next lookup, that is be written at its first meeting, and then owns the word. ``STATUS`` must count one dropped write for each meeting.
+   * - ``allocations_of_one_word`` (hazards)
+     - Component 1 alone is enabled. In each of 12 meetings two new loads P and Q of one index of bank 1 allocate that word and retire at one edge, P on lane 0 and Q on lane 1, with every lead once in each direction and bit 23 at 0 and 1 in turn across them. At the next lookups Q must hit with its value and P must answer 0 when bit 23 was 0, and the other way round when it was 1. ``STATUS`` must count two dropped writes for each meeting, the value and the tag write of the lost allocation.
+   * - ``two_clears_meet_allocation`` (hazards)
+     - Component 1 alone is enabled. K is trained to confidence 7 in component 1, and two instances of it mismatch on result lanes 0 and 1 at the edge where a new load N, at another index of the same tag macro, retires on lane 0, so that the joined clear (place 0) meets N's allocation (place 5). The meeting is taken twice with a fresh K and N: at lead 1 upwards, where N is written, and at lead 0 downwards, where the clear is. A clear in place 1 would give the other outcome in both. K's next lookup must be used exactly when the clear was dropped, N must hit with its value exactly when its allocation was written, and ``STATUS`` must count one dropped write for each meeting.
+   * - ``blacklist_way_choice`` (hazards)
+     - Taken for way 0 and then for way 1. Three loads get blacklist entries at count 4 in different words of the way, U and W of bank 0 and V of bank 1, each with a watching load of the same PC and another history trained to confidence 7 beforehand. For way 1 a blocker with the load's way 0 index first takes way 0. U and V mispredict and retire at one edge on lanes 0 and 1, twice, with bit 22 at 0 and then at 1. After the first meeting only V's watching load is blacklisted (no longer used), and after the second U's as well. Then two instances of W retire at one edge, one matching and one not, so that their writes of the one entry differ (count less 1, or plus 4), in four meetings: the mismatch on lane 1 with bit 23 at 0 and 1, then on lane 0 with bit 23 at 0 and 1. The count goes 8, 7, 6 and 10, and W's watching load must be used exactly when it is below 8. The provider updates of W's two instances join on one word as well. ``STATUS`` must count 14 dropped writes for each way, one for each meeting of U and V and three for each meeting of W.
    * - ``scheduler_sweep`` (hazards)
-     - Each of the 12 bank and component pairs is taken in turn, with ``CONTROL`` bits 13:8 leaving that component alone enabled, so that it provides every hit and is the target of every allocation. Four loads are allocated there: two providers and two loads whose results mismatch to raise the clears of result lanes 0 and 1. The first provider takes the free index with the most bits set, and every allocation comes from a new load at a free index within those bits, so that a write of two requests at once lands in the provider's word and shows at its next lookup. Every pair of requesters that can share a macro meets alone on it twice in a row, so that each order of the pair is taken: the 13 pairs of the tag macro and the 4 pairs of the value macro. The provider update and the allocation of one retire lane never share a macro, because the allocation target lies above the provider. Each new load is looked up once more after its meeting, and each provider must then be predicted with its own value. ``STATUS`` must count one dropped write for each meeting with a clear and two for each other meeting, 34 for each component.
+     - Each of the 12 bank and component pairs is taken in turn, with that component alone enabled. Every pair of requesters that can share a macro meets alone on it twice, once with bits that write the first and once with bits that write the second: the 13 pairs of the tag macro and the 4 pairs of the value macro. Then three requests meet on the tag macro for every lead in both directions. For each lead they are placed so that the two directions write different allocations: places 1, 4 and 5 for leads 0, 2 and 3, places 0, 4 and 5 for lead 1, places 0, 1 and 5 for lead 4 and places 0, 1 and 4 for lead 5. Of the values of bits 21:17 allowed at a meeting, the one least met so far is waited for, and every one of the 32 values must be met. A new load looked up again after its meeting must hit with its value exactly when its allocation was written. Each provider update raises the confidence by one, so the provider written at seven meetings must be used at the end and the other must not. ``STATUS`` must count one dropped write for each pair with a clear, two for each other pair, two for each meeting of three with one allocation and three for each with two, 66 for each component.
    * - ``allocations_at_clear_end`` (mbist)
-     - Forty new loads at distinct component 1 indices are looked up and given their results. Memory BIST is started through the TAP, and from 12 edges before the earliest end of the table clear one load retires on lane 0 at every edge, until 6 edges after ``ren_ready`` rises. An allocation scheduled while the clear runs must be dropped without a count, so ``STATUS`` must not change. The load whose allocation was scheduled in the last busy cycle is then checked at the ports: two meetings of a clear with one allocation lane put that lane behind the other on the tag macro, and a new load R at the same word retires on the lane that is behind on the value macro, beside a second new load. R's tag is written and its value dropped, so R must hit in component 1 with the value 0 that the clear left.
+     - Forty new loads at distinct component 1 indices are looked up and given their results. Memory BIST is started through the TAP, and from 12 edges before the earliest end of the table clear one load retires on lane 0 at every edge, until 6 edges after ``ren_ready`` rises. An allocation scheduled while the clear runs must be dropped without a count, so ``STATUS`` must not change. Every load retired in that window is looked up again. Those whose allocation was scheduled up to the last busy cycle must miss, and the later ones must hit with their value.
+   * - ``allocation_disabled_component_c`` (disable)
+     - x's blacklist entry, left at count 0 by its training, must show a count of 4 for each of x's blacklist writes that was written, which may be none. The rest of the case is as described for release 1.4.
 
-The reference model drops every request written at an edge that follows a busy cycle, that is a request scheduled in update cycle 3 while memory BIST or the table clear runs. A request scheduled in the cycle before a run starts is scheduled as usual, with its order change and its counted drops, and its write is lost to the run. 
+``clear_joins_allocation``, ``clear_joins_decay``, ``two_clears_join_update`` and ``update_joins_clear`` have no meeting after the joining rules, so their expectations do not depend on the LFSR.
 
-The bench reaches no signal inside the design, so the random power-up state of the register port is not driven: the cases reach the same state through the ports, with a request raised in core reset and ``reg_clk`` stopped. The core side's read data are checked only through ``reg_rdata``, so a timing in which a second access reloads the word while the register side samples it is seen only as a wrong or a repeated access. No case puts a clear beside both a provider update and an allocation of its word, and the random runs reach a dropped clear and both halves of a blacklist word written together without a case that checks them at the ports. The sweep takes clears, provider updates and allocations on every tag and value macro, but not decays or the blacklist ways, and the end of the table clear is checked after memory BIST, not after a core reset. In the project's simulator an error of the macro access checks is printed but does not fail the run (Verilator stops at it), so every case that relies on them also checks at the ports.
+
+With the release 1.6 RTL all twelve runs pass in Verilator and in the project's simulator with four threads. On the release 1.5 RTL ``load_not_starved``, the three ``allocation_not_starved`` cases, ``order_rotation``, ``allocation_meets_decay``, ``allocations_of_one_word``, ``two_clears_meet_allocation``, ``blacklist_way_choice`` and ``scheduler_sweep`` fail, and ``write_priorities`` passes, because the order of release 1.5 gives the same outcomes at its meetings. Verilator stops the release 1.5 hazards run at the first error of the macro access checks, in ``allocation_meets_decay``.
+
+Copies of the release 1.6 scheduler with one change each were run with ``+test=hazards``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - change
+     - failing cases
+   * - search upwards only (bit 21 ignored)
+     - ``load_not_starved``, ``write_priorities``, the three ``allocation_not_starved`` cases, ``order_rotation``, ``scheduler_sweep``
+   * - direction bit inverted
+     - ``load_not_starved``, ``write_priorities``, the three ``allocation_not_starved`` cases, ``two_clears_meet_allocation``, ``scheduler_sweep``
+   * - lead from bits 21:18
+     - ``load_not_starved``, ``write_priorities``, the three ``allocation_not_starved`` cases, ``order_rotation``, ``two_clears_meet_allocation``, ``scheduler_sweep``
+   * - downward search without the wrap from 0 to 5
+     - ``load_not_starved``, the three ``allocation_not_starved`` cases, ``scheduler_sweep``
+   * - upward search without the wrap from 5 to 0
+     - ``load_not_starved``, the three ``allocation_not_starved`` cases, ``order_rotation``, ``scheduler_sweep``
+   * - blacklist way by bit 21 instead of bit 22
+     - ``blacklist_way_choice``
+   * - join bit ignored (lane 1 always kept)
+     - ``allocations_of_one_word``, ``blacklist_way_choice``
+   * - decay kept over an allocation of its word
+     - ``allocation_meets_decay``
+   * - joined clear in place 1
+     - ``two_clears_meet_allocation``
+
+
+The times are the wall times of single runs on the release 1.6 RTL, Verilator's without its build and the simulator's with four threads. No run comes near the 40 s that sign-off allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - run
+     - Verilator (s)
+     - simulator (s)
+   * - ``+test=workload``
+     - 0.33
+     - 1.01
+   * - ``+test=random``, four seeds
+     - 0.88 to 1.05
+     - 0.55 to 0.88
+   * - ``+test=pairs``
+     - 0.19
+     - 0.25
+   * - ``+test=hazards``
+     - 2.76
+     - 0.88
+   * - ``+test=flush``
+     - 0.29
+     - 0.44
+   * - ``+test=registers``
+     - 0.66
+     - 0.38
+   * - ``+test=mbist``
+     - 2.96
+     - 0.96
+   * - ``+test=reset``
+     - 1.61
+     - 0.79
+   * - ``+test=disable``
+     - 1.88
+     - 1.10
+
+The hazards run ends at 66 us of simulated time, of which ``scheduler_sweep`` takes about 21 us.
+
+
+No case makes two decays of one word meet. Where two provider updates of one word meet (``write_priorities``, ``blacklist_way_choice``), the cases check the ``STATUS`` count, and the lane kept is seen only through the model's comparison of later answers. A clear writes confidence 0 into an entry that the sweep's mismatching loads have already left at 0, so in the sweep a clear's outcome is seen only through the allocations and providers that meet it. No case joins a clear to two allocations of one word, and the two halves of a blacklist word written together are reached by the random runs only. The outcome of ``load_not_starved`` depends on the LFSR values of its meetings, so a change of the case's timing moves its first written meeting.
 
 Not checked
 -----------
