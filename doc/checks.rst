@@ -162,7 +162,7 @@ Release 1.4, which builds at commit e167506 and is no longer part of the build, 
 
 tests/cases/metal_spare_faults.sh plants a used AND2's input on another net, its output left open, a logic pin put back on its old net, an unused OR2's input moved off its tie, an unused NOR2 driving logic, the used flop taken off its chain, an unused flop put on one, a listed spare with no pin moved, a spare listed with the wrong function, an unreadable edit line and a missing edit list, and checks that the scan structure check fails when the used flop is not given back to the chains. tests/cases/metal_equivalence_faults.sh holds the register at 1 instead of 0, turns the AND2 that gates lane 0's allocation into an OR2, leaves the buffer's line out of the edit list and wires an unused inverter of a used group to a logic net. Each was caught, and ``make metal-check-faults`` ran both.
 
-Release 1.5 is laid out anew (doc/layout.rst, Release 1.5 layout), and its checks run on its own folders. ``make fix-checks`` runs the five checks on the final netlist, DEF and chain order in build/coriander_fix, with the spare flops off every chain, and the spare cell check. ``make fix-leakage-report`` compares the final layout with the flow's layout before the swap, spares counted as the instances that only the final layout holds, under the bound of half at SS. ``make fix-equivalence`` proves the flow's final netlist equal to the patched RTL (``equivalence-final``), the swapped netlist equal to the flow's (``leakage-equivalence``) and the final netlist without its spares equal to the swapped one (``spare-equivalence``). ``make check-faults`` plants its faults in the flow's final netlist for the netlist checks, whose models are the flow's libraries, in the final DEF for the cell mix and spare checks, in copies of the leakage tables (first checking that the unchanged tables pass, with the spares named as added), and in the swapped and final netlists for the two equivalence runs.
+Release 1.6 is laid out anew (doc/layout.rst, Release 1.6 layout), and its checks run on its own folders. ``make fix-checks`` runs the five checks on the final netlist, DEF and chain order in build/coriander_fair, with the spare flops off every chain, the spare cell check and the pin check. The pin check (``make check-pins``, flow/pin_file.py) fails where a signal pin other than a scan port is missing from the final DEF, is not in flow/pins.tcl, or stands on another layer, position or size than the file gives, and where either file cannot be read. ``make fix-leakage-report`` compares the final layout with the flow's layout before the swap, spares counted as the instances that only the final layout holds, under the bound of half at SS. ``make fix-equivalence`` proves the flow's final netlist equal to the patched RTL (``equivalence-final``), the swapped netlist equal to the flow's (``leakage-equivalence``) and the final netlist without its spares equal to the swapped one (``spare-equivalence``). ``make check-faults`` plants its faults in the flow's final netlist for the netlist checks, whose models are the flow's libraries, in the final DEF for the cell mix and spare checks, in copies of the leakage tables (first checking that the unchanged tables pass, with the spares named as added), in the swapped and final netlists for the two equivalence runs, and in copies of the final DEF and the pin file for the pin check.
 
 Counting rules
 --------------

@@ -189,8 +189,8 @@ The mends of release 1.5 changed the specification (Write scheduling, Verificati
    * - 26
      - The bound holds for a requester (a retire lane and a kind of request), not for a load: two loads that take one requester in turn can keep a third load's request from ever winning (four loads with only component 1 enabled).
      - high
-     - Not changed in the design. Write scheduling states the bound as the requester's and says that loads sharing a requester share it. A bound for every load needs state for each word of a macro.
-     - listed as a weakness; no case drives that pattern
+     - Not changed in release 1.5. Release 1.6 replaces the orders by a choice from the LFSR (Release 1.6 below).
+     - listed as a weakness of release 1.5; in release 1.6, case ``load_not_starved``
    * - 27
      - A provider update and an allocation or decay of one word from the two lanes, with no clear, had no outcome, because the order sentence named different words only.
      - high
@@ -256,3 +256,58 @@ The mends of release 1.5 changed the specification (Write scheduling, Verificati
      - medium
      - The model schedules each edge under every open cut with its own copy of the orders.
      - ``disable`` run
+
+Release 1.6
+-----------
+
+Release 1.6 replaces the orders of the write scheduler by a choice from the LFSR, so that a load that shares a requester with another load is no longer dropped at every meeting (finding 26). The new Write scheduling text and the interface's Ordering rules were reviewed before the RTL change by a reviewer who had no part in them and was given the requirements, the plan, both documents and the failing case. The reviewer worked the case and the join rules edge by edge, counted the lead values for which each request wins, and stepped the LFSR from its reset value to measure the meetings that the case needs. Throughput, the prediction latency and the squash timing were unaffected, and the chosen bits share none with the random bytes of the same updates. Findings 40, 41 and 42 changed the rule before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 40
+     - The lane rule took allocations and decays as one kind, so lane 0's allocation always lost to lane 1's decay of the same word, whatever the LFSR. With only component 1 enabled, a load whose allocation target is decayed by a new load in lane 1 at every retire is never allocated. Two allocations of one word, and two blacklist writes of one entry, always kept lane 1 in the same way.
+     - high
+     - An allocation is kept over a decay of its word. Between two allocations of one word, and two blacklist writes of one entry, LFSR bit 23 chooses the lane. Two provider updates or two decays of one word still keep lane 1, since both update one entry from one read.
+     - ``allocation_meets_decay``, ``allocations_of_one_word``
+   * - 41
+     - Two clears of one word joined with no other request for it did not say which place the joined clear takes, and the outcome differs for three lead values.
+     - medium
+     - The joined clear takes place 0.
+     - ``write_priorities``
+   * - 42
+     - A search in one direction gives each request the lead values between the place below it and its own, so shares follow the gaps between places. Lane 0's provider update won only 3 of 16 meetings against lane 1's, and in the failing case the allocated load then reached a used prediction late.
+     - medium
+     - Bit 21 turns the search downwards for half of the values. Of two requests each is written for 15 to 17 of the 32 values of bits 21:17, and any request for at least 4. A choice by rank among the requests left would be more even but adds a count and a select to the scheduler's path, which has about 40 ps at SS in the flow.
+     - ``scheduler_sweep``
+   * - 43
+     - The interface row said that no pattern of traffic drops one load's write at every meeting, which traffic timed to the LFSR, and the lane rule of finding 40, contradicted.
+     - medium
+     - The row gives the choice and the count. The specification bounds the claim to requests left after joining and to traffic not timed to the LFSR, and says that a joined clear is written with its request.
+     - text only
+   * - 44
+     - The bench's reference model and cases, and the README, still described the orders.
+     - medium
+     - Both are brought to the choice with the release.
+     - doc/verification.rst, Release 1.6
+   * - 45
+     - A value write is written without its tag write where a clear or a decay takes the tag macro, and an allocation's value then replaces the value of the entry that keeps the word.
+     - low
+     - Not changed in the design. Write scheduling states it. Dropping such a value write is a change of the allocation rule, not of the choice between requests.
+     - listed as a weakness
+   * - 46
+     - "About one meeting in eight" was a long-run average, and no bound on a run of losses exists.
+     - low
+     - The text gives the lead values of each place and states that a request has no bound on the meetings it can lose in a row.
+     - text only
+   * - 47
+     - The requester table and some new sentences strung facts together.
+     - low
+     - One row for each place, with the tag and the value macro in columns, and the sentences split.
+     - text only
