@@ -462,6 +462,12 @@ The bench knows the outcome of every meeting before it is scheduled. It steps a 
      - Forty new loads at distinct component 1 indices are looked up and given their results. Memory BIST is started through the TAP, and from 12 edges before the earliest end of the table clear one load retires on lane 0 at every edge, until 6 edges after ``ren_ready`` rises. An allocation scheduled while the clear runs must be dropped without a count, so ``STATUS`` must not change. Every load retired in that window is looked up again. Those whose allocation was scheduled up to the last busy cycle must miss, and the later ones must hit with their value.
    * - ``allocation_disabled_component_c`` (disable)
      - x's blacklist entry, left at count 0 by its training, must show a count of 4 for each of x's blacklist writes that was written, which may be none. The rest of the case is as described for release 1.4.
+   * - ``accuracy_core_reset`` (reset)
+     - For each of the 32 accuracy counters, a fresh load whose PC folds to that counter, with table indices in every component apart from those of the other loads of its bank. Six instances with values that never repeat leave the counter at 0. After a core reset, with ``PROB_ZERO`` at all ones and the reset threshold of 8, each load is trained on a constant value for eight instances, and its next lookup must have confidence 7 and be used. A counter that the reset missed reaches only 7 after seven matches, so that load is not used.
+   * - ``tag_bits_compared`` (pairs)
+     - For each component enabled alone, each bank and each tag bit t, two fresh loads with one history that differ in PC bits t + 3 and 37 + (t + 1) mod 7. Their indices then agree in every component and their tags differ in bit t alone. The first is run once, which allocates its entry, and the second must miss, with no provider and ``prd_value`` 0. It is retired without a result, so it trains nothing. The case takes 408 pairs.
+   * - ``mbist_flags_every_macro`` (mbist)
+     - Memory BIST with one stuck bit in each of the 28 macros (macro m at word (7m + 3) mod 64, bit (11m + 2) mod 64, value m mod 2). ``MBIST_STATUS`` must read 0 while the run goes on, and after done exactly done, fail and all 28 flags (``30'h3FFF_FFFF``). The faults are then released, a second run must pass, and the tables must read clear after it.
 
 ``clear_joins_allocation``, ``clear_joins_decay``, ``two_clears_join_update`` and ``update_joins_clear`` have no meeting after the joining rules, so their expectations do not depend on the LFSR.
 
@@ -537,6 +543,12 @@ The hazards run ends at 66 us of simulated time, of which ``scheduler_sweep`` ta
 
 
 No case makes two decays of one word meet. Where two provider updates of one word meet (``write_priorities``, ``blacklist_way_choice``), the cases check the ``STATUS`` count, and the lane kept is seen only through the model's comparison of later answers. A clear writes confidence 0 into an entry that the sweep's mismatching loads have already left at 0, so in the sweep a clear's outcome is seen only through the allocations and providers that meet it. No case joins a clear to two allocations of one word, and the two halves of a blacklist word written together are reached by the random runs only. The outcome of ``load_not_starved`` depends on the LFSR values of its meetings, so a change of the case's timing moves its first written meeting.
+
+Three cases answer survivors of extra mutant draws (runs/22_choice_1_6.rst): ``accuracy_core_reset``, ``tag_bits_compared`` and ``mbist_flags_every_macro`` above. Three other survivors are not reached at the ports. The write of the reset value into lane 0's trainer select (the draw of seed 2, mutant 28) can be moved to the lane 1 entry with no effect at the ports. Lane 0's select then keeps its value through a core reset, but every use of it is gated. The retire free and the flush test take it only with ``stage1_valid``, which the same reset clears, and the buffer read that it drives loads only registers that train when ``stage2_valid`` is set, and that bit is set one edge after ``stage1_valid``. The first edge after the release loads the select from the retire inputs.
+
+The snapshot of entry 28 with its gate clocked on the inverted clock (seed 3, mutant 16) is written at the falling edge before the lookup's buffer write instead of at that edge. Its data and enable come from registers and are stable over the cycle, so the entry differs only between those two edges. A read there would need a result or retire of that ID accepted at the edge before, two edges before the ID is answered. The load/store unit and the reorder buffer cannot name an ID before its answer (doc/interface.rst), so no legal input sees it.
+
+The second-issue term of the request valid (seed 3, mutant 26) matters only for a pair of one bank accepted at the last edge at which ``ren_ready`` is high before memory BIST, where the tables are busy in the pair's second-issue cycle. The request is then issued again throughout the run, with new IDs and answers for loads never sent. Rename in the bench sends no load between the Update-DR of the start bit and the fall of ``ren_ready``, because the model cannot follow loads whose lookups may read no table, so no case reaches it. A case for it would offer pairs of one bank at every edge through the start of a run, leave the values of the last pair unchecked and retire it without results, and expect no further answer.
 
 Not checked
 -----------
