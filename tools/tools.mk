@@ -7,8 +7,9 @@ synthesize = $(SYNTHESIS) $(SYNTH_SCRIPT)
 ROUTER = laypnr
 route = $(ROUTER) -no_init -no_splash -exit -threads $(NUM_CORES)
 
-# The tree builder bounds skew and sink slew by options of its own.
-export CTS_ARGS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
+# The tree builder bounds skew and sink slew, and takes the cells that drive
+# the sink clusters, by options of its own.
+export CTS_ARGS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW) -sink_clustering_buffer {$(CTS_LEAF_BUFFERS)}
 
 # The ECO's repair of release cells rebuilds no logic cone, and its hold
 # repair pads only the ends that miss the margin, by options of the router's own.
