@@ -105,6 +105,10 @@ export PORT_BUFFER = BUFx2_ASAP7_75t_L
 export CTS_WIRE_LAYER = M5
 export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
 export CTS_BUFFERS = BUFx12f_ASAP7_75t_L
+# A leaf drives about 20 register clock pins, for which an x12 buffer is
+# several times larger than the slew needs, and the leaves are three
+# quarters of the tree's buffers, so the tree sizes them from smaller cells.
+export CTS_LEAF_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_MAX_SKEW = 30
 export CTS_MAX_SLEW = 60
 export HOLD_SLACK_MARGIN = 10
