@@ -39,6 +39,26 @@ coriander-eco,setup_slack_ns,0.018362
 coriander-eco,synth_cells,71166
 coriander-eco,timed_endpoints,150614
 coriander-eco,wire_length_um,1.11589e+06
+coriander-fair,bench_cycles,4800
+coriander-fair,bench_mbist_cycles,1398
+coriander-fair,bench_prediction_latency_cycles,5
+coriander-fair,bench_predictions_per_cycle,2
+coriander-fair,bench_squash_latency_cycles,3
+coriander-fair,bench_updates_per_cycle,2
+coriander-fair,bench_verifications_per_cycle,2
+coriander-fair,cell_area_um2,14629.7
+coriander-fair,core_area_um2,32152.2
+coriander-fair,die_area_um2,34249.4
+coriander-fair,excepted_endpoints,9522
+coriander-fair,exceptions,23
+coriander-fair,hold_slack_ns,0.009917
+coriander-fair,max_delays_ns,30.909
+coriander-fair,period_ns,0.909
+coriander-fair,power_mw,95.8789
+coriander-fair,setup_slack_ns,0.014526
+coriander-fair,synth_cells,72941
+coriander-fair,timed_endpoints,151198
+coriander-fair,wire_length_um,1.1042e+06
 coriander-fix,bench_cycles,4800
 coriander-fix,bench_mbist_cycles,1398
 coriander-fix,bench_prediction_latency_cycles,5
