@@ -8,7 +8,7 @@ import os
 import re
 import sys
 
-RELEASES = {"coriander_spare": "1.3", "coriander_metal": "1.4", "coriander_fix": "1.5"}
+RELEASES = {"coriander_spare": "1.3", "coriander_metal": "1.4", "coriander_fix": "1.5", "coriander_fair": "1.6"}
 CORNERS = [("slow", "SS"), ("typical", "TT"), ("fast", "FF")]
 CLOCK_LABELS = {
     "rename": "rename ports",
