@@ -44,3 +44,8 @@ trial 1.4 sources laid out anew,20_mends_1_5.rst,fix,,,,,0,,,,flow swap and spar
 release 1.5 layout 308a76c,20_mends_1_5.rst,fix,,,,29,0,14721.5,4.79,1.6,mended RTL laid out anew; 72710 cells synthesized; flow timing met; 82978 cells swapped; 42 spare groups; own checks pass but scan structure (synchronizer names) fixed in 2c3bc58
 whole sign-off 2c3bc58,21_signoff_1_5.rst,signoff,21.7,0,9.4,29,0,14757.3,4.78,1.6,release 1.5 (coriander-fix) SIGNOFF PASS: 28 checks; own checks spare check leakage report equivalence views and DEF checksum pass; make signoff in one call 58 min
 release run 9f70717,21_signoff_1_5.rst,signoff,21.7,0,9.4,29,0,14757.3,4.78,1.6,SIGNOFF PASS with --release: 29 checks; record 22 of 22; bench with scheduler_sweep and allocations_at_clear_end
+release 1.6 first layout 2dbca66,22_choice_1_6.rst,fix,,,,5,0,14628.4,4.55,2.6,choice from the LFSR laid out with the pins of 1.5; the swap first stopped with 4 endpoints up to 0.76 ps below their starting slack; with the routed repair's 25 ps setup margin every stage passed; 81169 cells swapped; 41 spare groups
+whole sign-off 2dbca66,22_choice_1_6.rst,signoff,20.2,0,9.9,5,0,14664,,,SIGNOFF FAIL coriander-fair: 27 checks passed; power goal 98.22 mW over 97.65 (clock 8.44 mW from 1244 x12 and x24 tree buffers)
+release 1.6 layout 8b7bd53,22_choice_1_6.rst,fix,,,,11,0,14593.8,5.22,3.0,clock leaf buffers sized x4 to x12: 1208 tree buffers in 7 levels; 82145 cells swapped; 44 spare groups; 676 pins held
+whole sign-off 8b7bd53,23_signoff_1_6.rst,signoff,14.5,0,9.9,11,0,14629.7,5.21,3.0,release 1.6 (coriander-fair) SIGNOFF PASS: 28 checks; power 95.88 mW; own checks pin check spare check leakage report equivalence views and DEF checksum pass; make signoff in one call 56 min
+release run 7aaafa8,23_signoff_1_6.rst,signoff,14.5,0,9.9,11,0,14629.7,5.21,3.0,SIGNOFF PASS with --release: 29 checks; record 22 of 22; make check-faults passed on the working build with the pin check's five faults
