@@ -280,7 +280,7 @@ Release 1.6 replaces the orders of the write scheduler by a choice from the LFSR
      - Two clears of one word joined with no other request for it did not say which place the joined clear takes, and the outcome differs for three lead values.
      - medium
      - The joined clear takes place 0.
-     - ``write_priorities``
+     - ``two_clears_meet_allocation``
    * - 42
      - A search in one direction gives each request the lead values between the place below it and its own, so shares follow the gaps between places. Lane 0's provider update won only 3 of 16 meetings against lane 1's, and in the failing case the allocated load then reached a used prediction late.
      - medium
