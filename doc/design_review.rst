@@ -260,7 +260,7 @@ The mends of release 1.5 changed the specification (Write scheduling, Verificati
 Release 1.6
 -----------
 
-Release 1.6 replaces the orders of the write scheduler by a choice from the LFSR, so that a load that shares a requester with another load is no longer dropped at every meeting (finding 26). The new Write scheduling text and the interface's Ordering rules were reviewed before the RTL change by a reviewer who had no part in them and was given the requirements, the plan, both documents and the failing case. The reviewer worked the case and the join rules edge by edge, counted the lead values for which each request wins, and stepped the LFSR from its reset value to measure the meetings that the case needs. Throughput, the prediction latency and the squash timing were unaffected, and the chosen bits share none with the random bytes of the same updates. Findings 40, 41 and 42 changed the rule before the RTL was written.
+Release 1.6 replaces the orders of the write scheduler by a choice from the LFSR, so that a load that shares a requester with another load is no longer dropped at every meeting (finding 26). The new Write scheduling text and the interface's Ordering rules were reviewed before the RTL change by a reviewer who had no part in them and was given the requirements, the plan, both documents and the failing case. The reviewer worked the case and the join rules edge by edge, counted the lead values for which each request wins, and stepped the LFSR from its reset value to measure the meetings that the case needs. Throughput, the prediction latency and the squash timing were unaffected, and the chosen bits share none with the random bytes of the same updates. Findings 40, 41 and 42 changed the rule before the RTL was final.
 
 .. list-table::
    :header-rows: 1
